@@ -1,0 +1,174 @@
+=========================
+Hillerod-SDM design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. The table keeps each failing case, its
+severity, what the design does about it and the test or run that covers it.
+Bench runs are those of ``tb/hillerod_sdm_tb.sv``; "sign-off" means the
+``signoff`` command on the configuration in ``signoff/hillerod_sdm.toml``.
+A second review of the plan added the cases S1 to S6.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Power-up in the 424 MHz profile with clk_hi stopped: mux flops with a
+       synchronous reset in the clock they gate never clear, so the core
+       clock and its reset synchronizer never start.
+     - high
+     - The four mux chain flops are non-scan flops with an asynchronous reset
+       from ``rst_core_n`` that selects clk_sys; a stopped clk_hi rests low.
+     - Bench run ``clkhi_stopped``; the four-state Icarus start with clk_hi
+       stopped.
+   * - R2
+     - After reset, stage 2 reads window entries never written and the packer
+       emits bytes from random loadings.
+     - high
+     - Every tone carries a valid bit, cleared by reset; invalid tones
+       produce no section record and no byte.
+     - Gate-level runs of every bench run from random and all-ones starts,
+       compared from the first output beat.
+   * - R3
+     - First traffic at the largest D reads delay-line cells never written,
+       so syndromes and ``dfr_uncorr`` become unknown.
+     - high
+     - A read of a cell never written since the core reset gives a zero byte
+       marked erased; the model does the same.
+     - Bench run ``max_depth`` (D = 128 from reset), gate-level runs.
+   * - R4
+     - A change of R or D with data in flight frames old codewords with the
+       new settings.
+     - high
+     - R and D are taken only between a core reset and its first symbol; a
+       later PARITY or DEPTH is a protocol error and is ignored.
+     - Bench run ``late_rd``: output unchanged, ``sts_cfg_err`` set.
+   * - R5
+     - Global settings copied at the parser act about 450 tones too early, on
+       the previous symbol's tail.
+     - high
+     - The threshold travels with every tone through the window and the
+       survivor words; the tone count is used only at the parser.
+     - Bench run ``settings`` against the model.
+   * - R6
+     - A step gap after a macro read loses the read data (the macro model
+       drives X), and a table write in the gap returns the old word.
+     - high
+     - Every macro read is captured in the next cycle by a flag that the read
+       sets; table writes use cycles without a read.
+     - Bench run ``lo_gaps`` (random FEQ gaps and deframer backpressure), bit
+       exact.
+   * - R7
+     - The last tone of a symbol waits for the next symbol to push it
+       through the stages, far beyond 256 cycles.
+     - medium
+     - Drain steps after a symbol's last tone push the stages empty; an
+       assertion in the step control bounds the arrival at stage 2.
+     - The step-control assertion, active in every RTL run.
+   * - R8
+     - Case analysis held selected clock-gate enables at 1, leaving the core
+       untimed, and the clk_hi mux flops unclocked in FUNC_LO and SHIFT.
+     - medium
+     - Only the deselected gate's enable is held at 0, stopped clock ports are
+       held at 0, and the flow SDC leaves scan_en free.
+     - ``signoff run --early`` in CI; sign-off's constrained and slack checks
+       in all three modes.
+   * - R9
+     - Clock insertion of about 420 ps to the north tone tables against the
+       350 ps target.
+     - high
+     - North macros mirrored so their clock pins face the middle, read data
+       registered at the inner end of each channel, trunk on M6 and M7.
+     - The project's insertion and skew script after the clock tree (not run
+       yet: the flow stops at placement).
+   * - R10
+     - The clk_hi mux flops, clocked at the pin, make a skew figure over all
+       clk_hi registers read 240 ps.
+     - medium
+     - Skew and insertion are measured over the sinks below the muxes; the
+       four control flops are listed apart and timed normally.
+     - The same script, which prints the pins it leaves out (not run yet).
+   * - R11
+     - IR drop judged at the typical corner, although the targets are stated
+       at SS 0.63 V.
+     - medium
+     - The limits set the power corner to SS.
+     - Sign-off's ir check (not run yet: no routed database).
+   * - R12
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells, and no
+       limit bounds insertion or skew.
+     - medium, partly taken
+     - The cell limit is a ceiling at twice the plan because synthesis
+       settings alone move the count by half; the planned size is reached
+       with ``RELIABILITY_DEPTH`` and reported from the project's own count.
+       Insertion and skew are bounded by the project's script.
+     - The synthesis record in ``runs/``; the clock script (not run yet).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Drain steps between symbols run invalid tones through the
+       add-compare-select, so a symbol's last decisions depend on the gap.
+     - high
+     - In an invalid section the path metrics take the start values and
+       every state takes state 0's reliability register; tracebacks are
+       blocked per symbol and the final one starts from state 0, so the
+       bytes do not depend on the gap.
+     - Bench runs ``lo_gaps`` and ``settings`` (symbols followed by gaps)
+       against the model, which has no drain steps.
+   * - S2
+     - SHIFT sign-off holds the datapath clock gates' test enables at 1, so
+       their registers have no clk_scan.
+     - high
+     - In SHIFT, scan_en is held at 1 only at the scan flops' select pins;
+       the gates' test enables stay free.
+     - Sign-off's constrained check in SHIFT (unclocked registers).
+   * - S3
+     - ``rst_sys_n`` alone clears ``sts_rate_hi`` while the core is on
+       clk_hi, and the system stops clk_hi under a running core.
+     - high
+     - ``sts_rate_hi`` is the clk_hi gate's enable through two clk_sys flops
+       that ``rst_sys_n`` does not clear.
+     - Bench run ``resets`` (``rst_sys_n`` alone in the 848 MHz profile).
+   * - S4
+     - Asynchronous reset assertion reaches the handshake flops inside their
+       setup window, so the neighbour can take a false beat.
+     - medium
+     - The input and output sides synchronize both edges of their reset; the
+       core reset reaches the core logic through a two-flop synchronizer.
+     - Sign-off's crossings check (the raw reset reaches only synchronizer
+       chains); bench run ``resets`` with a sweep of assertion offsets.
+   * - S5
+     - A short symbol's threshold is overwritten by the next configuration
+       before its start tag reaches the erasure marker.
+     - high
+     - The threshold travels with every tone, so no shadow register can be
+       overtaken.
+     - Bench run ``settings`` (symbols of 8 and 128 tones followed at once by
+       a new threshold).
+   * - S6
+     - Stage-1 latency of 224 steps exceeds 256 cycles in FUNC_LO, where only
+       84.8% of cycles are steps.
+     - medium
+     - ``L1`` = 160 steps (blocks of 12 sections), so 166 steps take at most
+       211 cycles at the profile's rate.
+     - The step-control assertion in the ``lo_gaps`` run.

@@ -1,0 +1,616 @@
+=================================
+Hillerod-SDM design specification
+=================================
+
+Hillerod-SDM is the receive soft demapper and trellis/Reed-Solomon decoder of
+one MGfast line. It takes equalized tones from the FEQ on ``clk_fe``, decodes
+the 4D trellis code in two soft-output Viterbi passes, deinterleaves the bytes,
+corrects them with an erasure-capable RS(255) decoder and hands the bytes to
+the DTU deframer on ``clk_sys``. The chip holds sixteen copies, one per line
+column, so the block is a tall, narrow column. It is built flat as one level,
+``hillerod_sdm``, in ASAP7.
+
+This document fixes the algorithm bit for bit, the micro-architecture and its
+sizes, the clocking and the floorplan. The port-level behaviour (beat formats,
+errors, resets, rate switch) is in the Hillerod-SDM interface specification
+(``doc/interface.rst``), and the Python reference model (``model/``) follows
+both exactly.
+
+Data flow
+=========
+
+Every unit from the parser to the bit packer advances by one *step* per tone.
+A step is a core cycle in which no clock switch is in progress, the RS decoder
+can take two more bytes, and either a tone is ready at the parser or the last
+symbol has ended and its tones are still inside the two stages (a *drain
+step*, which carries an invalid tone). In a cycle without a step no datapath
+register changes. The step enable is registered and drives the clock gates of
+the datapath register groups and the chip enables of the macros. The macros
+run on the ungated core clock, and each macro's read data is captured in the
+cycle after the read by a flag that the read sets, because the kit's macro
+model drives its read data to X after a cycle with chip enable low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Unit
+     - Work per step
+     - Memories
+   * - 1
+     - Input FIFO
+     - Async FIFO, ``clk_fe`` to core, 48-bit beats, 16 deep
+     - flops
+   * - 2
+     - Parser and table writer
+     - Splits tone beats from configuration beats, two tones per beat, counts
+       tones, writes tables, tags each tone
+     -
+   * - 3
+     - Tone tables
+     - One word (two tones) read per section
+     - 4 x fakeram7_2048x39
+   * - 4
+     - Stage-1 metrics
+     - Four coset metrics per tone
+     -
+   * - 5
+     - Stage-1 SOVA
+     - Add-compare-select once per section, traceback, register-exchange
+       reliabilities
+     - 2 x fakeregfile_64x64
+   * - 6
+     - Tone window
+     - Holds each tone for ``L1`` = 160 steps, with its stage-1 result
+     - 2 x fakeregfile_128x64
+   * - 7
+     - Stage-2 metrics
+     - Coset metrics plus stage-1 priors
+     -
+   * - 8
+     - Stage-2 SOVA
+     - As stage 1; survivor words also carry the tone for slicing
+     - 2 x fakeregfile_64x64
+   * - 9
+     - Slicer, bit packer, erasure marker
+     - Uncoded bits of the decided coset, 0 to 2 bytes per step
+     -
+   * - 10
+     - Convolutional deinterleaver
+     - 0 to 2 bytes with erasure flags in and out per step
+     - 4 x fakeram7_2048x39
+   * - 11
+     - RS decoder
+     - RS(255, 255-R), erasures and errors, 2 bytes per cycle
+     - 2 x fakeram7_256x32
+   * - 12
+     - Output FIFO and link
+     - Async FIFO, core to ``clk_sys``, 32 data bits and 2 flags, 8 deep
+     - flops
+
+Tones and sections
+==================
+
+A beat carries two tones, and the two tones of a beat form one trellis
+*section*. Every symbol has an even number ``N`` of tones (``N/2`` sections).
+Tone ``t`` of a symbol is at table position ``t``. In the text below, a tone
+record carries these fields from the parser to the packer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - valid
+     - 1
+     - Real tone; 0 on a drain step
+   * - start
+     - 1
+     - First tone of a symbol
+   * - last
+     - 1
+     - Last tone of a symbol
+   * - term
+     - 1
+     - Tone of one of the last two sections of a symbol (termination)
+   * - half
+     - 1
+     - 0 for the first tone of a section, 1 for the second
+   * - i, q
+     - 10 each
+     - Equalized tone, two's complement
+   * - bits
+     - 4
+     - Bit loading, 2 to 12 (see below)
+   * - scale
+     - 15
+     - Inverse noise variance, unsigned
+   * - thresh
+     - 4
+     - Erasure threshold of the tone's symbol
+
+Drain steps always come in pairs, so that sections stay aligned. A tone whose
+table entry holds a loading outside 2 to 12 is a protocol error (the sticky
+``sts_cfg_err`` is set) and the tone is decoded as if its loading were 2.
+
+Constellation and cosets
+========================
+
+A tone with loading ``b`` uses ``bI = ceil(b/2)`` bits on the I axis and
+``bQ = floor(b/2)`` on the Q axis, so ``LI = 2**bI`` and ``LQ = 2**bQ``
+levels. Both axes use the step ``s = 2**(9 - bI)``. A point has indices
+``m`` in ``0..LI-1`` and ``n`` in ``0..LQ-1`` and lies at
+
+    x = s * (2*m - LI + 1),   y = s * (2*n - LQ + 1)
+
+For ``b = 12`` the points run from -504 to 504 in steps of 16. For odd ``b``
+the constellation is a rectangle with half as many Q levels as I levels.
+
+The two coset bits of a point are ``c1 = n mod 2`` and ``c0 = (m + n) mod 2``,
+and its coset number is ``c = 2*c1 + c0``. The remaining bits of the label are
+the *uncoded bits*: ``m >> 1`` (``bI - 1`` bits) followed by ``n >> 1``
+(``bQ - 1`` bits), each least significant bit first, ``b - 2`` bits in all.
+
+Nearest point of a given parity, per axis
+-----------------------------------------
+
+For a received value ``r``, an axis with ``L`` levels and step ``s = 2**k``,
+and a parity ``p``:
+
+    z   = r + s * (L - 1)
+    j   = floor((z + 2*s*(1 - p)) / (4*s))        (arithmetic shift by k + 2)
+    j   = min(max(j, 0), L/2 - 1)
+    idx = 2*j + p
+    e   = r - s * (2*idx - L + 1)
+
+The coset with bits ``(c1, c0)`` uses parity ``c0 xor c1`` on the I axis and
+``c1`` on the Q axis. ``e`` is then clamped to ``min(|e|, 255)``.
+
+Coset metrics
+-------------
+
+Stage 1 computes, for each tone and each coset ``c``:
+
+    d(c)  = eI(c)**2 + eQ(c)**2                        (17 bits)
+    BM(c) = min(255, (d(c) * scale) >> 16)             (8 bits)
+
+Stage 2 adds the stage-1 priors. The stage-1 result of a tone is a pair of
+decided coset bits ``(h1, h0)`` with reliabilities ``(r1, r0)``, 4 bits each:
+
+    prior(c) = ((c1 != h1) ? r1 : 0) + ((c0 != h0) ? r0 : 0)
+    BM2(c)   = min(255, BM(c) + 8 * prior(c))
+
+The multiply is pipelined over two steps.
+
+The trellis
+===========
+
+The code is the 16-state 4D code with a systematic feedback encoder. A
+section has input bits ``u1, u2`` (coded) and ``u3`` (uncoded), and state
+``S = (s3, s2, s1, s0)``. The parity bit is ``u0 = s0``, and the next state is
+
+    s0' = s1 xor s0 xor u2
+    s1' = s2 xor u1 xor u2
+    s2' = s3 xor u2
+    s3' = s0
+
+(parity-check polynomials 23, 04 and 16 in octal). The coset bits of the two
+tones are
+
+    v0 = u3,   v1 = u1 xor u3                   (first tone, coset 2*v1 + v0)
+    w0 = u2 xor u3,   w1 = u0 xor u1 xor u2 xor u3   (second tone)
+
+Each state ``S'`` has exactly four predecessors, one for each ``(u1, u2)``:
+
+    s0 = s3',  s3 = s2' xor u2,  s2 = s1' xor u1 xor u2,  s1 = s0' xor s0 xor u2
+
+and every branch into ``S'`` has ``u0 = s3'``. A symbol starts in state 0,
+and its last two sections terminate it in state 0: their ``u1`` and ``u2`` are
+set by the transmitter to ``u1 = s1 xor s2, u2 = s1 xor s0`` in the first of
+the two and to ``u1 = s2 xor s3, u2 = s3`` in the second (with the state at
+the start of each section), and carry no data.
+
+Add-compare-select
+------------------
+
+The ACS runs once per section, in the step of the section's second tone, and
+closes in one cycle. For each 4D subset ``(u0, u1, u2)``:
+
+    P(u0,u1,u2,u3) = BMa(v) + BMb(w)                 (first and second tone)
+    M4(u0,u1,u2)   = min over u3 of P, ties to u3 = 0
+    par(u0,u1,u2)  = |P(.., 1) - P(.., 0)|
+
+Path metrics are 12 bits, unsigned. For each state ``S'`` and each of its
+four branches ``k = 2*u1 + u2`` the candidate is ``PM[pred] + M4``. The
+survivor is the smallest candidate (ties to the lower ``k``), and the
+*competitor* is the second smallest (ties to the lower ``k``). The difference
+``delta = competitor - survivor``. After all 16 states are updated, if every
+new metric has its bit 11 set, bit 11 is cleared in all of them.
+
+At the first section of a symbol the metrics before the ACS are taken as 0 for
+state 0 and 2047 for every other state. A section made of drain steps (an
+invalid section) does not run the ACS: the metrics are set to the start values
+(0 and 2047) and the survivor memory and reliability registers are updated as
+described below.
+
+The decision of state ``S'`` is ``(u1, u2, u3)`` of its survivor, three bits,
+stored as ``4*u1 + 2*u2 + u3``.
+
+Register-exchange reliabilities
+-------------------------------
+
+Each state keeps ``P = RELIABILITY_DEPTH / 2`` entries, one per section, of
+four coded bits ``(v1, v0, w1, w0)`` and four 4-bit reliabilities.
+``RELIABILITY_DEPTH`` is even and from 12 to 32. At the ACS of a valid
+section, the new register of ``S'`` is built from the survivor's predecessor
+``A`` and the competitor's predecessor ``B``:
+
+* Entry 0 holds the survivor branch's coded bits. Its reliability for coded
+  bit ``x`` is ``min(rpar, rdelta)`` if the competitor branch has a different
+  ``x``, else ``rpar``, where ``rpar = min(15, par >> 2)`` of the survivor's
+  subset (the parallel branch differs in all four coded bits) and
+  ``rdelta = min(15, delta >> 2)``.
+* Entry ``j`` (1 to P-1) takes entry ``j-1`` of ``A``. Where its coded bit
+  differs from entry ``j-1`` of ``B``, the reliability becomes
+  ``min(reliability, rdelta)``.
+
+In an invalid section every state takes the register of state 0 shifted by
+one, with entry 0 all zero bits and reliability 15. After each section the
+register's oldest entry (``P-1``) of the *best* state (smallest new metric,
+lowest state number on ties, state 0 in an invalid section) is the
+reliability output for the section ``P-1`` sections back.
+
+Traceback
+---------
+
+Each stage writes the decisions of every section, valid or not, into its two
+survivor macros at address ``section count mod 64``: the first tone's word in
+macro 0 holds states 0 to 7, the second tone's word in macro 1 holds states 8
+to 15. Tracing back from state ``S'`` through a section reads its decision
+``(u1, u2, u3)``, gives the coded bits from ``u0 = s3'`` and moves to the
+predecessor.
+
+Blocks are ``B = 12`` sections, counted from the first section of each
+symbol. For block ``k`` of a symbol with ``N/2`` sections:
+
+* If ``(k + 2) * 12 <= N/2``, a *regular* traceback starts from the best state
+  after section ``(k + 2) * 12 - 1`` and goes back 24 sections. The last 12 are
+  block ``k``'s decisions.
+* Otherwise the block is decoded by the symbol's *final* traceback, which
+  starts from state 0 after the last section and goes back to the first
+  section not yet decoded.
+
+The traceback engine reads one section (one word of each macro) per step, so
+a regular traceback takes 24 steps and they come every 24 steps. The final
+traceback waits until the engine is free and until the reliability output of
+the symbol's last section has been written (``P - 1`` sections after the
+symbol ends), and reads at most 23 sections. A 2-entry request queue holds
+tracebacks that wait.
+
+Merge of decisions and reliabilities
+------------------------------------
+
+The reliability output of each section is written into the section's two
+survivor words with the write mask (bits 33:24), so that the traceback reads
+it with the decisions. For each coded bit, the stage's result is the
+traceback's bit, and its reliability is the register-exchange reliability if
+both agree, else 0.
+
+Survivor word layout
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Stage 1
+     - Stage 2
+   * - 23:0
+     - Decisions of 8 states, 3 bits each, lowest state at bits 2:0
+     - same
+   * - 33:24
+     - Coded bits (``x1`` at 33, ``x0`` at 32) and reliabilities (``r1`` at
+       31:28, ``r0`` at 27:24), written later
+     - same
+   * - 57:34
+     - 0
+     - i (43:34), q (53:44), bits (57:54)
+   * - 61:58
+     - 0
+     - thresh
+   * - 62
+     - 0
+     - term
+   * - 63
+     - 0
+     - 0
+
+At 12-bit loading the stage-2 word uses 63 of its 64 bits. We store the tone
+and re-slice it at the traceback, instead of four candidates of 10 bits,
+because the reliability output needs the room.
+
+Stage latencies
+---------------
+
+A regular traceback finishes with the first tone of its block ``6B = 72``
+steps after that tone entered the stage. The final traceback reaches its
+oldest tone at most ``3*(2B - 1) + 2*(P - 1) + 6`` steps after it entered,
+plus the pipeline, which gives at most 104 steps at ``P = 16``, and a delay of
+at most 6 steps that the final traceback can pass to the next symbol's first
+regular one. With the window writes of the stage-1 result, which wait up to
+12 steps for a free write port, every stage-1 result is in the window within
+150 steps. We therefore set ``L1 = 160``: stage 2 reads tone ``t`` from the
+window in the step that writes tone ``t + 160``, and the 96 entries in between
+are never read and written at one address in one step.
+
+The survivor ring of 64 sections holds at most ``3B + P + 4 = 56`` live
+sections, which happens in the final traceback of a symbol that is followed
+at once by the next.
+
+Stage-2 output and slicing
+--------------------------
+
+The stage-2 traceback reads the tone from its survivor word and slices it in
+the decided coset with the nearest-point rule above. A section record is then
+``u1, u2, u3``, the two tones' uncoded bits and loadings, ``term``, ``last``
+and an ``unreliable`` flag, which is set when the smallest of the section's
+four merged reliabilities is below the tone's ``thresh``. Blocks leave the
+traceback newest first, so a reorder buffer of two halves of 24 sections
+hands them to the packer oldest first, at most one section every two steps.
+
+Bit packer
+==========
+
+Each valid section appends its data bits to a bit stream, in this order:
+``u1`` and ``u2`` (not in the two termination sections), ``u3``, the first
+tone's uncoded bits, the second tone's uncoded bits. A section carries
+``b_a + b_b - 1`` data bits, or three fewer in a termination section. Bytes
+are taken from the stream least significant bit first, and a byte is marked
+erased if any of its bits came from an unreliable section. Bits left over at
+the end of a symbol (fewer than 8) are dropped. The packer emits at most two
+bytes per step.
+
+Deinterleaver
+=============
+
+The deinterleaver is a convolutional deinterleaver with ``I = 16`` branches
+and depth ``D`` from 1 to 128. Byte ``k`` of the stream since the core reset
+goes to branch ``j = k mod 16`` and leaves delayed by
+``(15 - j) * 16 * D`` bytes, so the output byte ``k`` is the input byte
+``k - (15 - j) * 16 * D``, or a zero byte marked erased when that index is
+negative (a cell never written since reset). Each step takes and gives the
+same number of bytes, 0 to 2.
+
+The bytes are held in one ring of 32,768 cells in the four macros, each cell
+9 bits (byte and erasure flag). Input byte ``k`` is stored at cell
+``k mod 32768``. Even cells are in macros 0 and 1, odd cells in macros 2
+and 3, four cells per word, and word ``w`` of a pair is in the pair's macro
+``w mod 2`` at address ``w >> 1``. Because ``16 * D`` is even, the two bytes
+of a step always read one even and one odd cell, so they never share a macro
+pair. Words are written whole once four cells have gathered; a write waits in
+a 2-word buffer for a cycle in which the read of its pair uses the other
+macro, and a read of a word still in the buffer or the gathering register is
+served from there. The largest delay, ``15 * 16 * 128 = 30,720`` bytes, fits
+the ring with the buffered words.
+
+RS decoder
+==========
+
+The decoder works on RS(255, K) over GF(256) with the primitive polynomial
+``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D), ``R = 255 - K`` parity bytes with
+``R`` even from 0 to 16, and generator roots ``alpha^0 .. alpha^(R-1)``. The
+deinterleaver output is cut into codewords of 255 bytes from the first byte
+after the core reset; byte ``i`` of a codeword is the coefficient of
+``x^(254 - i)``, and the first ``K`` bytes are the data.
+
+Decoding, with ``e`` erased bytes:
+
+1. Syndromes ``S_j = r(alpha^j)``, ``j = 0 .. R-1``.
+2. If all syndromes are 0, the codeword is correct.
+3. If ``e > R``, the codeword is uncorrectable.
+4. The erasure locator is ``Gamma(x) = prod (1 - X_l x)`` over the erased
+   positions, ``X_l = alpha^(254 - i)``. Berlekamp-Massey starts with
+   ``Lambda = Gamma``, ``L = e``, ``B = Gamma`` and runs for
+   ``r = e + 1 .. R``: the discrepancy is
+   ``delta = sum_{j=0..L} Lambda_j S_{r-1-j}``; if ``delta != 0``, ``T =
+   Lambda - delta x B``, and if ``2L <= r - 1 + e`` then ``B = delta^-1
+   Lambda``, ``L = r - L + e``, else ``B = x B``; ``Lambda = T``; if
+   ``delta = 0``, ``B = x B``.
+5. The codeword is uncorrectable if ``deg Lambda != L``, if ``2L > R + e``,
+   or if the Chien search over all 255 positions finds a number of roots
+   other than ``L``. Syndromes with a negative index are 0.
+6. Otherwise ``Omega(x) = S(x) Lambda(x) mod x^R``, with
+   ``S(x) = sum S_j x^j``, and the byte at each root ``X^-1`` is corrected by
+   adding ``X * Omega(X^-1) / Lambda'(X^-1)`` (Forney with first root
+   ``alpha^0``; ``Lambda'`` is the formal derivative).
+
+``R = 0`` passes every codeword unchanged. Erasure flags are used only for
+the locator; a located erased byte is corrected, and every other erased byte
+leaves as received.
+
+Output format
+=============
+
+A codeword's ``K`` data bytes leave in ``ceil(K/4)`` beats. Byte ``i`` is in
+bits ``8*(i mod 4) + 7 : 8*(i mod 4)`` of beat ``i div 4``, the last beat is
+padded with zero bytes, ``dfr_cw_start`` marks the first beat and
+``dfr_uncorr`` is set on every beat of an uncorrectable codeword, whose bytes
+then leave as received. The deinterleaver holds bytes until later bytes push
+them out, so after a run the output is a prefix of the model's.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Reaches
+     - Setup / hold uncertainty (ps)
+   * - clk_hi
+     - 1179.42
+     - core in FUNC_HI
+     - 35.38 / 8
+   * - clk_sys
+     - 2000
+     - core in FUNC_LO, output side always
+     - 60 / 8
+   * - clk_fe
+     - 2358.85 (FUNC_HI), 4717.69 (FUNC_LO)
+     - input side
+     - 70.77 / 8, 141.53 / 8
+   * - clk_scan
+     - 10,000
+     - every register in SHIFT
+     - 300 / 8
+
+The core clock is ``test_mode ? clk_scan : gfmux(clk_hi, clk_sys)``. The
+input side runs on ``test_mode ? clk_scan : clk_fe`` and the output side on
+``test_mode ? clk_scan : clk_sys``, each through a matching mux cell. The
+glitch-free mux has one enable chain of two flops for each source, clocked by
+that source, feeding a clock-gate cell; the gated clocks are ORed. The chain
+of one source can enable only while the other's gate enable is low. The four
+chain flops are non-scan flops with an asynchronous reset from
+``rst_core_n`` that clears the ``clk_hi`` chain and sets the ``clk_sys``
+chain, so the core clock starts on ``clk_sys`` even when ``clk_hi`` is
+stopped or the flops power up unknown. A stopped ``clk_hi`` rests low.
+
+The mode controller receives the rate mode from the parser at a symbol
+boundary. It holds the step enable low, changes the mux select, waits for
+the new source's gate, and releases the step. A switch in either direction
+takes at most 8 ``clk_sys`` cycles from the request to the first core-clock
+edge from the new source, which an assertion in the controller checks in
+every simulation. ``sts_rate_hi`` is the ``clk_hi`` gate's enable,
+synchronized into ``clk_sys`` by two flops that only ``rst_core_n`` clears
+(through the chain flop), so it falls only once the ``clk_hi`` gate has
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core clock
+     - Case analysis
+     - Clocks in its SDC
+   * - FUNC_HI
+     - clk_hi
+     - test_mode 0, scan_en 0, clk_sys gate enable 0
+     - clk_hi, clk_sys, clk_fe
+   * - FUNC_LO
+     - clk_sys
+     - test_mode 0, scan_en 0, clk_hi port 0, clk_hi gate enable 0
+     - clk_sys, clk_fe
+   * - SHIFT
+     - clk_scan
+     - test_mode 1, clk_hi, clk_sys and clk_fe ports 0; scan_en 1 at the
+       scan flops' select pins only
+     - clk_scan
+
+Case analysis holds only the deselected clock gate's enable at 0, never a
+selected one at 1, because OpenSTA passes no edge through a clock gate whose
+enable is held at 1. In SHIFT the datapath clock gates' test enables are left
+free for the same reason. In FUNC_HI the paths from the core to the output
+side are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``
+with hold cut; in FUNC_LO they are one clock and timed normally. ``clk_fe`` is
+asynchronous to the core in both modes.
+
+Resets
+======
+
+There is one reset per domain: ``rst_fe_n``, ``rst_core_n`` and
+``rst_sys_n``. The input and output sides synchronize both edges of their
+reset in their own clock, so the handshake flops change only on a clock
+edge. The core reset asserts the mux chain flops asynchronously and reaches
+the core logic through a two-flop synchronizer on the core clock, assertion
+and release alike. All other logic uses synchronous reset, because no ASAP7
+scan flop has an asynchronous reset. An async FIFO is cleared when either of
+its sides is in reset, ``feq_ready`` is low while the input side or the core
+is in reset, and ``dfr_valid`` is low while the core or the output side is in
+reset. Each reset must be held low for at least 80 ns with the clocks of its
+domain running, which is 16 cycles of the slowest of them (``clk_fe`` at
+4.72 ns in FUNC_LO) and covers the synchronizers on both sides of every
+crossing.
+
+Settings
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Values
+     - After reset
+     - Takes effect
+   * - Rate mode
+     - 0 (424 MHz profile, clk_sys), 1 (848 MHz profile, clk_hi)
+     - 0
+     - At the parser, between symbols
+   * - Tones per symbol N
+     - even, 8 to 16,384
+     - 16,384
+     - At the parser, from the next symbol
+   * - Erasure threshold
+     - 0 to 15 (0 marks nothing)
+     - 0
+     - Travels with each tone of the next symbol
+   * - Parity bytes R
+     - even, 0 to 16
+     - 16
+     - Only before the first symbol after a core reset
+   * - Interleaver depth D
+     - 1 to 128
+     - 16
+     - Only before the first symbol after a core reset
+
+The threshold travels with every tone, through the window and the survivor
+words, so a later setting can never overtake the tones of an earlier symbol,
+however short. The tone count is used only by the parser, which marks
+``last`` and ``term`` on the tones.
+
+Step control and drain
+======================
+
+A drain step is taken when no tone is ready, the last tone seen was the last
+tone of a symbol, and fewer than ``DRAIN_STEPS = 320`` steps have passed since
+that tone. 320 covers ``L1`` (160), the stage-2 traceback and reorder (at
+most 130) and the packer. A tone in the middle of a symbol never gets a drain
+step, because an invalid section would break the symbol's trellis; it waits
+for the next tone.
+
+An assertion in the step control checks that no tone reaches stage 2 more
+than 256 core cycles after it left the input FIFO. Cycles without a step
+because the input FIFO was empty inside a symbol, because the output side
+had no room, or because of a clock switch are not counted, since they are
+set by the neighbours and not by the block. At the profile rates the bound
+holds with margin: 166 steps are 166 cycles in FUNC_HI and 211 cycles in
+FUNC_LO at 393 M tones/s.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Input FIFO, parser, tables, mode and clock control
+     - 4,000
+   * - Metrics, two stages
+     - 8,000
+   * - Add-compare-select and traceback, two stages
+     - 7,000
+   * - Reliability registers, two stages, depth 24
+     - 20,000
+   * - Slicer, reorder, packer, erasures, deinterleaver
+     - 5,000
+   * - RS decoder
+     - 6,000
+   * - Output FIFO and link
+     - 1,500
+   * - Total
+     - 51,500
+
+``RELIABILITY_DEPTH`` moves the count by about 800 cells a tone. It is set
+once, after the first synthesis, to the value nearest 50,000 cells.
