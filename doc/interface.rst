@@ -185,7 +185,9 @@ Each beat is one command:
      - DEPTH
      - Bits 7:0: interleaver depth D, 1 to 128
 
-A table entry is 19 bits: the bit loading in bits 3:0 (2 to 12 in use) and
+Payload bits outside a command's field are ignored, and so is the start tag
+of a configuration beat. The table position is 0 after a core reset. A table
+entry is 19 bits: the bit loading in bits 3:0 (2 to 12 in use) and
 the inverse noise variance in bits 18:4. Table writes, the threshold and the
 tone count act from the next symbol's start beat on. The rate switch acts at
 once, between symbols: the block takes no further beat until the core runs

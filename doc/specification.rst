@@ -365,7 +365,7 @@ Bit packer
 Each valid section appends its data bits to a bit stream, in this order:
 ``u1`` and ``u2`` (not in the two termination sections), ``u3``, the first
 tone's uncoded bits, the second tone's uncoded bits. A section carries
-``b_a + b_b - 1`` data bits, or three fewer in a termination section. Bytes
+``b_a + b_b - 1`` data bits, or two fewer in a termination section. Bytes
 are taken from the stream least significant bit first, and a byte is marked
 erased if any of its bits came from an unreliable section. Bits left over at
 the end of a symbol (fewer than 8) are dropped. The packer emits at most two
