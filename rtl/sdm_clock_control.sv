@@ -1,0 +1,166 @@
+// Core clock selection between clk_hi and clk_sys, and the rate switch.
+// Each source has a chain of two flops in its own clock ahead of a clock gate, and a chain may
+// enable only while the other source's gate enable is low, so the two gated clocks never overlap.
+// For a switch we hold the step, move the select, and release the step once the core clock's own
+// copy of the two gate enables shows the new source alone.
+module sdm_clock_control (
+  input  logic clk_hi,
+  input  logic clk_sys,
+  input  logic clk_fe,
+  input  logic clk_scan,
+  input  logic test_mode,
+  input  logic rst_core_n,
+  input  logic rst,
+  input  logic rate_hi,
+  output logic switching,
+  output logic clk_core,
+  output logic clk_in,
+  output logic clk_out,
+  output logic sts_rate_hi
+);
+
+  logic select_hi;
+  logic switch_active;
+  logic hi_chain;
+  logic hi_enable;
+  logic sys_chain;
+  logic sys_enable;
+  logic hi_gated;
+  logic sys_gated;
+  logic clk_func;
+  logic hi_enable_core;
+  logic sys_enable_core;
+  logic new_source_alone;
+
+  // enable chains
+  // The reset is released with each chain's input already at its reset value (the select is held
+  // at clk_sys by the core reset for longer), so recovery at the release cannot upset a chain.
+  always_ff @(posedge clk_hi or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hi_chain  <= 1'b0;
+      hi_enable <= 1'b0;
+    end else begin
+      hi_chain  <= select_hi & ~sys_enable;
+      hi_enable <= hi_chain;
+    end
+  end
+
+  always_ff @(posedge clk_sys or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sys_chain  <= 1'b1;
+      sys_enable <= 1'b1;
+    end else begin
+      sys_chain  <= ~select_hi & ~hi_enable;
+      sys_enable <= sys_chain;
+    end
+  end
+
+  // gates and muxes
+  sdm_clock_gate u_hi_gate (
+    .clk        (clk_hi),
+    .enable     (hi_enable),
+    .test_enable(1'b0),
+    .gated_clk  (hi_gated)
+  );
+
+  sdm_clock_gate u_sys_gate (
+    .clk        (clk_sys),
+    .enable     (sys_enable),
+    .test_enable(1'b0),
+    .gated_clk  (sys_gated)
+  );
+
+  sdm_clock_or u_func_or (
+    .clk_a(hi_gated),
+    .clk_b(sys_gated),
+    .clk  (clk_func)
+  );
+
+  sdm_clock_mux u_core_mux (
+    .clk_func   (clk_func),
+    .clk_test   (clk_scan),
+    .select_test(test_mode),
+    .clk        (clk_core)
+  );
+
+  sdm_clock_mux u_in_mux (
+    .clk_func   (clk_fe),
+    .clk_test   (clk_scan),
+    .select_test(test_mode),
+    .clk        (clk_in)
+  );
+
+  sdm_clock_mux u_out_mux (
+    .clk_func   (clk_sys),
+    .clk_test   (clk_scan),
+    .select_test(test_mode),
+    .clk        (clk_out)
+  );
+
+  // mode controller
+  sdm_sync #(
+    .WIDTH(2)
+  ) u_enable_sync (
+    .clk(clk_core),
+    .d  ({hi_enable, sys_enable}),
+    .q  ({hi_enable_core, sys_enable_core})
+  );
+
+  assign new_source_alone = select_hi ? (hi_enable_core & ~sys_enable_core)
+                                      : (sys_enable_core & ~hi_enable_core);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      select_hi     <= 1'b0;
+      switch_active <= 1'b0;
+    end else if (!switch_active) begin
+      if (rate_hi != select_hi)
+        switch_active <= 1'b1;
+    end else if (select_hi != rate_hi) begin
+      select_hi <= rate_hi;
+    end else if (new_source_alone) begin
+      switch_active <= 1'b0;
+    end
+  end
+
+  assign switching = switch_active | (rate_hi != select_hi);
+
+  // rate status
+  sdm_sync u_rate_sync (
+    .clk(clk_out),
+    .d  (hi_enable),
+    .q  (sts_rate_hi)
+  );
+
+  // switch time check
+  // The counter runs on clk_sys and sees only edges after the request, so fewer than 8 of them
+  // before the first core edge from the new source means the switch ended within 8 cycles.
+  logic       switch_timed;
+  logic [3:0] switch_sys_edges;
+  logic       new_source_high;
+
+  assign new_source_high = rate_hi ? hi_gated : sys_gated;
+
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      switch_timed <= 1'b0;
+    else if (!switch_active && rate_hi != select_hi)
+      switch_timed <= 1'b1;
+    else if (new_source_high)
+      switch_timed <= 1'b0;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!switch_timed)
+      switch_sys_edges <= 4'd0;
+    else if (switch_sys_edges != 4'd15)
+      switch_sys_edges <= switch_sys_edges + 4'd1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst && !test_mode && switch_timed && new_source_high)
+      assert (switch_sys_edges < 4'd8)
+        else $error("rate switch took %0d clk_sys edges", switch_sys_edges);
+  end
+
+endmodule

@@ -1,0 +1,10 @@
+// OR of two gated clocks
+module sdm_clock_or (
+  input  logic clk_a,
+  input  logic clk_b,
+  output logic clk
+);
+
+  assign clk = clk_a | clk_b;
+
+endmodule

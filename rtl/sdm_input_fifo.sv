@@ -1,0 +1,31 @@
+// FEQ beats from the input side clock into the core, 16 beats deep
+module sdm_input_fifo (
+  input  logic        clk_in,
+  input  logic        in_clear,
+  input  logic        feq_valid,
+  input  logic [47:0] feq_data,
+  output logic        feq_ready,
+  input  logic        clk,
+  input  logic        core_clear,
+  input  logic        beat_take,
+  output logic        beat_available,
+  output logic [47:0] beat_data
+);
+
+  sdm_async_fifo #(
+    .WIDTH    (48),
+    .ADDR_BITS(4)
+  ) u_fifo (
+    .write_clk     (clk_in),
+    .write_clear   (in_clear),
+    .write_valid   (feq_valid),
+    .write_data    (feq_data),
+    .write_ready   (feq_ready),
+    .read_clk      (clk),
+    .read_clear    (core_clear),
+    .read_take     (beat_take),
+    .read_available(beat_available),
+    .read_data     (beat_data)
+  );
+
+endmodule
