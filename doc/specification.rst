@@ -179,7 +179,7 @@ Stage 2 adds the stage-1 priors. The stage-1 result of a tone is a pair of
 decided coset bits ``(h1, h0)`` with reliabilities ``(r1, r0)``, 4 bits each:
 
     prior(c) = ((c1 != h1) ? r1 : 0) + ((c0 != h0) ? r0 : 0)
-    BM2(c)   = min(255, BM(c) + 8 * prior(c))
+    BM2(c)   = min(255, BM(c) + 4 * prior(c))
 
 The multiply is pipelined over two steps.
 
@@ -241,19 +241,25 @@ Register-exchange reliabilities
 -------------------------------
 
 Each state keeps ``P = RELIABILITY_DEPTH / 2`` entries, one per section, of
-four coded bits ``(v1, v0, w1, w0)`` and four 4-bit reliabilities.
-``RELIABILITY_DEPTH`` is even and from 12 to 32. At the ACS of a valid
-section, the new register of ``S'`` is built from the survivor's predecessor
-``A`` and the competitor's predecessor ``B``:
+four coded bits ``(v1, v0, w1, w0)`` and one 4-bit reliability for the
+section. ``RELIABILITY_DEPTH`` is even and from 12 to 32. At the ACS of a
+valid section, the new register of ``S'`` is built from the survivor's
+predecessor ``A`` and the competitor's predecessor ``B``, with
+``rdelta = min(15, delta >> 3)``:
 
-* Entry 0 holds the survivor branch's coded bits. Its reliability for coded
-  bit ``x`` is ``min(rpar, rdelta)`` if the competitor branch has a different
-  ``x``, else ``rpar``, where ``rpar = min(15, par >> 2)`` of the survivor's
-  subset (the parallel branch differs in all four coded bits) and
-  ``rdelta = min(15, delta >> 2)``.
-* Entry ``j`` (1 to P-1) takes entry ``j-1`` of ``A``. Where its coded bit
-  differs from entry ``j-1`` of ``B``, the reliability becomes
+* Entry 0 holds the survivor branch's coded bits and the reliability
+  ``min(rpar, rdelta)``, where ``rpar = min(15, par >> 3)`` of the survivor's
+  subset. The parallel branch differs from the survivor in all four coded
+  bits, and so does the competitor, because the coded bits of the branches
+  into one state are a one-to-one map of ``(u1, u2, u3)``.
+* Entry ``j`` (1 to P-1) takes entry ``j-1`` of ``A``. Where any of its coded
+  bits differs from entry ``j-1`` of ``B``, its reliability becomes
   ``min(reliability, rdelta)``.
+
+One reliability per section, instead of one per coded bit, keeps the
+register at 8 bits an entry. This is what brings the two stages' registers
+near the 20,000 cells of the plan: with four reliabilities an entry they
+took 104,000 cells at a depth of 24.
 
 In an invalid section every state takes the register of state 0 shifted by
 one, with entry 0 all zero bits and reliability 15. After each section the
@@ -294,8 +300,14 @@ Merge of decisions and reliabilities
 The reliability output of each section is written into the section's two
 survivor words with the write mask (bits 33:24), so that the traceback reads
 it with the decisions. For each coded bit, the stage's result is the
-traceback's bit, and its reliability is the register-exchange reliability if
-both agree, else 0.
+traceback's bit, and its reliability is the section's register-exchange
+reliability if both agree on that bit, else 0. A tone's stage-1 result is
+therefore its two coset bits with a reliability each.
+
+The shift of 3 and the prior weight of 4 were chosen with the model on
+1,024-tone symbols at a noise of 0.45 steps: at a threshold of 8 they mark
+four of seven stage-2 error sections as unreliable, with 1% of the correct
+sections marked. A shift of 2 with a weight of 8 marked two of seven.
 
 Survivor word layout
 --------------------
@@ -310,8 +322,8 @@ Survivor word layout
      - Decisions of 8 states, 3 bits each, lowest state at bits 2:0
      - same
    * - 33:24
-     - Coded bits (``x1`` at 33, ``x0`` at 32) and reliabilities (``r1`` at
-       31:28, ``r0`` at 27:24), written later
+     - Coded bits of the tone (``x1`` at 33, ``x0`` at 32) and the section's
+       reliability (31:28), written later; 27:24 are 0
      - same
    * - 57:34
      - 0

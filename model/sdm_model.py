@@ -7,6 +7,8 @@ CODEWORD = 255
 METRIC_START = 2047
 METRIC_BITS = 12
 RELIABILITY_MAX = 15
+RELIABILITY_SHIFT = 3
+PRIOR_WEIGHT = 4
 
 OP_TABLE_POS = 1
 OP_TABLE_DATA = 2
@@ -59,7 +61,7 @@ def coset_metrics(i, q, bits, scale, prior=None):
         if prior is not None:
             h1, h0, r1, r0 = prior
             penalty = (r1 if (coset >> 1) != h1 else 0) + (r0 if (coset & 1) != h0 else 0)
-            metric = min(255, metric + 8 * penalty)
+            metric = min(255, metric + PRIOR_WEIGHT * penalty)
         metrics.append(metric)
     return metrics
 
@@ -144,7 +146,7 @@ SUBSET_CODED = [[pack_coded(*coded_bits(sub >> 2, (sub >> 1) & 1, sub & 1, u3)) 
                 for sub in range(8)]
 
 START_METRICS = [0] + [METRIC_START] * 15
-CLEAR_ENTRY = (0, (RELIABILITY_MAX,) * 4)
+CLEAR_ENTRY = (0, RELIABILITY_MAX)
 
 
 # Soft-output Viterbi stage
@@ -204,21 +206,17 @@ class SovaStage:
                 raise OverflowError('path metric exceeds 12 bits')
 
             pred_a, u1_a, u2_a = BRANCHES[target][survivor_k]
-            pred_b, u1_b, u2_b = BRANCHES[target][competitor_k]
+            pred_b = BRANCHES[target][competitor_k][0]
             sub_a = (u0 << 2) | (u1_a << 1) | u2_a
-            sub_b = (u0 << 2) | (u1_b << 1) | u2_b
             u3_a = best_u3[sub_a]
             new_metrics[target] = survivor_metric
             decisions[target] = (u1_a << 2) | (u2_a << 1) | u3_a
 
             delta = competitor_metric - survivor_metric
-            r_delta = min(RELIABILITY_MAX, delta >> 2)
-            r_parallel = min(RELIABILITY_MAX, parallel[sub_a] >> 2)
+            r_delta = min(RELIABILITY_MAX, delta >> RELIABILITY_SHIFT)
+            r_parallel = min(RELIABILITY_MAX, parallel[sub_a] >> RELIABILITY_SHIFT)
             coded_a = SUBSET_CODED[sub_a][u3_a]
-            coded_b = SUBSET_CODED[sub_b][best_u3[sub_b]]
-            differ = coded_a ^ coded_b
-            entry0 = (coded_a, tuple(min(r_parallel, r_delta) if (differ >> (3 - x)) & 1 else r_parallel
-                                     for x in range(4)))
+            entry0 = (coded_a, min(r_parallel, r_delta))
 
             register_a = self.registers[pred_a]
             if r_delta >= RELIABILITY_MAX:
@@ -227,12 +225,11 @@ class SovaStage:
             register_b = self.registers[pred_b]
             register = [entry0]
             for j in range(1, self.entries):
-                coded, rels = register_a[j - 1]
+                coded, rel = register_a[j - 1]
                 differ = coded ^ register_b[j - 1][0]
                 if differ:
-                    rels = tuple(min(r, r_delta) if (differ >> (3 - x)) & 1 else r
-                                 for x, r in enumerate(rels))
-                register.append((coded, rels))
+                    rel = min(rel, r_delta)
+                register.append((coded, rel))
             new_registers[target] = register
 
         # normalization
@@ -291,15 +288,15 @@ def traceback_symbol(decisions, bests):
 def merge(decoded, outputs):
     """Per-section stage result from traceback bits and register-exchange outputs."""
     results = []
-    for (u1, u2, u3, bits), (re_word, re_rels) in zip(decoded, outputs):
+    for (u1, u2, u3, bits), (re_word, re_rel) in zip(decoded, outputs):
         re_bits = unpack_coded(re_word)
-        rels = tuple(r if b == e else 0 for b, e, r in zip(bits, re_bits, re_rels))
+        rels = tuple(re_rel if b == e else 0 for b, e in zip(bits, re_bits))
         v1, v0, w1, w0 = bits
         rv1, rv0, rw1, rw0 = rels
         results.append({'u1': u1, 'u2': u2, 'u3': u3,
                         'v1': v1, 'v0': v0, 'w1': w1, 'w0': w0,
                         'rv1': rv1, 'rv0': rv0, 'rw1': rw1, 'rw0': rw0,
-                        're_bits': re_bits, 're_rels': re_rels})
+                        're_bits': re_bits, 're_rel': re_rel})
     return results
 
 

@@ -100,7 +100,7 @@ def check_metrics(i, q):
     # b = 4, s = 128: I parity 0 gives 128 (e -28), parity 1 gives -128 (e 228);
     # Q parity 0 gives -384 (e 84), parity 1 gives -128 (e -172).
     assert sdm.coset_metrics(i, q, 4, 512) == [61, 255, 255, 237]
-    assert sdm.coset_metrics(i, q, 4, 512, prior=(0, 1, 3, 2)) == [77, 255, 255, 255]
+    assert sdm.coset_metrics(i, q, 4, 512, prior=(0, 1, 3, 2)) == [69, 255, 255, 249]
 
 
 def test_coset_metrics_by_hand():

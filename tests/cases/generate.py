@@ -201,7 +201,7 @@ def case_noisy():
     rng = np.random.default_rng(1108)
     loadings = draw_loadings(rng, 512, 8)
     sigmas = noise(loadings, 0.52)
-    setup(t, 1, 16, 1, 6, 512)
+    setup(t, 1, 16, 1, 3, 512)
     t.table(loadings, scales(sigmas))
     for _ in range(6):
         t.symbol(loadings, sigmas)
