@@ -1,6 +1,6 @@
 // Hillerod-SDM: soft demapper and trellis and Reed-Solomon decoder of one MGfast line
 module hillerod_sdm #(
-  parameter int RELIABILITY_DEPTH = 24
+  parameter int RELIABILITY_DEPTH = 12
 ) (
   input  logic        clk_hi,
   input  logic        clk_sys,

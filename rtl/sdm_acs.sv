@@ -4,15 +4,16 @@
 // six pairwise differences PM(j) - PM(i) + M4(j) - M4(i), whose subset part
 // comes precomputed, so the comparison is one three-input adder deep. The
 // branch sums, needed only for the new metric, are formed in parallel and
-// picked one-hot, and the saturated gap of every pair is handed on for the
-// register exchange to pick the survivor-competitor pair one step later.
+// picked one-hot. The survivor-competitor pair comes out one-hot over the six
+// pairs, beside the saturated gap of every pair, and the register exchange
+// picks the pair's gap one step later, which keeps the pick off this cycle.
 module sdm_acs (
   input  logic [15:0][11:0]     path_metric,
   input  logic [7:0][8:0]       subset_metric,
   input  logic [1:0][5:0][9:0]  subset_difference,
   output logic [15:0][11:0]     new_metric,
   output logic [15:0][3:0]      survivor,
-  output logic [15:0][3:0]      competitor,
+  output logic [15:0][5:0]      top_pair,
   output logic [15:0][5:0][3:0] pair_gap
 );
 
@@ -27,18 +28,18 @@ module sdm_acs (
     return {target[2] ^ u2, target[1] ^ u1 ^ u2, target[0] ^ u0 ^ u2, u0};
   endfunction
 
-  // min(15, d >> 2), read as if d >= 0
+  // min(15, d >> 3), read as if d >= 0
   function automatic logic [3:0] saturated_up(input logic [12:0] difference);
-    return (difference[11:6] != '0 || difference[5:2] == 4'd15) ? 4'd15 : difference[5:2];
+    return (difference[11:7] != '0) ? 4'd15 : difference[6:3];
   endfunction
 
-  // min(15, -d >> 2), read as if d < 0, from ~d = -d - 1
+  // min(15, -d >> 3), read as if d < 0, from ~d = -d - 1
   function automatic logic [3:0] saturated_down(input logic [12:0] difference);
     logic [12:0] complement;
     complement = ~difference;
-    if (complement[11:6] != '0 || complement[5:2] == 4'd15)
+    if (complement[11:7] != '0 || complement[6:3] == 4'd15)
       return 4'd15;
-    return complement[5:2] + {3'd0, complement[1:0] == 2'd3};
+    return complement[6:3] + {3'd0, complement[2:0] == 3'd7};
   endfunction
 
   logic [15:0][3:0][11:0] candidate;
@@ -58,14 +59,11 @@ module sdm_acs (
   end
 
   // The survivor beats the other three. The survivor and the competitor are the
-  // pair that both beat the remaining two, and the competitor is the one of that
-  // pair that loses.
+  // pair that both beat the remaining two.
   always_comb begin
     for (int target = 0; target < 16; target++) begin
       logic [3:0][3:0] beats;
-      logic [5:0]      top;
       logic [3:0]      survivor_hot;
-      logic [3:0]      competitor_hot;
 
       for (int i = 0; i < 4; i++)
         beats[i][i] = 1'b1;
@@ -88,23 +86,15 @@ module sdm_acs (
         j = PAIR_SECOND[pair];
         k = PAIR_FIRST[5 - pair];
         l = PAIR_SECOND[5 - pair];
-        top[pair] = beats[i][k] && beats[i][l] && beats[j][k] && beats[j][l];
+        top_pair[target][pair] = beats[i][k] && beats[i][l] && beats[j][k] && beats[j][l];
       end
 
       selected_metric[target] = '0;
-      competitor_hot = '0;
       for (int i = 0; i < 4; i++) begin
         survivor_hot[i] = &beats[i];
         selected_metric[target] = selected_metric[target] | (candidate[target][i] & {12{survivor_hot[i]}});
       end
-      for (int pair = 0; pair < 6; pair++) begin
-        competitor_hot[PAIR_FIRST[pair]] = competitor_hot[PAIR_FIRST[pair]]
-                                         | (top[pair] && !beats[PAIR_FIRST[pair]][PAIR_SECOND[pair]]);
-        competitor_hot[PAIR_SECOND[pair]] = competitor_hot[PAIR_SECOND[pair]]
-                                          | (top[pair] && beats[PAIR_FIRST[pair]][PAIR_SECOND[pair]]);
-      end
       survivor[target] = survivor_hot;
-      competitor[target] = competitor_hot;
 
       // normalization
       new_metric[target] = {selected_metric[target][11] & !all_high, selected_metric[target][10:0]};

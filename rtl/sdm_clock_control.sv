@@ -157,8 +157,17 @@ module sdm_clock_control (
       switch_sys_edges <= switch_sys_edges + 4'd1;
   end
 
+  // The check starts once the core reset has been seen, because the flops
+  // start random in gate-level and random-start runs.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst && !test_mode && switch_timed && new_source_high)
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !rst && !test_mode && switch_timed && new_source_high)
       assert (switch_sys_edges < 4'd8)
         else $error("rate switch took %0d clk_sys edges", switch_sys_edges);
   end

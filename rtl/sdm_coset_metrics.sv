@@ -125,13 +125,13 @@ module sdm_coset_metrics #(
   for (genvar coset = 0; coset < 4; coset++) begin : g_product
     logic [LEVELS:0][ROWS-1:0][31:0] tree;
 
-    // The prior enters as 8 * prior * 2**16, which saturates exactly like
-    // min(255, min(255, product >> 16) + 8 * prior). The total stays below 2**32.
+    // The prior enters as 4 * prior * 2**16, which saturates exactly like
+    // min(255, min(255, product >> 16) + 4 * prior). The total stays below 2**32.
     logic [4:0] penalty;
 
     assign penalty = ((coset[1] != prior_pipe[2][9]) ? {1'b0, prior_pipe[2][7:4]} : 5'd0)
                    + ((coset[0] != prior_pipe[2][8]) ? {1'b0, prior_pipe[2][3:0]} : 5'd0);
-    assign tree[0][ROWS-1] = {8'd0, penalty, 19'd0};
+    assign tree[0][ROWS-1] = {9'd0, penalty, 18'd0};
 
     for (genvar row = 0; row < ROWS - 1; row++) begin : g_row
       assign tree[0][row] = scale_pipe[2][row] ? {15'd0, distance_q3[coset]} << row : 32'd0;

@@ -77,7 +77,8 @@ module sdm_demapper #(
   logic            stage1_valid;
   logic [6:0]      stage1_section;
   logic [3:0]      stage1_coded;
-  logic [3:0][3:0] stage1_reliability;
+  logic [3:0]      stage1_agree;
+  logic [3:0]      stage1_reliability;
 
   sdm_sova_stage #(
     .RELIABILITY_DEPTH(RELIABILITY_DEPTH),
@@ -96,6 +97,7 @@ module sdm_demapper #(
     .out_section       (stage1_section),
     .out_decision      (),
     .out_coded         (stage1_coded),
+    .out_agree         (stage1_agree),
     .out_reliability   (stage1_reliability),
     .out_first_payload (),
     .out_second_payload(),
@@ -117,33 +119,34 @@ module sdm_demapper #(
   logic [9:0]        window_prior;
 
   sdm_tone_window #(.DELAY(WINDOW_DELAY)) u_window (
-    .clk           (clk),
-    .rst           (rst),
-    .step          (step),
-    .count         (step_count),
-    .in_valid      (tone_valid),
-    .in_start      (tone_start),
-    .in_last       (tone_last),
-    .in_term       (tone_term),
-    .in_i          (tone_i),
-    .in_q          (tone_q),
-    .in_bits       (tone_bits),
-    .in_scale      (tone_scale),
-    .in_thresh     (tone_thresh),
-    .result_push   (stage1_valid),
-    .result_section(stage1_section),
-    .result        ({{stage1_coded[1:0], stage1_reliability[1], stage1_reliability[0]},
-                     {stage1_coded[3:2], stage1_reliability[3], stage1_reliability[2]}}),
-    .out_valid     (window_valid),
-    .out_start     (window_start),
-    .out_last      (window_last),
-    .out_term      (window_term),
-    .out_i         (window_i),
-    .out_q         (window_q),
-    .out_bits      (window_bits),
-    .out_scale     (window_scale),
-    .out_thresh    (window_thresh),
-    .out_prior     (window_prior)
+    .clk               (clk),
+    .rst               (rst),
+    .step              (step),
+    .count             (step_count),
+    .in_valid          (tone_valid),
+    .in_start          (tone_start),
+    .in_last           (tone_last),
+    .in_term           (tone_term),
+    .in_i              (tone_i),
+    .in_q              (tone_q),
+    .in_bits           (tone_bits),
+    .in_scale          (tone_scale),
+    .in_thresh         (tone_thresh),
+    .result_push       (stage1_valid),
+    .result_section    (stage1_section),
+    .result_coded      (stage1_coded),
+    .result_agree      (stage1_agree),
+    .result_reliability(stage1_reliability),
+    .out_valid         (window_valid),
+    .out_start         (window_start),
+    .out_last          (window_last),
+    .out_term          (window_term),
+    .out_i             (window_i),
+    .out_q             (window_q),
+    .out_bits          (window_bits),
+    .out_scale         (window_scale),
+    .out_thresh        (window_thresh),
+    .out_prior         (window_prior)
   );
 
   // stage-2 metrics, the tone word riding along for the survivor memory
@@ -173,7 +176,8 @@ module sdm_demapper #(
   logic                     stage2_valid;
   logic [2:0]               stage2_decision;
   logic [3:0]               stage2_coded;
-  logic [3:0][3:0]          stage2_reliability;
+  logic [3:0]               stage2_agree;
+  logic [3:0]               stage2_reliability;
   logic [PAYLOAD_WIDTH-1:0] stage2_first_tone;
   logic [PAYLOAD_WIDTH-1:0] stage2_second_tone;
   logic                     stage2_last;
@@ -197,6 +201,7 @@ module sdm_demapper #(
     .out_section       (),
     .out_decision      (stage2_decision),
     .out_coded         (stage2_coded),
+    .out_agree         (stage2_agree),
     .out_reliability   (stage2_reliability),
     .out_first_payload (stage2_first_tone),
     .out_second_payload(stage2_second_tone),
@@ -218,6 +223,7 @@ module sdm_demapper #(
     .in_valid       (stage2_valid),
     .in_decision    (stage2_decision),
     .in_coded       (stage2_coded),
+    .in_agree       (stage2_agree),
     .in_reliability (stage2_reliability),
     .in_first_tone  (stage2_first_tone),
     .in_second_tone (stage2_second_tone),
@@ -252,8 +258,14 @@ module sdm_demapper #(
   );
 
 `ifndef SYNTHESIS
+  // Checks start once the core reset has been seen, because the registers
+  // they read hold anything before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && step)
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && step)
       assert (tone_half == step_count[0])
         else $error("tone_half %0d out of step with the window address %0d", tone_half, step_count);
   end

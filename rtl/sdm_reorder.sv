@@ -123,12 +123,16 @@ module sdm_reorder #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the core reset has been seen, because the registers
+  // they read hold anything before it.
+  bit   reset_seen = 1'b0;
   logic sec_valid_previous;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      reset_seen <= 1'b1;
       sec_valid_previous <= 1'b0;
-    else if (step) begin
+    end else if (reset_seen && step) begin
       sec_valid_previous <= sec_valid;
       assert (!(sec_valid && sec_valid_previous))
         else $error("sections presented in two consecutive steps");

@@ -7,7 +7,8 @@ module sdm_slicer (
   input  logic            in_valid,
   input  logic [2:0]      in_decision,
   input  logic [3:0]      in_coded,
-  input  logic [3:0][3:0] in_reliability,
+  input  logic [3:0]      in_agree,
+  input  logic [3:0]      in_reliability,
   input  logic [28:0]     in_first_tone,
   input  logic [28:0]     in_second_tone,
   input  logic            in_last,
@@ -55,13 +56,11 @@ module sdm_slicer (
   end
 
   // erasure when any merged reliability is below the threshold
+  // A coded bit on which the two decisions disagree has reliability 0, which is
+  // below every threshold but 0, so one comparison covers all four bits.
   logic unreliable;
 
-  always_comb begin
-    unreliable = 1'b0;
-    for (int x = 0; x < 4; x++)
-      unreliable = unreliable | (in_reliability[x] < in_first_tone[27:24]);
-  end
+  assign unreliable = (in_reliability < in_first_tone[27:24]) || (!(&in_agree) && in_first_tone[27:24] != 4'd0);
 
   // record: unreliable 33, last 32, term 31, u1 u2 u3 30:28, bits 27:20, uncoded 19:0
   always_ff @(posedge clk) begin

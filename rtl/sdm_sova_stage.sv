@@ -33,7 +33,8 @@ module sdm_sova_stage #(
   output logic [6:0]               out_section,
   output logic [2:0]               out_decision,
   output logic [3:0]               out_coded,
-  output logic [3:0][3:0]          out_reliability,
+  output logic [3:0]               out_agree,
+  output logic [3:0]               out_reliability,
   output logic [PAYLOAD_WIDTH-1:0] out_first_payload,
   output logic [PAYLOAD_WIDTH-1:0] out_second_payload,
   output logic                     out_last,
@@ -195,10 +196,10 @@ module sdm_sova_stage #(
   logic [15:0][11:0]     path_metric;
   logic [15:0][11:0]     new_metric;
   logic [15:0][3:0]      survivor;
-  logic [15:0][3:0]      competitor;
+  logic [15:0][5:0]      top_pair;
   logic [15:0][5:0][3:0] pair_gap;
   logic [15:0][3:0]      survivor_q;
-  logic [15:0][3:0]      competitor_q;
+  logic [15:0][5:0]      top_pair_q;
   logic [15:0][5:0][3:0] pair_gap_q;
   section_t              acs_section;
   logic                  metric_load;
@@ -210,7 +211,7 @@ module sdm_sova_stage #(
     .subset_difference(subset_difference_q),
     .new_metric       (new_metric),
     .survivor         (survivor),
-    .competitor       (competitor),
+    .top_pair         (top_pair),
     .pair_gap         (pair_gap)
   );
 
@@ -225,8 +226,8 @@ module sdm_sova_stage #(
   end
 
   // A drain section sets the start metrics. Its register exchange is carried
-  // out with the branch from state 0 into states 0, 2, 5 and 7 as both survivor
-  // and competitor, which shifts state 0 into them exactly. The other states
+  // out with the branch from state 0 into states 0, 2, 5 and 7 as survivor and
+  // no competitor, which shifts state 0 into them exactly. The other states
   // keep a stale register instead of state 0's, which is never seen: a drain
   // section is always followed by a symbol start, where they carry metrics of
   // at least 2047 against at most 1020 through state 0 and cannot survive two
@@ -236,14 +237,13 @@ module sdm_sova_stage #(
       for (int state = 0; state < 16; state++) begin
         if (subset_pair.valid) begin
           survivor_q[state] <= survivor[state];
-          competitor_q[state] <= competitor[state];
-          pair_gap_q[state] <= pair_gap[state];
+          top_pair_q[state] <= top_pair[state];
         end else begin
           survivor_q[state] <= 4'd1 << {state[1] ^ state[0], state[0]};
-          competitor_q[state] <= 4'd1 << {state[1] ^ state[0], state[0]};
-          pair_gap_q[state] <= {6{4'd15}};
+          top_pair_q[state] <= '0;
         end
       end
+      pair_gap_q <= pair_gap;
       acs_section.section <= subset_pair.section;
       acs_section.regular <= regular;
       acs_section.final_request <= subset_pair.last;
@@ -259,17 +259,17 @@ module sdm_sova_stage #(
   end
 
   // register exchange, step n+3
-  logic [3:0]      best_state;
-  logic [15:0]     best_hot;
-  logic [3:0]      oldest_coded;
-  logic [3:0][3:0] oldest_reliability;
+  logic [3:0]  best_state;
+  logic [15:0] best_hot;
+  logic [3:0]  oldest_coded;
+  logic [3:0]  oldest_reliability;
 
   sdm_reliability_registers #(.ENTRIES(ENTRIES)) u_reliability (
     .clk                 (clk),
     .update              (first_step),
     .invalid             (!acs_section.valid),
     .survivor            (survivor_q),
-    .competitor          (competitor_q),
+    .top_pair            (top_pair_q),
     .pair_gap            (pair_gap_q),
     .uncoded_bit         (uncoded_bit_q),
     .parallel_reliability(parallel_reliability_q),
@@ -293,7 +293,7 @@ module sdm_sova_stage #(
       beats[i][i] = 1'b1;
       for (int j = i + 1; j < 4; j++) begin
         beats[i][j] = metric[i] <= metric[j];
-        beats[j][i] = metric[j] < metric[i];
+        beats[j][i] = !beats[i][j];
       end
     end
     for (int i = 0; i < 4; i++)
@@ -358,12 +358,12 @@ module sdm_sova_stage #(
   end
 
   // reliability output in n+5, for the section ENTRIES-1 back
-  logic [3:0]      output_coded;
-  logic [3:0][3:0] output_reliability;
-  logic [6:0]      output_section;
-  logic            final_waiting;
-  logic [6:0]      final_section;
-  logic [4:0]      final_count;
+  logic [3:0] output_coded;
+  logic [3:0] output_reliability;
+  logic [6:0] output_section;
+  logic       final_waiting;
+  logic [6:0] final_section;
+  logic [4:0] final_count;
 
   always_ff @(posedge clk) begin
     if (first_step) begin
@@ -433,8 +433,8 @@ module sdm_sova_stage #(
       write_mask = '1;
     end else begin
       write_address = output_section[5:0];
-      first_write_data = {30'd0, output_coded[3:2], output_reliability[3], output_reliability[2], 24'd0};
-      second_write_data = {30'd0, output_coded[1:0], output_reliability[1], output_reliability[0], 24'd0};
+      first_write_data = {30'd0, output_coded[3:2], output_reliability, 28'd0};
+      second_write_data = {30'd0, output_coded[1:0], output_reliability, 28'd0};
       write_mask = {30'd0, 10'h3FF, 24'd0};
     end
   end
@@ -484,6 +484,7 @@ module sdm_sova_stage #(
     .out_section        (out_section),
     .out_decision       (out_decision),
     .out_coded          (out_coded),
+    .out_agree          (out_agree),
     .out_reliability    (out_reliability),
     .out_first_payload  (out_first_payload),
     .out_second_payload (out_second_payload),

@@ -144,8 +144,17 @@ module sdm_step_control #(
 
   assign arrival = arrival_ring[8'(step_count - 8'(WINDOW_STEPS))];
 
+  // The check starts once the core reset has been seen, because the flops
+  // start random in gate-level and random-start runs.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && step && ring_filled && arrival[16])
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && step && ring_filled && arrival[16])
       assert (budget_cycles - arrival[15:0] <= 16'd256)
         else $error("tone reached stage 2 %0d cycles after its FIFO read", budget_cycles - arrival[15:0]);
   end

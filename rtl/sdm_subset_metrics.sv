@@ -16,21 +16,21 @@ module sdm_subset_metrics (
     for (int subset = 0; subset < 8; subset++) begin
       logic signed [9:0] difference;
       logic [9:0] magnitude;
-      logic [3:0] quarter;
+      logic [3:0] eighth;
 
       difference = $signed({1'b0, branch_metric[subset][1]}) - $signed({1'b0, branch_metric[subset][0]});
       uncoded_bit[subset] = difference[9];
       subset_metric[subset] = difference[9] ? branch_metric[subset][1] : branch_metric[subset][0];
 
-      // min(15, |difference| >> 2), with ~d = -d - 1 for a negative d
+      // min(15, |difference| >> 3), with ~d = -d - 1 for a negative d
       magnitude = difference[9] ? ~difference : difference;
-      quarter = magnitude[5:2];
-      if (magnitude[8:6] != '0)
+      eighth = magnitude[6:3];
+      if (magnitude[8:7] != '0)
         parallel_reliability[subset] = 4'd15;
-      else if (difference[9] && quarter != 4'd15 && magnitude[1:0] == 2'd3)
-        parallel_reliability[subset] = quarter + 4'd1;
+      else if (difference[9] && eighth != 4'd15 && magnitude[2:0] == 3'd7)
+        parallel_reliability[subset] = eighth + 4'd1;
       else
-        parallel_reliability[subset] = quarter;
+        parallel_reliability[subset] = eighth;
     end
   end
 

@@ -2,11 +2,12 @@
 //
 // Every step writes the incoming tone into macro (count mod 2) and reads, from
 // the same macro, the tone written DELAY steps before, which reaches stage 2 two
-// steps later from the macro's holding register. Stage-1 results wait in one
-// queue per macro and are written into their tone's entry, with the write mask,
-// in a step in which the macro's write port is free. The result writes use
-// every free port under sustained traffic, so a burst of tracebacks leaves a
-// backlog of up to 23 results per macro.
+// steps later from the macro's holding register. Stage-1 results of a section
+// wait in one queue with a read pointer per macro, and each tone's result is
+// written into its entry, with the write mask, in a step in which its macro's
+// write port is free. The result writes use every free port under sustained
+// traffic, so a burst of tracebacks leaves a backlog of up to 23 results per
+// macro.
 module sdm_tone_window #(
   parameter int DELAY = 160,
   parameter int RESULT_DEPTH = 32
@@ -27,10 +28,13 @@ module sdm_tone_window #(
   input  logic [14:0]       in_scale,
   input  logic [3:0]        in_thresh,
 
-  // stage-1 results of a section: {h1, h0, r1, r0} per tone
+  // stage-1 result of a section: coded bits (v1, v0, w1, w0), where they agree
+  // with the register exchange, and the section's reliability
   input  logic              result_push,
   input  logic [6:0]        result_section,
-  input  logic [1:0][9:0]   result,
+  input  logic [3:0]        result_coded,
+  input  logic [3:0]        result_agree,
+  input  logic [3:0]        result_reliability,
 
   // tone for stage 2, written DELAY + 2 steps ago
   output logic              out_valid,
@@ -54,14 +58,15 @@ module sdm_tone_window #(
   assign tone_word = {7'd0, 10'd0, in_valid, in_start, in_last, in_term, in_thresh, in_scale, in_bits,
                       in_q, in_i};
 
-  // result queues, one per macro
-  logic [1:0][RESULT_DEPTH-1:0][16:0] queue;
-  logic [1:0][RESULT_DEPTH-1:0]       slot_write;
-  logic [1:0][16:0]                   waiting;
-  logic [1:0][POINTER_WIDTH-1:0]      head;
-  logic [1:0][POINTER_WIDTH-1:0]      tail;
-  logic [1:0][POINTER_WIDTH:0]        queued;
-  logic [1:0]                         pop;
+  // result queue: entry {section, coded, agree, reliability}, one head per macro
+  logic [RESULT_DEPTH-1:0][18:0] queue;
+  logic [RESULT_DEPTH-1:0]       slot_write;
+  logic [1:0][18:0]              head_entry;
+  logic [1:0][16:0]              waiting;
+  logic [1:0][POINTER_WIDTH-1:0] head;
+  logic [POINTER_WIDTH-1:0]      tail;
+  logic [1:0][POINTER_WIDTH:0]   queued;
+  logic [1:0]                    pop;
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++)
@@ -74,9 +79,9 @@ module sdm_tone_window #(
       tail <= '0;
       queued <= '0;
     end else if (step) begin
+      if (result_push)
+        tail <= tail + 1'b1;
       for (int macro = 0; macro < 2; macro++) begin
-        if (result_push)
-          tail[macro] <= tail[macro] + 1'b1;
         if (pop[macro])
           head[macro] <= head[macro] + 1'b1;
         queued[macro] <= queued[macro] + (POINTER_WIDTH+1)'(result_push) - (POINTER_WIDTH+1)'(pop[macro]);
@@ -86,20 +91,29 @@ module sdm_tone_window #(
 
   // one-hot slots, each its own gated group
   always_comb begin
-    for (int macro = 0; macro < 2; macro++) begin
-      waiting[macro] = '0;
-      for (int slot = 0; slot < RESULT_DEPTH; slot++) begin
-        slot_write[macro][slot] = step && result_push && tail[macro] == POINTER_WIDTH'(slot);
-        waiting[macro] = waiting[macro] | (queue[macro][slot] & {17{head[macro] == POINTER_WIDTH'(slot)}});
-      end
-    end
+    for (int slot = 0; slot < RESULT_DEPTH; slot++)
+      slot_write[slot] = step && result_push && tail == POINTER_WIDTH'(slot);
   end
 
   always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 2; macro++)
+    for (int slot = 0; slot < RESULT_DEPTH; slot++)
+      if (slot_write[slot])
+        queue[slot] <= {result_section, result_coded, result_agree, result_reliability};
+  end
+
+  // window result of the tone, {h1, h0, r1, r0}: macro 0 takes (v1, v0), macro 1 (w1, w0)
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      logic [1:0] coded;
+      logic [1:0] agree;
+      head_entry[macro] = '0;
       for (int slot = 0; slot < RESULT_DEPTH; slot++)
-        if (slot_write[macro][slot])
-          queue[macro][slot] <= {result_section, result[macro]};
+        head_entry[macro] = head_entry[macro] | (queue[slot] & {19{head[macro] == POINTER_WIDTH'(slot)}});
+      coded = macro[0] ? head_entry[macro][9:8] : head_entry[macro][11:10];
+      agree = macro[0] ? head_entry[macro][5:4] : head_entry[macro][7:6];
+      waiting[macro] = {head_entry[macro][18:12], coded,
+                        head_entry[macro][3:0] & {4{agree[1]}}, head_entry[macro][3:0] & {4{agree[0]}}};
+    end
   end
 
   // macros
@@ -185,8 +199,14 @@ module sdm_tone_window #(
   assign out_prior = word[56:47];
 
 `ifndef SYNTHESIS
+  // Checks start once the core reset has been seen, because the registers
+  // they read hold anything before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && step) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && step) begin
       for (int macro = 0; macro < 2; macro++) begin
         if (read_enable[macro])
           assert (!write_enable[macro] || write_address[macro] != read_count[7:1])
@@ -196,10 +216,10 @@ module sdm_tone_window #(
         for (int slot = 0; slot < RESULT_DEPTH; slot++) begin
           if (32'(POINTER_WIDTH'(slot - 32'(head[macro]))) < 32'(queued[macro])) begin
             logic [7:0] age;
-            age = count - {queue[macro][slot][16:10], macro[0]};
+            age = count - {queue[slot][18:12], macro[0]};
             assert (age < 8'(DELAY))
               else $error("stage-1 result of window entry %0d is %0d steps old, read at %0d",
-                          {queue[macro][slot][16:10], macro[0]}, age, DELAY);
+                          {queue[slot][18:12], macro[0]}, age, DELAY);
           end
         end
       end

@@ -36,7 +36,8 @@ module sdm_traceback #(
   output logic [6:0]               out_section,
   output logic [2:0]               out_decision,
   output logic [3:0]               out_coded,
-  output logic [3:0][3:0]          out_reliability,
+  output logic [3:0]               out_agree,
+  output logic [3:0]               out_reliability,
   output logic [PAYLOAD_WIDTH-1:0] out_first_payload,
   output logic [PAYLOAD_WIDTH-1:0] out_second_payload,
   output logic                     out_last,
@@ -205,7 +206,6 @@ module sdm_traceback #(
   logic       u0, u1, u2, u3;
   logic [3:0] coded;
   logic [3:0] stored_coded;
-  logic [3:0][3:0] stored_reliability;
 
   always_comb begin
     walk_state = flight_q2.first ? flight_q2.state : state;
@@ -220,7 +220,6 @@ module sdm_traceback #(
     u3 = decision[0];
     coded = {u1 ^ u3, u3, u0 ^ u1 ^ u2 ^ u3, u2 ^ u3};
     stored_coded = {first_data[33:32], second_data[33:32]};
-    stored_reliability = {first_data[31:24], second_data[31:24]};
   end
 
   always_ff @(posedge clk) begin
@@ -229,6 +228,7 @@ module sdm_traceback #(
   end
 
   // merge with the register-exchange output written into the words
+  // Both words of a section carry its reliability, and the first one's is used.
   always_ff @(posedge clk) begin
     if (rst)
       out_valid <= 1'b0;
@@ -241,8 +241,8 @@ module sdm_traceback #(
       out_section <= flight_q2.section;
       out_decision <= decision;
       out_coded <= coded;
-      for (int x = 0; x < 4; x++)
-        out_reliability[x] <= (coded[x] == stored_coded[x]) ? stored_reliability[x] : 4'd0;
+      out_agree <= ~(coded ^ stored_coded);
+      out_reliability <= first_data[31:28];
       out_first_payload <= first_data[34 +: PAYLOAD_WIDTH];
       out_second_payload <= second_data[34 +: PAYLOAD_WIDTH];
       out_last <= flight_q2.last;
@@ -252,8 +252,14 @@ module sdm_traceback #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the core reset has been seen, because the registers
+  // they read hold anything before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && step) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && step) begin
       assert (32'(queued) + 32'(push) - 32'(pop) <= QUEUE_DEPTH)
         else $error("traceback request queue overflow");
     end
