@@ -165,9 +165,13 @@ module sdm_deinterleaver (
   end
 
   always_ff @(posedge clk) begin
+    // Slots are selected by constant offsets to avoid a variable part-select
+    // on the left, which Yosys turns into a shift that Verilator reads as zero.
     for (int i = 0; i < 2; i++) begin
-      if (present[i] && slot[i] != 2'd3) begin
-        gather[pair[i]][9*slot[i] +: 9] <= in_cell[i];
+      for (int s = 0; s < 3; s++) begin
+        if (present[i] && slot[i] == 2'(s)) begin
+          gather[pair[i]][9*s +: 9] <= in_cell[i];
+        end
       end
     end
   end

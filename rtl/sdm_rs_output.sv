@@ -164,7 +164,13 @@ module sdm_rs_output (
       beat <= 6'd0;
       mask <= 32'd0;
     end else if (match) begin
-      mask[8*head_position[1:0] +: 8] <= mask[8*head_position[1:0] +: 8] ^ head_value;
+      // Lanes use constant offsets because a variable part-select on the
+      // left is read back by Yosys as a shift that Verilator zeroes.
+      for (int l = 0; l < 4; l++) begin
+        if (head_position[1:0] == 2'(l)) begin
+          mask[8*l +: 8] <= mask[8*l +: 8] ^ head_value;
+        end
+      end
       remaining <= remaining - 5'd1;
     end else if (emit) begin
       mask <= 32'd0;
