@@ -420,7 +420,7 @@ module hillerod_sdm_tb;
     since_fe = fe_edges + 1 - fe_reset_start_fe;
     after_fe = fe_edges + 1 - fe_reset_end_fe;
     since_core = fe_edges + 1 - core_reset_start_fe;
-    if ((!rst_fe_n && since_fe >= 4) || (rst_fe_n && after_fe <= 2) || (!rst_core_n && since_core >= 4)) begin
+    if ((!rst_fe_n && since_fe >= 3) || (rst_fe_n && after_fe <= 2) || (!rst_core_n && since_core >= 3)) begin
       if (feq_ready !== 1'b0)
         fail($sformatf("feq_ready is %b at clk_fe edge %0d after rst_fe_n and %0d after rst_core_n was asserted (%0d after rst_fe_n released)",
                        feq_ready, since_fe, since_core, after_fe));
@@ -569,7 +569,7 @@ module hillerod_sdm_tb;
     end
 
     // output side in reset
-    if (((core_in && since_core >= 4) || (sys_in && since_sys >= 4)) && dfr_valid !== 1'b0)
+    if (((core_in && since_core >= 3) || (sys_in && since_sys >= 3)) && dfr_valid !== 1'b0)
       fail($sformatf("dfr_valid is %b at clk_sys edge %0d after rst_core_n and %0d after rst_sys_n was asserted",
                      dfr_valid, since_core, since_sys));
 
@@ -955,6 +955,7 @@ module hillerod_sdm_tb;
       end
       "late_rd": stall_pct = 20;
       "settings": begin
+        tail_case = "erasures";
         gap_pct = 20;
         stall_pct = 20;
       end
@@ -1034,7 +1035,14 @@ module hillerod_sdm_tb;
         scan_excursion();
         run_stream(0);
       end
-      default: run_stream(0);
+      default: begin
+        run_stream(0);
+        if (case_name[1] != "") begin
+          core_reset(1'b0, 1'b0, 1);
+          wait_fed();
+          drain_segment();
+        end
+      end
     endcase
 
     case (test_name)

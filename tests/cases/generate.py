@@ -219,6 +219,20 @@ def case_reset_tail():
     return t
 
 
+def case_erasures():
+    # The second codeword is corrected with exactly R erased bytes, so one more
+    # erasure, from a stage-1 reliability one step off, makes it uncorrectable.
+    t = tx.Transmitter(seed=201, parity=8, depth=1)
+    rng = np.random.default_rng(1201)
+    loadings = draw_loadings(rng, 256, 9)
+    sigmas = noise(loadings, 0.53)
+    setup(t, 0, 8, 1, 3, 256)
+    t.table(loadings, scales(sigmas))
+    for _ in range(3):
+        t.symbol(loadings, noise(loadings, 0.53))
+    return t
+
+
 def case_r_zero():
     t = tx.Transmitter(seed=110, parity=0, depth=1)
     rng = np.random.default_rng(1110)
@@ -259,6 +273,7 @@ def figures(t, stream, result):
               'with_errors': sum(any(not f for f in flags_at(result, k, c)) for k, c in enumerate(codewords)),
               'with_erasures': sum(c['status'] == 'corrected' and c['erasures'] > 0 for c in codewords),
               'uncorr': sum(c['uncorr'] for c in codewords),
+              'at_limit': sum(c['status'] == 'corrected' and c['erasures'] == stream.parity for c in codewords),
               'erased': sum(f for _, f in result['packed']),
               'saturated': metrics.count(255) / len(metrics), 'zero': metrics.count(0) / len(metrics)}
     figure.update(coset_errors(t, result, stream.symbols))
@@ -323,6 +338,7 @@ CASES = [
     ('noisy', case_noisy,
      lambda f: f['uncorr'] > 0 and f['with_errors'] > 0 and f['with_erasures'] > 0),
     ('reset_tail', case_reset_tail, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
+    ('erasures', case_erasures, lambda f: f['at_limit'] > 0 and f['cfg_err'] == 0),
     ('r_zero', case_r_zero, lambda f: f['uncorr'] == 0 and f['out'] > 0),
 ]
 
