@@ -28,23 +28,25 @@ First review
      - high
      - The four mux chain flops are non-scan flops with an asynchronous reset
        from ``rst_core_n`` that selects clk_sys; a stopped clk_hi rests low.
-     - Bench run ``clkhi_stopped``; the four-state Icarus start with clk_hi
-       stopped.
+     - Bench run ``clkhi_stopped``. The four-state Icarus start with clk_hi
+       stopped is not yet in the repository.
    * - R2
      - After reset, stage 2 reads window entries never written and the packer
        emits bytes from random loadings.
      - high
      - Every tone carries a valid bit, cleared by reset; invalid tones
        produce no section record and no byte.
-     - Gate-level runs of every bench run from random and all-ones starts,
-       compared from the first output beat.
+     - Bench runs from reset, compared from the first output beat; sign-off's
+       gate-level runs from random and all-ones starts (not run yet: no final
+       netlist).
    * - R3
      - First traffic at the largest D reads delay-line cells never written,
        so syndromes and ``dfr_uncorr`` become unknown.
      - high
      - A read of a cell never written since the core reset gives a zero byte
        marked erased; the model does the same.
-     - Bench run ``max_depth`` (D = 128 from reset), gate-level runs.
+     - Bench run ``max_depth`` (D = 128 from reset); gate-level runs not run
+       yet.
    * - R4
      - A change of R or D with data in flight frames old codewords with the
        new settings.
@@ -172,3 +174,44 @@ Second review
      - ``L1`` = 160 steps (blocks of 12 sections), so 166 steps take at most
        211 cycles at the profile's rate.
      - The step-control assertion in the ``lo_gaps`` run.
+
+Findings of the design work
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The register exchange with four reliabilities an entry took 104,000
+       cells in two stages at depth 24, and the first synthesis 221,400 cells.
+     - high
+     - One reliability per section; ``RELIABILITY_DEPTH`` 12, the value
+       nearest the planned size; 112,544 cells.
+     - Runs R01 and R02.
+   * - D2
+     - A 2-entry traceback queue and a double-buffered reorder of two halves
+       overflow when 8-tone symbols follow a final traceback of 23 sections.
+     - high
+     - Queue of ``(RELIABILITY_DEPTH + 30) / 8`` entries and a 48-section
+       reorder ring.
+     - Assertions in the demapper; unit bench ``tests/unit/demapper``.
+   * - D3
+     - A variable part-select on the left of an assignment is read by Yosys as
+       a shift from a negative index, so the netlist-side reading zeroed two
+       deinterleaver slots.
+     - high
+     - Writes at constant offsets in a loop.
+     - ``signoff --only mutants`` baseline, all runs pass.
+   * - D4
+     - Assertions fired before reset in random-start runs, where the reset
+       synchronizer itself starts random.
+     - low
+     - Checks start once the core reset has been seen.
+     - Random-start builds of the bench (330 runs without a firing).
+

@@ -318,7 +318,9 @@ Where requests meet
      - The read of the step wins; a word write waits in a 2-word buffer,
        and a read of a waiting word is served from the buffer.
    * - RS codeword buffers
-     - A word write waits in a holding register while a read uses the macro.
+     - A read always wins its macro; a finished word waits in a 2-word write
+       buffer, since two words can finish in consecutive cycles at the end of
+       a codeword.
    * - Input FIFO
      - ``feq_ready`` is low when the FIFO is full; the parser reads only when
        it is not empty.

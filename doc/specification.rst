@@ -20,8 +20,9 @@ Data flow
 =========
 
 Every unit from the parser to the bit packer advances by one *step* per tone.
-A step is a core cycle in which no clock switch is in progress, the RS decoder
-can take two more bytes, and either a tone is ready at the parser or the last
+A step is a core cycle in which no clock switch is in progress, the back end
+has room for the bytes of every step already decided (up to five steps, ten
+bytes, are in flight between the decision and the RS decoder), and either a tone is ready at the parser or the last
 symbol has ended and its tones are still inside the two stages (a *drain
 step*, which carries an invalid tone). In a cycle without a step no datapath
 register changes. The step enable is registered and drives the clock gates of
@@ -262,7 +263,12 @@ near the 20,000 cells of the plan: with four reliabilities an entry they
 took 104,000 cells at a depth of 24.
 
 In an invalid section every state takes the register of state 0 shifted by
-one, with entry 0 all zero bits and reliability 15. After each section the
+one, with entry 0 all zero bits and reliability 15. The RTL shifts only
+states 0, 2, 5 and 7, which state 0 reaches in one section, and leaves the
+other twelve registers as they are. That gives the same bytes, because an
+invalid section is always followed by a symbol start, where those twelve
+states carry metrics of 2047 or more against at most 1,020 for every path
+through state 0, and saves about 3,000 multiplexers a stage. After each section the
 register's oldest entry (``P-1``) of the *best* state (smallest new metric,
 lowest state number on ties, state 0 in an invalid section) is the
 reliability output for the section ``P-1`` sections back.
@@ -291,8 +297,11 @@ The traceback engine reads one section (one word of each macro) per step, so
 a regular traceback takes 24 steps and they come every 24 steps. The final
 traceback waits until the engine is free and until the reliability output of
 the symbol's last section has been written (``P - 1`` sections after the
-symbol ends), and reads at most 23 sections. A 2-entry request queue holds
-tracebacks that wait.
+symbol ends), and reads at most 23 sections. A request queue of
+``(RELIABILITY_DEPTH + 30) / 8`` entries holds tracebacks that wait. Two
+entries, as first planned, overflowed when 8-tone symbols followed a final
+traceback of 23 sections; the deepest queue seen in the unit bench was 4, 5
+and 6 at depths 12, 24 and 32, and an assertion guards the size.
 
 Merge of decisions and reliabilities
 ------------------------------------
@@ -348,11 +357,14 @@ Stage latencies
 A regular traceback finishes with the first tone of its block ``6B = 72``
 steps after that tone entered the stage. The final traceback reaches its
 oldest tone at most ``3*(2B - 1) + 2*(P - 1) + 6`` steps after it entered,
-plus the pipeline, which gives at most 104 steps at ``P = 16``, and a delay of
-at most 6 steps that the final traceback can pass to the next symbol's first
-regular one. With the window writes of the stage-1 result, which wait up to
-12 steps for a free write port, every stage-1 result is in the window within
-150 steps. We therefore set ``L1 = 160``: stage 2 reads tone ``t`` from the
+plus the pipeline, which is 105 steps at ``P = 16``, and it can pass a delay
+of a few steps to the next symbol's first regular traceback. The stage-1
+results then wait for a free write port of their window macro in one queue of
+32 results with a read pointer per macro; under sustained load a burst leaves
+up to 23 results per macro waiting. The unit bench measured every stage-1
+result in the window at most 119, 129 and 137 steps after its tone at depths
+12, 24 and 32, and an assertion checks each one against its read. We
+therefore set ``L1 = 160``: stage 2 reads tone ``t`` from the
 window in the step that writes tone ``t + 160``, and the 96 entries in between
 are never read and written at one address in one step.
 
@@ -368,8 +380,13 @@ the decided coset with the nearest-point rule above. A section record is then
 ``u1, u2, u3``, the two tones' uncoded bits and loadings, ``term``, ``last``
 and an ``unreliable`` flag, which is set when the smallest of the section's
 four merged reliabilities is below the tone's ``thresh``. Blocks leave the
-traceback newest first, so a reorder buffer of two halves of 24 sections
-hands them to the packer oldest first, at most one section every two steps.
+traceback newest first, so a reorder ring of 48 sections, in which each
+traceback reserves its group, hands them to the packer oldest first, at most
+one section every two steps. A strict double buffer of two halves of 24
+overflowed when a final traceback of 23 sections was followed by regular
+ones; the ring was seen to hold at most 34 sections. Stage 2 delivers the
+last record of a symbol at most 257, 269 and 277 steps after the symbol's
+last tone at depths 12, 24 and 32, inside the 320 drain steps.
 
 Bit packer
 ==========
@@ -440,6 +457,19 @@ Decoding, with ``e`` erased bytes:
 ``R = 0`` passes every codeword unchanged. Erasure flags are used only for
 the locator; a located erased byte is corrected, and every other erased byte
 leaves as received.
+
+The decoder is a pipeline of four codeword stages: input with syndromes (two
+bytes a cycle), the key equation (Berlekamp-Massey on eight shared GF
+multipliers, five cycles an iteration, at most 114 cycles), the Chien search
+(three positions a cycle, roots handed one at a time to Forney) and the
+output, which applies up to 16 corrections from a list as the beats are read.
+Each stage takes at most 127 cycles, so codewords at two bytes a cycle pass
+back to back. The two codeword macros hold eight slots of 64 words; slot
+``n`` starts at address ``32*n`` and word ``w`` is in macro ``w mod 2`` (the
+other macro for odd slots when the beat count is odd), so the beat reads
+alternate between the macros. At most 16 erasure locations are kept; a
+codeword with more is uncorrectable unless its syndromes are all zero, as the
+steps above say.
 
 Output format
 =============
@@ -602,27 +632,43 @@ FUNC_LO at 393 M tones/s.
 Size
 ====
 
+The plan estimated 50,000 cells. The synthesized design is larger, because a
+16-state add-compare-select that closes in one cycle needs 64 twelve-bit and
+96 three-input thirteen-bit adders per stage, and the register exchange keeps
+16 registers of ``P`` entries per stage. Measured with the project's
+synthesis (ASAP7 cells, hierarchy kept for the unit figures):
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
-   * - Input FIFO, parser, tables, mode and clock control
-     - 4,000
-   * - Metrics, two stages
-     - 8,000
-   * - Add-compare-select and traceback, two stages
-     - 7,000
-   * - Reliability registers, two stages, depth 24
-     - 20,000
-   * - Slicer, reorder, packer, erasures, deinterleaver
-     - 5,000
-   * - RS decoder
-     - 6,000
-   * - Output FIFO and link
-     - 1,500
-   * - Total
-     - 51,500
+     - Cells, depth 12
+     - Cells, depth 24
+   * - Register exchange, per stage
+     - 6,548
+     - 12,866
+   * - Add-compare-select, per stage
+     - 17,526
+     - 17,526
+   * - Rest of a SOVA stage (subset metrics, traceback, captures)
+     - about 8,700
+     - about 8,700
+   * - Coset metrics with axis points, per stage
+     - about 9,400
+     - about 9,400
+   * - Tone window, stage-2 slicer, reorder ring
+     - about 7,800
+     - about 7,800
+   * - Demapper, flattened
+     - 96,380
+     - 111,247
+   * - Packer, deinterleaver, RS decoder
+     - about 22,500
+     - about 22,500
+   * - Whole block, flattened (run R02)
+     - 112,544
+     -
 
-``RELIABILITY_DEPTH`` moves the count by about 800 cells a tone. It is set
-once, after the first synthesis, to the value nearest 50,000 cells.
+``RELIABILITY_DEPTH`` moves the count by about 1,300 cells a tone. It is set
+to 12, the value of the accepted range nearest 50,000 cells. The limits allow
+150,000 logic cells.

@@ -97,7 +97,7 @@ module tb_demapper;
       for (int macro = 0; macro < 2; macro++) begin
         if (dut.u_window.pop[macro]) begin
           int age;
-          age = int'(8'(dut.u_window.count - {dut.u_window.queue[macro][dut.u_window.head[macro]][16:10], macro[0]}));
+          age = int'(8'(dut.u_window.count - {dut.u_window.queue[dut.u_window.head[macro]][18:12], macro[0]}));
           if (age > stage1_age_max)
             stage1_age_max = age;
         end

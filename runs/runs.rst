@@ -1,0 +1,44 @@
+==========
+Run table
+==========
+
+One row per flow run. Slack figures are the flow's own estimates after
+placement (no extracted parasitics), at SS for setup and FF for hold, in the
+FUNC_HI flow SDC; "n/r" marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - before af72f14
+     - synthesis; placement stopped
+     - 221,400
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 54,364 with macros
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - ccfe1b2
+     - global placement, scan stitched
+     - 112,544
+     - -178,945 (unrepaired)
+     - -2,055,488
+     - -16.7
+     - n/r
+     - n/r
+     - 44,535 with macros
+     - ``r02_global_place.rst``

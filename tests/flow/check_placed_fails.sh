@@ -1,0 +1,56 @@
+#!/bin/bash
+# Each own check passes on the flow's database and fails on a copy with one fault.
+set -u
+database=$1
+floorplan=$(dirname "$database")/2_1_floorplan.json
+scratch=$(dirname "$database")/check_faults
+mkdir -p "$scratch"
+python="openroad -no_splash -python -exit"
+failures=0
+
+expect() {
+  local name=$1 message=$2
+  shift 2
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    echo "FAIL $name: the check passed"
+    failures=$((failures + 1))
+  elif ! grep -q "$message" "$scratch/$name.log"; then
+    echo "FAIL $name: the check failed without '$message'"
+    failures=$((failures + 1))
+  else
+    echo "ok   $name: $(grep -m1 "$message" "$scratch/$name.log")"
+  fi
+}
+
+# clean database
+if ! $python flow/check_placed.py "$database" --stage global --floorplan "$floorplan" > "$scratch/clean.log" 2>&1; then
+  echo "FAIL clean: check_placed fails on the flow's database"
+  exit 1
+fi
+if ! $python flow/cell_share.py "$database" > "$scratch/clean_share.log" 2>&1; then
+  echo "FAIL clean: cell_share fails on the flow's database"
+  exit 1
+fi
+
+# one fault each
+for fault in pin_side macro_orientation scan_chain slvt; do
+  $python tests/flow/spoil_database.py $fault "$database" "$scratch/$fault.odb" > "$scratch/spoil_$fault.log" 2>&1 \
+    || { echo "FAIL $fault: could not make the faulty copy"; failures=$((failures + 1)); }
+done
+expect pin_side "pin feq_data\[0\] is not on the west edge" \
+  $python flow/check_placed.py "$scratch/pin_side.odb" --stage global --floorplan "$floorplan"
+expect macro_orientation "is R0, expected MX" \
+  $python flow/check_placed.py "$scratch/macro_orientation.odb" --stage global --floorplan "$floorplan"
+expect scan_chain "scan chains, target 16" \
+  $python flow/check_placed.py "$scratch/scan_chain.odb" --stage global --floorplan "$floorplan"
+expect slvt "SLVT share" \
+  $python flow/cell_share.py "$scratch/slvt.odb"
+
+# utilization against a floorplan record with twice the cell area
+python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['cell_area_um2'] *= 2; json.dump(plan, open(sys.argv[2], 'w'))" \
+  "$floorplan" "$scratch/floorplan_doubled.json"
+expect utilization "target 52%" \
+  $python flow/check_placed.py "$database" --stage global --floorplan "$scratch/floorplan_doubled.json"
+
+rm -f "$scratch"/*.odb
+exit $failures
