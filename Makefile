@@ -10,6 +10,8 @@ SIGNOFF  := signoff run signoff/$(DESIGN).toml
 export DESIGN THREADS
 
 # kit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR  := $(PLATFORM)/lib/NLDM
 LEF_DIR  := $(PLATFORM)/lef

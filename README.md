@@ -24,6 +24,7 @@ routing, GDS and the whole sign-off run are still to come.
 | Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | bench `workload` |
 | Output bit exact against the reference model | every run | 12 of 12 runs pass | bench |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 | `signoff --only mutants` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage` |
 | Rate switch | at most 8 clk_sys cycles | 4.75 (RTL) | mode-controller assertion |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion |
 | Synthesized cells | plan 50,000, limit 150,000 logic cells | 112,544 | R02 |
@@ -44,7 +45,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | The test command: sign-off lock, design, bench and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
+| `bash .ci/run` | The test command (CI): sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair into `build/hillerod_sdm/` |
 | `make timing-report` | Placed timing of each mode at SS and FF |
 | `python3 tests/cases/generate.py` | Regenerates the committed test cases from the reference model |
