@@ -96,8 +96,8 @@ REPAIR_SETTINGS := $(FLOW_DONT_USE) $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT) $(CLOCK
 B := $(BUILD)
 export STAGE_DIR := $(B)
 
-.PHONY: all synth floorplan pdn place_global repair place ci flow_ci early check test-flow \
-  lint-sdc timing-report clean-flow FORCE
+.PHONY: all synth floorplan pdn place_global repair place ci early check test-flow \
+  timing-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,7 +115,7 @@ define run_stage
 	@echo "== $(1)"
 	@mkdir -p $(B)/logs
 	@/usr/bin/time -f "$(1): %e s, %M kB" -a -o $(B)/stage_times.txt $(2) > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
-	@! grep -E "STA-0(349|351|354|361|363|366|471)" $(B)/logs/$(1).log || { echo "$(1): a constraint matches nothing"; exit 1; }
+	@bash flow/unmatched_constraints.sh $(B)/logs/$(1).log
 endef
 
 # synthesis

@@ -42,3 +42,14 @@ FUNC_HI flow SDC; "n/r" marks a figure that the run did not reach.
      - n/r
      - 44,535 with macros
      - ``r02_global_place.rst``
+   * - R03
+     - ccfe1b2
+     - repair and detailed placement
+     - 106,470 placed, taps aside
+     - +22.0
+     - 0
+     - -10.4 (before hold repair)
+     - n/r
+     - n/r
+     - 45,512 with macros
+     - ``r03_placed.rst``

@@ -33,7 +33,7 @@ if ! $python flow/cell_share.py "$database" > "$scratch/clean_share.log" 2>&1; t
 fi
 
 # one fault each
-for fault in pin_side macro_orientation scan_chain slvt; do
+for fault in pin_side macro_orientation scan_chain supply slvt; do
   $python tests/flow/spoil_database.py $fault "$database" "$scratch/$fault.odb" > "$scratch/spoil_$fault.log" 2>&1 \
     || { echo "FAIL $fault: could not make the faulty copy"; failures=$((failures + 1)); }
 done
@@ -43,6 +43,8 @@ expect macro_orientation "is R0, expected MX" \
   $python flow/check_placed.py "$scratch/macro_orientation.odb" --stage global --floorplan "$floorplan"
 expect scan_chain "scan chains, target 16" \
   $python flow/check_placed.py "$scratch/scan_chain.odb" --stage global --floorplan "$floorplan"
+expect supply "/VDD is unconnected" \
+  $python flow/check_placed.py "$scratch/supply.odb" --stage global --floorplan "$floorplan"
 expect slvt "SLVT share" \
   $python flow/cell_share.py "$scratch/slvt.odb"
 
@@ -51,6 +53,22 @@ python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['cell_ar
   "$floorplan" "$scratch/floorplan_doubled.json"
 expect utilization "target 52%" \
   $python flow/check_placed.py "$database" --stage global --floorplan "$scratch/floorplan_doubled.json"
+
+# constraints: one that matches nothing, and resets left without an input delay
+check_constraints() {
+  local sdc=$1 log=$2
+  env FLOW_SDC="$sdc" CHECK_DATABASE="$(basename "$database")" \
+    openroad -no_init -exit -threads 4 flow/check_constraints.tcl > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && bash flow/unmatched_constraints.sh "$log"
+}
+{ cat "$FLOW_SDC"; echo 'set_case_analysis 0 [get_pins u_clock_control.u_system_gate.u_cell/ENA]'; } > "$scratch/unmatched.sdc"
+expect unmatched_constraint "a constraint matches nothing" \
+  check_constraints "$scratch/unmatched.sdc" "$scratch/unmatched_stage.log"
+grep -v 'set_input_delay .*\$reset_ports' "$FLOW_SDC" > "$scratch/no_reset_delay.sdc"
+expect unconstrained_endpoint "unconstrained endpoints" \
+  check_constraints "$scratch/no_reset_delay.sdc" "$scratch/no_reset_delay_stage.log"
 
 rm -f "$scratch"/*.odb
 exit $failures

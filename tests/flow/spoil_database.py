@@ -30,6 +30,10 @@ elif fault == "scan_chain":
     flop = next(inst for inst in block.getInsts()
                 if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is not None)
     flop.findITerm("SI").disconnect()
+elif fault == "supply":
+    # one cell's power pin left off the grid
+    inst = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    inst.findITerm("VDD").disconnect()
 elif fault == "slvt":
     # a third of the logic cells moved to SLVT
     masters = {master.getName(): master for lib in database.getLibs() for master in lib.getMasters()}

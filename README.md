@@ -8,14 +8,15 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r02_global_place.png" width="110" alt="Global placement: macros grey, logic light blue, flops dark blue">
+<img src="runs/r03_placed.png" width="110" alt="Placed design: macros grey, logic light blue, flops dark blue">
 
-Global placement of the full design (run R02): tone tables in the north row,
+Detailed placement of the full design (run R03): tone tables in the north row,
 deinterleaver in the south row, survivor and window register files on the east
 side, RS codeword buffers above the deinterleaver, FEQ pins at mid-west.
 
-**The block is not signed off.** The flow stops at placement; clock trees,
-routing, GDS and the whole sign-off run are still to come.
+**The block is not signed off.** The flow stops at placement, where FUNC_HI
+meets the clk_hi period with ideal clocks; clock trees, hold repair, routing,
+GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ routing, GDS and the whole sign-off run are still to come.
 | SLVT share | at most 25% | 18.1% | R02, `flow/cell_share.py` |
 | Utilization (cells and macros over core) | 52% | 52.0% | R02 |
 | Core outline | about 1 : 5 | 129.65 x 648.27 um | R02 |
-| Placed WNS, FUNC_HI at SS | within 5% of 1179 ps | not reached | R03 (open) |
+| Placed WNS, FUNC_HI at SS (ideal clocks) | no worse than -59 ps | +22.0 ps | R03 |
 | Skew, insertion, IR drop, DRC, LVS | see the limits | not run | |
 
 The figures come from the runs recorded in `runs/`, on the commit that adds
