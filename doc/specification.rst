@@ -12,8 +12,8 @@ column, so the block is a tall, narrow column. It is built flat as one level,
 
 This document fixes the algorithm bit for bit, the micro-architecture and its
 sizes, the clocking and the floorplan. The port-level behaviour (beat formats,
-errors, resets, rate switch) is in the Hillerod-SDM interface specification
-(``doc/interface.rst``), and the Python reference model (``model/``) follows
+errors, resets, rate switch) is in the Hillerod-SDM interface specification,
+and the Python reference model follows
 both exactly.
 
 Data flow
@@ -628,6 +628,44 @@ had no room, or because of a clock switch are not counted, since they are
 set by the neighbours and not by the block. At the profile rates the bound
 holds with margin: 166 steps are 166 cycles in FUNC_HI and 211 cycles in
 FUNC_LO at 393 M tones/s.
+
+Floorplan
+=========
+
+The core is 129.65 um wide and 648.27 um tall (about 1 : 5), sized so that
+the synthesized cells and the 29,296 um2 of macros fill 52% of it; it is
+about 10% larger in each direction than the plan's 118 x 590 um because of
+the cell count (see Size). The macros are placed by ``flow/place_macros.py``
+in bands, north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - Content
+     - Orientation
+   * - 483 to 649
+     - Tone tables, four 2048x39 macros in a row, pins facing west channels
+     - MX, clock and address at their south end
+   * - 237 to 425
+     - Survivor macros of stage 1, tone window, survivor macros of stage 2,
+       in a column at the east edge
+     - R0
+   * - 174 to 216
+     - RS codeword buffers
+     - R0
+   * - 1 to 168
+     - Deinterleaver, four 2048x39 macros in a row, pins facing west channels
+     - R0, clock and address at their north end
+
+The logic fills the middle between the two rows of large macros, with the
+read registers of the large macros at the inner ends of their channels. The
+FEQ pins and the clocks are on the west edge around y = 306 to 320 um, the
+deframer and status pins on the east edge between y = 170 and 230 um, and
+the scan pins on the south edge on M5; the other pins are on M4. Signals
+route on M2 to M7. The supply grid has M1 and M2 rails and straps on M5 to
+M7, with M5 straps over every macro reaching its M4 supply pins; the M7
+straps are the block's supply pins, where the chip's M8 grid feeds them.
 
 Size
 ====
