@@ -158,7 +158,9 @@ Second review
      - The input and output sides synchronize both edges of their reset; the
        core reset reaches the core logic through a two-flop synchronizer.
      - Sign-off's crossings check (the raw reset reaches only synchronizer
-       chains); bench run ``resets`` with a sweep of assertion offsets.
+       chains), which passed its 15 items on the stitched placement netlist
+       and is still to run on the final one; bench run ``resets`` with a
+       sweep of assertion offsets.
    * - S5
      - A short symbol's threshold is overwritten by the next configuration
        before its start tag reaches the erasure marker.

@@ -77,4 +77,15 @@ The picture ``r03_placed.png`` shows the placed design. Between the run
 and its record the repair script gained only ``-verbose`` on
 ``repair_design``, which changes the log and not the result.
 
+Every FUNC_HI endpoint within 25 ps of failing ends a single-bit control
+with a large fanout, which repair buffered up to the 20 ps margin: the
+demapper's step counter into the stage-2 scaling multiply, the step enable
+into the tone-table enables and the deinterleaver's write buffer, a
+traceback capture flag, and the parser's error and parity settings.
+Replicating these registers per unit would take that buffering out. The
+hold misses are all at macro inputs, which need about 58 ps of hold.
+
+``signoff run --only crossings`` on the stitched netlist of this run passed
+all 15 items.
+
 Not run: clock trees, hold repair, routing and the whole sign-off.
