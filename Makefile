@@ -96,7 +96,7 @@ REPAIR_SETTINGS := $(FLOW_DONT_USE) $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT) $(CLOCK
 B := $(BUILD)
 export STAGE_DIR := $(B)
 
-.PHONY: all synth floorplan pdn place_global repair place ci early check test-flow \
+.PHONY: all synth floorplan pdn place_global repair place cts balance cts_repair global_route route ci early check test-flow \
   timing-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -174,6 +174,153 @@ $(B)/detail_place.hash: HASH_FILES = flow/load.tcl flow/detail_place.tcl $(FLOW_
 $(B)/3_4_placed.odb: $(B)/3_3_repair.odb $(B)/detail_place.hash
 	$(call run_stage,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+# clock trees
+export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_TRUNK_LEVELS := 3
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 16
+export CTS_CLUSTER_DIAMETER_UM := 40
+export CTS_EARLY_GATE_FANOUT := 200
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_DELAY_STEP_PS := 25
+export CTS_BALANCE ?= sides leaves
+CTS_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_LEVELS) $(CTS_EARLY_GATE_FANOUT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM)
+BALANCE_SETTINGS := $(CTS_SETTINGS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP_PS) $(CTS_BALANCE)
+cts: $(B)/4_1_cts.odb
+$(B)/cts.hash: HASH_FILES = flow/load.tcl flow/cts.tcl $(FLOW_SDC)
+$(B)/cts.hash: HASH_SETTINGS = $(CTS_SETTINGS) $(PLACE_SETTINGS)
+$(B)/4_1_cts.odb: $(B)/3_4_placed.odb $(B)/cts.hash
+	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+balance: $(B)/4_2_balance.odb
+$(B)/balance.hash: HASH_FILES = flow/load.tcl flow/clock_balance.tcl $(FLOW_SDC)
+$(B)/balance.hash: HASH_SETTINGS = $(BALANCE_SETTINGS)
+$(B)/4_2_balance.odb: $(B)/4_1_cts.odb $(B)/balance.hash
+	$(call run_stage,4_2_balance,$(OPENROAD) flow/clock_balance.tcl)
+
+# repair with the trees built
+export HOLD_MARGIN_PS := 10
+export SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
+CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) $(HOLD_MARGIN_PS) $(SCAN_OUT_GATE) $(SCAN_CHAINS)
+cts_repair: $(B)/4_3_repair.odb
+$(B)/cts_repair.hash: HASH_FILES = flow/load.tcl flow/cts_repair.tcl $(FLOW_SDC)
+$(B)/cts_repair.hash: HASH_SETTINGS = $(CTS_REPAIR_SETTINGS)
+$(B)/4_3_repair.odb: $(B)/4_2_balance.odb $(B)/cts_repair.hash
+	$(call run_stage,4_3_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+# routing
+export MIN_CLOCK_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT)
+global_route: $(B)/5_1_global_route.odb
+$(B)/global_route.hash: HASH_FILES = flow/load.tcl flow/global_route.tcl $(FLOW_SDC)
+$(B)/global_route.hash: HASH_SETTINGS = $(ROUTE_SETTINGS)
+$(B)/5_1_global_route.odb: $(B)/4_3_repair.odb $(B)/global_route.hash
+	$(call run_stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
+route: $(B)/5_2_route.odb
+$(B)/detail_route.hash: HASH_FILES = flow/load.tcl flow/detail_route.tcl
+$(B)/detail_route.hash: HASH_SETTINGS = $(ROUTE_SETTINGS)
+$(B)/5_2_route.odb: $(B)/5_1_global_route.odb $(B)/detail_route.hash
+	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+# fill and final database
+# The placer fills each gap with fillers of its neighbours' Vt implant, so
+# every Vt in use needs its own.
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+.PHONY: final gds views
+final: $(B)/6_final.odb
+$(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl $(FLOW_SDC)
+$(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS)
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/5_2_route.odb $(B)/final.hash
+	$(call run_stage,6_final,$(OPENROAD) flow/fill.tcl)
+
+# GDS
+PYTHON_EXE ?= python3
+export KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+export CELL_GDS := $(wildcard $(PLATFORM)/gds/*.gds)
+gds: $(B)/6_final.gds
+$(B)/gds.hash: HASH_FILES = flow/gds.py
+$(B)/gds.hash: HASH_SETTINGS = $(CELL_GDS) $(MACRO_MASTERS)
+$(B)/6_final.gds: $(B)/6_final.def $(B)/gds.hash
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py $< $@)
+
+# hand-off views, each corner in a session of its own
+export VIEWS_DIR := $(B)/views
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+VIEW_CORNERS := ss ff
+VIEW_MODES := $(MODE_SDCS:constraints/$(DESIGN)_%.sdc=%)
+VIEW_BASE := $(VIEWS_DIR)/$(DESIGN)
+views: $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_CORNERS:%=$(VIEW_BASE)_%.spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_BASE)_$(mode)_%.lib)) $(MODE_SDCS:constraints/%=$(VIEWS_DIR)/%)
+
+$(B)/abstract.hash: HASH_FILES = flow/abstract.tcl
+$(VIEW_BASE).lef: $(B)/6_final.odb $(B)/abstract.hash
+	@mkdir -p $(@D)
+	$(call run_stage,6_abstract,$(OPENROAD) flow/abstract.tcl)
+
+$(B)/extract.hash: HASH_FILES = flow/extract.tcl $(RCX_RULES)
+$(VIEW_BASE)_%.spef: $(B)/6_final.odb $(B)/extract.hash
+	@mkdir -p $(@D)
+	$(call run_stage,6_extract_$*,env VIEW_CORNER=$* $(OPENROAD) flow/extract.tcl)
+
+$(B)/model.hash: HASH_FILES = flow/timing_model.tcl $(MODE_SDCS)
+$(VIEW_BASE)_%_ss.lib: $(VIEW_BASE)_ss.spef $(B)/model.hash
+	$(call run_stage,6_model_$*_ss,env VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/timing_model.tcl)
+$(VIEW_BASE)_%_ff.lib: $(VIEW_BASE)_ff.spef $(B)/model.hash
+	$(call run_stage,6_model_$*_ff,env VIEW_MODE=$* VIEW_CORNER=ff VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/timing_model.tcl)
+
+$(VIEW_BASE).v: $(B)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# gate-level checks of a netlist
+NETLIST ?= $(B)/6_final.v
+export GATE_WORK ?= $(B)/gate
+.PHONY: gate-scan gate-xstart gate-switch gate-fails
+gate-scan:
+	python3 tests/gate/scan_shift.py $(NETLIST) --chains $(B)/scan_chains.txt
+gate-xstart:
+	python3 tests/gate/xstart.py $(NETLIST)
+gate-switch:
+	python3 tests/gate/switch.py $(NETLIST)
+gate-fails:
+	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/check_fails.sh $(NETLIST)
+
+# clock insertion and skew
+CLOCK_CHECK_DATABASE ?= 6_final.odb
+SKEW_SPEF ?= extracted
+.PHONY: clock-check test-clock-check
+clock-check: $(B)/$(CLOCK_CHECK_DATABASE)
+	@mkdir -p $(B)/clock_check
+	@failed=0; \
+	for mode in func_hi func_lo shift; do \
+	  for corner in ss ff; do \
+	    log=$(B)/clock_check/$${mode}_$$corner.log; \
+	    SKEW_DATABASE=$(CLOCK_CHECK_DATABASE) SKEW_CORNER=$$corner SKEW_MODE=$$mode SKEW_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	      SKEW_SPEF=$(if $(SKEW_SPEF),$(VIEW_BASE)_$$corner.spef) $(OPENROAD) flow/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    grep "^clock " $$log || tail -5 $$log; \
+	  done; \
+	done; \
+	exit $$failed
+
+test-clock-check: $(B)/4_1_cts.odb
+	bash tests/flow/clock_skew_fails.sh $<
+
+# sign-off: the signoff command and the project's own checks on the final design
+# Every part runs even when an earlier one misses, and signoff fails if any did.
+SIGNOFF_PARTS := signoff-run clock-check gate-scan gate-xstart gate-switch cell-check
+.PHONY: signoff $(SIGNOFF_PARTS)
+signoff: $(B)/6_final.gds views
+	$(MAKE) -k $(SIGNOFF_PARTS)
+signoff-run:
+	$(SIGNOFF) --out build/signoff/$(DESIGN)
+cell-check: $(B)/6_final.odb
+	$(ORPYTHON) flow/cell_share.py $< --floorplan $(B)/2_1_floorplan.json
+
 # own checks
 check: $(B)/3_4_placed.odb
 	$(ORPYTHON) flow/check_placed.py $< --stage placed --floorplan $(B)/2_1_floorplan.json
@@ -212,3 +359,8 @@ early: $(B)/3_2_stitch.odb
 
 clean-flow:
 	rm -rf $(B)
+
+# any OpenROAD script with the flow's settings, for inspection
+.PHONY: openroad-script
+openroad-script:
+	$(OPENROAD) $(SCRIPT)

@@ -1,0 +1,40 @@
+#!/bin/bash
+# Each gate-level check fails on a copy of the netlist with one fault.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+netlist=$(realpath "${1:-$root/build/gate_dev/netlist.v}")
+scratch=${GATE_FAILS:-$root/build/gate_dev/fails}
+mkdir -p "$scratch"
+cd "$root"
+failures=0
+
+expect() {
+  local fault=$1 check=$2 message=$3 log="$scratch/$1.log" start=$SECONDS
+  if ! python3 tests/gate/spoil_netlist.py "$fault" "$netlist" "$scratch/$fault.v" > "$log" 2>&1; then
+    echo "FAIL $fault: could not make the faulty copy"
+    failures=$((failures + 1))
+    return
+  fi
+  if GATE_WORK="$scratch/$fault" python3 "tests/gate/$check" "$scratch/$fault.v" >> "$log" 2>&1; then
+    echo "FAIL $fault: $check passed"
+    failures=$((failures + 1))
+  elif ! grep -q -E "$message" "$log"; then
+    echo "FAIL $fault: $check failed without '$message'"
+    failures=$((failures + 1))
+  else
+    echo "ok   $fault ($((SECONDS - start)) s): $(grep -m1 -E "$message" "$log")"
+  fi
+}
+
+expect chain_cut scan_shift.py "^chain  5: .*FAIL$"
+expect scan_enable scan_shift.py "^chain  9: .*FAIL$"
+expect output_x xstart.py "^  UNKNOWN sts_rate_hi"
+expect hi_chain_reset xstart.py "^  UNKNOWN core clock"
+expect glitch switch.py "core clock phases shorter than the limit"
+expect hi_never_enabled switch.py "no switch to clk_hi measured"
+
+if [ "$failures" -ne 0 ]; then
+  echo "check_fails: $failures of 6 faults not caught"
+  exit 1
+fi
+echo "check_fails: all 6 faults caught"
