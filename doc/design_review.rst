@@ -28,8 +28,8 @@ First review
      - high
      - The four mux chain flops are non-scan flops with an asynchronous reset
        from ``rst_core_n`` that selects clk_sys; a stopped clk_hi rests low.
-     - Bench run ``clkhi_stopped``. The four-state Icarus start with clk_hi
-       stopped is not yet in the repository.
+     - Bench run ``clkhi_stopped``, and the four-state Icarus start of the
+       final netlist with clk_hi stopped (``make gate-xstart``, run R05).
    * - R2
      - After reset, stage 2 reads window entries never written and the packer
        emits bytes from random loadings.
@@ -37,16 +37,16 @@ First review
      - Every tone carries a valid bit, cleared by reset; invalid tones
        produce no section record and no byte.
      - Bench runs from reset, compared from the first output beat; sign-off's
-       gate-level runs from random and all-ones starts (not run yet: no final
-       netlist).
+       gate-level runs from random and all-ones starts on the final netlist
+       (run R05).
    * - R3
      - First traffic at the largest D reads delay-line cells never written,
        so syndromes and ``dfr_uncorr`` become unknown.
      - high
      - A read of a cell never written since the core reset gives a zero byte
        marked erased; the model does the same.
-     - Bench run ``max_depth`` (D = 128 from reset); gate-level runs not run
-       yet.
+     - Bench run ``max_depth`` (D = 128 from reset), also in sign-off's
+       gate-level runs (run R05).
    * - R4
      - A change of R or D with data in flight frames old codewords with the
        new settings.
@@ -83,28 +83,31 @@ First review
      - Only the deselected gate's enable is held at 0, stopped clock ports are
        held at 0, and the flow SDC leaves scan_en free.
      - ``signoff run --early`` in CI; sign-off's constrained and slack checks
-       in all three modes.
+       in all three modes on the routed design (run R05).
    * - R9
      - Clock insertion of about 420 ps to the north tone tables against the
        350 ps target.
      - high
      - North macros mirrored so their clock pins face the middle, read data
        registered at the inner end of each channel, trunk on M6 and M7.
-     - The project's insertion and skew script after the clock tree (not run
-       yet: the flow stops at placement).
+     - ``flow/clock_skew.tcl`` (``make clock-check``), runs R04 and R05. The
+       case holds: insertion is about 650 ps, and the tone tables are the
+       latest sinks. It stands as an open item.
    * - R10
      - The clk_hi mux flops, clocked at the pin, make a skew figure over all
        clk_hi registers read 240 ps.
      - medium
      - Skew and insertion are measured over the sinks below the muxes; the
        four control flops are listed apart and timed normally.
-     - The same script, which prints the pins it leaves out (not run yet).
+     - The same script, which prints the four pins it leaves out (runs R04
+       and R05).
    * - R11
      - IR drop judged at the typical corner, although the targets are stated
        at SS 0.63 V.
      - medium
      - The limits set the power corner to SS.
-     - Sign-off's ir check (not run yet: no routed database).
+     - Sign-off's ir check at SS, fed where the chip's M8 straps cross the
+       block's M7 straps (run R05).
    * - R12
      - The cell limit of 100,000 lets synthesis reach 150,000 cells, and no
        limit bounds insertion or skew.
@@ -113,7 +116,8 @@ First review
        settings alone move the count by half; the planned size is reached
        with ``RELIABILITY_DEPTH`` and reported from the project's own count.
        Insertion and skew are bounded by the project's script.
-     - The synthesis record in ``runs/``; the clock script (not run yet).
+     - The synthesis record in ``runs/``; the clock script (runs R04 and
+       R05).
 
 Second review
 =============

@@ -558,6 +558,68 @@ side are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``
 with hold cut; in FUNC_LO they are one clock and timed normally. ``clk_fe`` is
 asynchronous to the core in both modes.
 
+Clock tree
+==========
+
+The core is five times taller than wide and its clock pins are half way up
+the west edge. On this outline the tree builder's own H-tree took nine or ten
+levels, so the core tree starts with a trunk of our own. A root buffer on the
+core's vertical centre line takes the core mux output, and a balanced binary
+trunk of ``BUFx24`` buffers runs north and south from it in three levels to
+eight taps, one for each 81 um band of rows. Each tap drives the registers
+and the small clock gates of its band, and the tree builder makes the leaf
+trees below each tap and below every datapath clock gate. The three clock
+gates with more than 200 registers each span several bands and need a deep
+tree of their own, so they take their clock from the trunk root, two levels
+ahead of the taps. The macros' clock pins are taken off before the tree is
+built and hung on the nearest register leaf of the core tree afterwards,
+because the tree builder otherwise gives them an earlier tree of their own.
+
+A balancing stage then delays the input and output side trees at their
+roots, behind their muxes, to the core tree's mean delay from its mux, so
+that ``clk_scan`` in SHIFT meets one insertion everywhere. ``clk_sys`` passes
+a clock gate and the OR ahead of the core mux, so buffers of the same delay
+go into its way to the output mux as well. Finally every leaf that arrives
+earlier than the latest by more than one buffer delay (25.7 ps at SS) gets a
+chain of delay buffers between its net and its registers, in up to three
+rounds. The chain goes ahead of the registers only, so that clock gates and
+buffers on the same net keep their time. Balancing is off in the first
+routed pass (``CTS_BALANCE = none``): it brings the core skew to about 81 ps
+but raises insertion to about 780 ps, and the hold on the mux chain flops'
+paths into the core can then no longer be repaired (run R04).
+
+Insertion and skew are measured per clock, mode and corner by
+``flow/clock_skew.tcl`` over every register and macro clock pin below the
+muxes. It leaves out the four mux chain flops, which are clocked ahead of the
+muxes and are timed like any other register. The targets are 350 ps of
+insertion and 80 ps of skew. The first full pass misses the insertion
+target by far, because the pin cells and the trunk alone take about 410 ps
+at SS (run R04), and the figures of each run are in ``runs/``.
+
+Scan
+====
+
+The flow swaps every flop outside the synchronizers and the mux chains for a
+scan flop and stitches 16 chains by placement, ``scan_in[i]`` to
+``scan_out[i]``, each of 831 or 832 flops. ASAP7's scan flops have only an
+inverted output, so each chain inverts once per flop, and
+``scan_chains.txt`` in the build folder lists the flops of each chain in
+shift order. No chain ends on a synchronizer. Each ``scan_out`` is the AND of
+its chain's last flop and ``test_mode``, so it is low in the functional
+modes: the last flop has no reset, and a plain port buffer left the output
+unknown after reset.
+
+Supply feed
+===========
+
+The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
+for each net. The chip's M8 grid is taken as straps of each net at a
+43.2 um pitch, those of VSS half a pitch above those of VDD, starting
+10.8 um above the core's south edge. The IR-drop check feeds each net only
+where such an M8 strap would cross one of its M7 straps, 180 points for each
+net, which ``flow/power_sources.py`` writes from the placed database into
+the sign-off configuration.
+
 Resets
 ======
 
@@ -710,3 +772,12 @@ synthesis (ASAP7 cells, hierarchy kept for the unit figures):
 ``RELIABILITY_DEPTH`` moves the count by about 1,300 cells a tone. It is set
 to 12, the value of the accepted range nearest 50,000 cells. The limits allow
 150,000 logic cells.
+
+RTL freeze
+==========
+
+The RTL under ``rtl/`` is frozen at commit ``ccfe1b2``, the last change to
+it, which every run from R02 on was built from. The first full pass to a
+routed database (R05) called for no RTL change. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, stated in
+its commit message and in the run record in ``runs/`` that follows it.

@@ -3,6 +3,10 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
 set block [ord::get_db_block]
+
+# The flow SDC leaves test_mode free with an input delay, and its way through
+# the mux selects would count as clock arrival, so it is held for measuring.
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set steps $::env(CTS_BALANCE)
@@ -142,16 +146,18 @@ proc clock_leaves {} {
     if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
     if {[string match u_clock_control.* [$inst getName]]} continue
     set sinks {}
+    set pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "CLK" && [regexp {^(SDF|DFF)} $master]) || $pin in {clk wclk rclk}} {
-        lappend sinks "[[$iterm getInst] getName]/$pin"
+        lappend sinks $iterm
+        lappend pins "[[$iterm getInst] getName]/$pin"
       }
     }
     if {$sinks ne ""} {
-      lappend leaves [list $inst $sinks]
+      lappend leaves [list $net $sinks $pins]
     }
   }
   return $leaves
@@ -165,22 +171,47 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# The chain goes between a leaf net and its registers only, so that clock
+# gates and buffers on the same net, and the leaves below them, keep their time.
+proc sink_chain {net sinks count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${index}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
 if {"leaves" in $steps} {
   for {set round 0} {$round < 3} {incr round} {
     set leaves [clock_leaves]
     set latest 0.0
+    set index 0
     foreach leaf $leaves {
-      set mean([lindex $leaf 0]) [mean_arrival [lindex $leaf 1]]
-      set latest [expr {max($latest, $mean([lindex $leaf 0]))}]
+      set mean($index) [mean_arrival [lindex $leaf 2]]
+      set latest [expr {max($latest, $mean($index))}]
+      incr index
     }
     set added 0
+    set index 0
     foreach leaf $leaves {
-      set inst [lindex $leaf 0]
-      set steps [expr {int(($latest - $mean($inst)) / $buffer_delay)}]
-      if {$steps == 0} continue
-      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-      delay_chain $inst $input $steps leaf_delay_${round}_[$inst getId]
-      incr added $steps
+      set steps_needed [expr {int(($latest - $mean($index)) / $buffer_delay)}]
+      if {$steps_needed > 0} {
+        lassign $leaf leaf_net leaf_sinks
+        sink_chain $leaf_net $leaf_sinks $steps_needed leaf_delay_${round}_$index
+        incr added $steps_needed
+      }
+      incr index
     }
     puts [format "leaf balancing round %d: %d leaves, latest %.1f ps, %d buffers" $round [llength $leaves] $latest $added]
     if {$added == 0} break
@@ -189,6 +220,7 @@ if {"leaves" in $steps} {
   }
 }
 
+unset_case_analysis [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

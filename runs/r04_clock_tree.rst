@@ -63,9 +63,43 @@ About 150 ps is spent in the gate, OR and mux at the pins against the
 plan's 100, and 260 ps in the trunk, whose first level drives 160 um of wire
 into two ``BUFx24`` inputs at the kit's M5 clock-wire resistance. The latest
 sink is a tone-table macro, hung 83 um away from the nearest register leaf of
-its band. R04c is the tree that the first full pass routes: insertion and
-skew both miss the targets of 350 ps and 80 ps and stand as open items.
-The balancing stage, which delays the side trees and the early leaves, was
-written but not run on the routed pass, because its first version inserted
-one buffer at a time with a timing update after each and had not finished a
-round after 40 minutes.
+its band. R04c is the tree that the first full pass (R05) routes. Insertion and skew
+both miss the targets of 350 ps and 80 ps and stand as open items.
+
+R04d ran the balancing stage (``CTS_BALANCE = sides leaves``) on R04c. The side
+trees took 11 buffers each to reach the core tree's mean of 399.6 ps from its
+mux, and three rounds of leaf chains added 6,383 buffers of 25.7 ps each.
+Every round overshot a little, because the last buffer of a chain drives the
+registers and is slower than the others, so the latest leaf moved from 718.7
+to 814.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FUNC_HI at SS
+     - R04c
+     - R04d
+   * - clk_hi insertion (ps)
+     - 651.7
+     - 775.6
+   * - clk_hi skew (ps)
+     - 187.8
+     - 81.3
+   * - clk_sys (output side) insertion / skew (ps)
+     - 333.3 / 49.5
+     - 839.4 / 54.4
+   * - clk_fe (input side) insertion / skew (ps)
+     - 180.3 / 5.5
+     - 814.0 / 10.1
+
+Repair after R04d reached setup -13.6 ps and left hold at -491.2 ps on
+``u_clock_control.u_enable_sync.first[0]``, whose data comes from the clk_hi
+mux chain flop clocked at the pin, about 800 ps ahead of the core registers::
+
+   [INFO RSZ-0046] Found 8662 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+R04c repairs to +10 ps of hold at the same place, so the routed pass keeps
+R04c and leaves balancing off. Balancing only helps once the insertion
+itself comes down, since every picosecond it adds to the core tree is hold
+to be repaired on the mux chain paths.

@@ -53,3 +53,47 @@ FUNC_HI flow SDC; "n/r" marks a figure that the run did not reach.
      - n/r
      - 45,512 with macros
      - ``r03_placed.rst``
+   * - R04a
+     - ccfe1b2
+     - clock tree, tree builder alone; stopped
+     - n/r
+     - -14,478
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r04_clock_tree.rst``
+   * - R04b
+     - ccfe1b2
+     - clock tree, own trunk, all gates on taps
+     - n/r
+     - -94.1
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r04_clock_tree.rst``
+   * - R04c
+     - ccfe1b2
+     - clock tree, large gates on the trunk root
+     - 107,697 placed, taps aside
+     - -83.0
+     - -5,332.5
+     - -477.7 (before hold repair)
+     - n/r
+     - n/r
+     - 45,913 with macros
+     - ``r04_clock_tree.rst``
+   * - R04d
+     - ccfe1b2
+     - R04c balanced, then repair; stopped
+     - n/r
+     - -13.6
+     - -73.7
+     - -491.2
+     - n/r
+     - n/r
+     - 47,510 with macros
+     - ``r04_clock_tree.rst``

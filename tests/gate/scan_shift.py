@@ -62,6 +62,10 @@ def trace_back(net, drivers, cells):
             inversions += master.startswith("INV")
             net = cells[name][1]["A"]
             continue
+        # scan outputs pass an AND with test_mode, which is high in shift
+        if master.startswith("AND2") and name.startswith("scan_port_gate_"):
+            net = cells[name][1]["A"]
+            continue
         return f"{name}.{pin}", inversions
     raise gatesim.CheckError(f"buffer loop behind {net}")
 
