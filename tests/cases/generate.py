@@ -165,12 +165,14 @@ def case_max_depth():
 
 
 def case_late_rd():
-    t = tx.Transmitter(seed=106, parity=8, depth=4)
+    # R = 12 leaves codewords of 61 beats, an odd count, so the RS buffer swaps
+    # its macros on odd slots. No other case has such an R.
+    t = tx.Transmitter(seed=106, parity=12, depth=4)
     rng = np.random.default_rng(1106)
     loadings = draw_loadings(rng, 512, 9)
-    setup(t, 0, 8, 4, 3, 512)
+    setup(t, 0, 12, 4, 3, 512)
     t.table(loadings, scales(noise(loadings, 0.4)))
-    late = [[], [(sdm.OP_PARITY, 12)], [(sdm.OP_DEPTH, 9)], [(sdm.OP_PARITY, 8), (sdm.OP_DEPTH, 4)]]
+    late = [[], [(sdm.OP_PARITY, 8)], [(sdm.OP_DEPTH, 9)], [(sdm.OP_PARITY, 12), (sdm.OP_DEPTH, 4)]]
     for commands in late:
         for opcode, value in commands:
             t.config(opcode, value)
