@@ -317,8 +317,11 @@ SIGNOFF_PARTS := signoff-run clock-check gate-scan gate-xstart gate-switch cell-
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: $(B)/6_final.gds views
 	$(MAKE) -k $(SIGNOFF_PARTS)
+# The whole run writes its main figures to runs/signoff.csv, for the record
+# check of the next run to compare with; commit the file after a change.
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	$(SIGNOFF) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN)
 cell-check: $(B)/6_final.odb
 	$(ORPYTHON) flow/cell_share.py $< --floorplan $(B)/2_1_floorplan.json
 

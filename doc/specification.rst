@@ -778,6 +778,9 @@ RTL freeze
 
 The RTL under ``rtl/`` is frozen at commit ``ccfe1b2``, the last change to
 it, which every run from R02 on was built from. The first full pass to a
-routed database (R05) called for no RTL change. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, stated in
-its commit message and in the run record in ``runs/`` that follows it.
+routed database (R05) called for no RTL change. It called for one change in
+synthesis, which maps the RTL's arrays to registers one element a word so that
+the registers keep their RTL names for the sign-off comparison (R06). From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, stated in its commit message and in the run record in
+``runs/`` that follows it.

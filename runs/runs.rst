@@ -2,9 +2,10 @@
 Run table
 ==========
 
-One row per flow run. Slack figures are the flow's own estimates after
-placement (no extracted parasitics), at SS for setup and FF for hold, in the
-FUNC_HI flow SDC; "n/r" marks a figure that the run did not reach.
+One row per flow run. Slack figures are the flow's own estimates (no
+extracted parasitics) at SS for setup and FF for hold, in the FUNC_HI flow
+SDC, unless a row names sign-off; "n/r" marks a figure that the run did not
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,36 @@ FUNC_HI flow SDC; "n/r" marks a figure that the run did not reach.
      - n/r
      - 47,510 with macros
      - ``r04_clock_tree.rst``
+   * - R05
+     - ccfe1b2
+     - routed, GDS, views, whole sign-off
+     - 110,490 synthesized
+     - +3.3 (global route); +22.7 sign-off
+     - 0
+     - +10.0 (global route); scan_in ports -68 sign-off
+     - 0
+     - 0 (router); deck pass
+     - 47,134 with macros
+     - ``r05_first_pass.rst``
+   * - R06
+     - ccfe1b2
+     - synthesis and floorplan, register names
+     - 116,601 synthesized
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 44,097 without macros
+     - ``r06_register_names.rst``
+   * - R07a, R07b
+     - ccfe1b2
+     - clock tree only, on R05's placement
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r07_clock_probes.rst``

@@ -8,35 +8,54 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r03_placed.png" width="110" alt="Placed design: macros grey, logic light blue, flops dark blue">
+<img src="runs/r05_routed.png" width="110" alt="Routed design">
 
-Detailed placement of the full design (run R03): tone tables in the north row,
-deinterleaver in the south row, survivor and window register files on the east
-side, RS codeword buffers above the deinterleaver, FEQ pins at mid-west.
+Routed design (run R05): tone tables in the north row, deinterleaver in the
+south row, survivor and window register files on the east side, RS codeword
+buffers above the deinterleaver, FEQ and clock pins at mid-west.
 
-**The block is not signed off.** The flow stops at placement, where FUNC_HI
-meets the clk_hi period with ideal clocks; clock trees, hold repair, routing,
-GDS and the whole sign-off run are still to come.
+**The block is not signed off.** The first full pass (R05) was built by
+`make signoff` from an empty build folder, routed with no DRC violation and
+streamed to GDS, and the whole sign-off ran on it. Setup is met in every
+mode at SS, TT and FF. The misses stand in `signoff/pending` with their
+figures and causes: hold on the scan input and `feq_ready` port paths, IR
+drop, slew at the clock-control gates and on some register clock pins, and the
+clock tree, which misses its insertion and skew targets by far (runs R04,
+R05 and R07). The `rtl` check's miss is explained and fixed in synthesis
+(R06), which the next layout run is the first to use.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | bench `workload` |
-| Output bit exact against the reference model | every run | 12 of 12 runs pass | bench |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | `signoff --only bench` (R05) |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | bench |
+| Bench on the synthesized and final netlists | every run, four starts | 24 of 24 items | sign-off gatesim (R05) |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 | `signoff --only mutants` |
 | Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage` |
-| Rate switch | at most 8 clk_sys cycles | 4.75 (RTL) | mode-controller assertion |
+| Rate switch, final netlist | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch` (R05) |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,304 flops | `make gate-scan` (R05) |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart` (R05) |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion |
-| Synthesized cells | plan 50,000, limit 150,000 logic cells | 112,544 | R02 |
-| SLVT share | at most 25% | 18.1% | R02, `flow/cell_share.py` |
-| Utilization (cells and macros over core) | 52% | 52.0% | R02 |
-| Core outline | about 1 : 5 | 129.65 x 648.27 um | R02 |
-| Placed WNS, FUNC_HI at SS (ideal clocks) | no worse than -59 ps | +22.0 ps | R03 |
-| Skew, insertion, IR drop, DRC, LVS | see the limits | not run | |
+| Synthesized cells | plan 50,000, limit 150,000 | 110,490 (sign-off's count) | sign-off size (R05) |
+| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +22.7 / +843.3 / +9,329 ps; met at TT and FF too | sign-off slack (R05) |
+| Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack (R05) |
+| Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack (R05) |
+| Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack (R05) |
+| DRC, LVS (metal traced to cell pins), antenna | clean | pass | sign-off drc, lvs, antenna (R05) |
+| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss) | sign-off ir (R05) |
+| Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss) | sign-off electrical (R05) |
+| Clock insertion, FUNC_HI at SS / FF | at most 350 ps | 586.6 / 394.0 ps (miss) | `make clock-check` (R05) |
+| Clock skew, FUNC_HI at SS / FF | at most 80 ps | 169.9 / 147.1 ps (miss) | `make clock-check` (R05) |
 
 The figures come from the runs recorded in `runs/`, on the commit that adds
 them. Open items stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `ccfe1b2`, from which every run since R02 was
+built. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit message and in `runs/`.
 
 ## Using it
 
@@ -48,6 +67,10 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 |---|---|
 | `bash .ci/run` | The test command (CI): sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair into `build/hillerod_sdm/` |
+| `make cts balance cts_repair` | Clock trees, their balancing (off by default, `CTS_BALANCE`), setup and hold repair with the trees |
+| `make global_route route final gds` | Global route with repair, detailed route, fill, final database, netlist, DEF and GDS |
+| `make views` | LEF abstract, SPEF and a Liberty model per mode and corner (each corner in a session of its own), netlist and SDCs in `build/hillerod_sdm/views/` |
+| `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch, SLVT share and utilization |
 | `make timing-report` | Placed timing of each mode at SS and FF |
 | `python3 tests/cases/generate.py` | Regenerates the committed test cases from the reference model |
 | `python3 model/test_sdm_model.py` | Tests of the reference model |
