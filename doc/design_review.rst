@@ -90,9 +90,10 @@ First review
      - high
      - North macros mirrored so their clock pins face the middle, read data
        registered at the inner end of each channel, trunk on M6 and M7.
-     - ``flow/clock_skew.tcl`` (``make clock-check``), runs R04 and R05. The
-       case holds: insertion is about 650 ps, and the tone tables are the
-       latest sinks. It stands as an open item.
+     - ``flow/clock_skew.tcl`` (``make clock-check``), runs R04, R05 and R07.
+       The case holds: clk_hi insertion is 586.6 ps at SS on the routed
+       design (R05), with the tone-table macros among the latest sinks. It
+       stands as an open item.
    * - R10
      - The clk_hi mux flops, clocked at the pin, make a skew figure over all
        clk_hi registers read 240 ps.
@@ -107,7 +108,8 @@ First review
      - medium
      - The limits set the power corner to SS.
      - Sign-off's ir check at SS, fed where the chip's M8 straps cross the
-       block's M7 straps (run R05).
+       block's M7 straps (run R05). It runs at SS and misses the 2.5% bar
+       (VDD 5.18%), an open item.
    * - R12
      - The cell limit of 100,000 lets synthesis reach 150,000 cells, and no
        limit bounds insertion or skew.
@@ -162,9 +164,8 @@ Second review
      - The input and output sides synchronize both edges of their reset; the
        core reset reaches the core logic through a two-flop synchronizer.
      - Sign-off's crossings check (the raw reset reaches only synchronizer
-       chains), which passed its 15 items on the stitched placement netlist
-       and is still to run on the final one; bench run ``resets`` with a
-       sweep of assertion offsets.
+       chains), 15 of 15 items on the final netlist (run R05); bench run
+       ``resets`` with a sweep of assertion offsets.
    * - S5
      - A short symbol's threshold is overwritten by the next configuration
        before its start tag reaches the erasure marker.
