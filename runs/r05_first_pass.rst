@@ -53,9 +53,9 @@ Detailed routing reached zero violations in its eighth iteration::
 Sign-off
 ========
 
-Setup is met in every mode at SS, TT and FF, the worst being a
-``set_max_delay`` path of the input FIFO into the parser in FUNC_HI at SS
-(+22.7 ps). Register-to-register hold is met (+9.6 ps at FF). The worst paths
+Setup is met in every mode at SS, TT and FF. The worst slack is +21.5 ps
+in FUNC_HI at SS, from the input FIFO's read pointer into the parser; at SS
+FUNC_LO has +290.2 ps and SHIFT +2,211 ps. Register-to-register hold is met (+9.6 ps at FF). The worst paths
 of each mode stand in ``r05_worst_paths.txt``.
 
 .. list-table::

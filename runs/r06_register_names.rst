@@ -84,7 +84,10 @@ alone, without the other memory passes) also passed ``rtl`` but gave 1,150
 cells more than ``memory -nowiden``.
 
 The new synthesis costs 1.6% of cell area and 5.5% more cells, because
-reads of several elements no longer share one wide read path. It has not
-been placed or routed: R05's layout and sign-off figures come from the
+reads of several elements no longer share one wide read path. Taken on
+through the flow's placement stages, it reached +20.1 ps of WNS in FUNC_HI
+at SS after repair and detailed placement, with 46,226 um2 of cells and
+macros (54%), against +22.0 ps for R05's synthesis at the same point (R03).
+It has not been routed: R05's layout and sign-off figures come from the
 synthesis before this change, and the next layout run is the first to use
 it.

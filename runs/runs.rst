@@ -102,7 +102,7 @@ reach.
      - ccfe1b2
      - routed, GDS, views, whole sign-off
      - 110,490 synthesized
-     - +3.3 (global route); +22.7 sign-off
+     - +3.3 (global route); +21.5 sign-off
      - 0
      - +10.0 (global route); scan_in ports -68 sign-off
      - 0

@@ -1,0 +1,17 @@
+name,figure,value
+hillerod_sdm,bench_rate_window_end_ns,9767
+hillerod_sdm,bench_rate_window_start_ns,2523
+hillerod_sdm,bench_tone_rate_pct,100
+hillerod_sdm,cell_area_um2,17393
+hillerod_sdm,core_area_um2,84050.8
+hillerod_sdm,die_area_um2,85735.8
+hillerod_sdm,excepted_endpoints,730
+hillerod_sdm,exceptions,28
+hillerod_sdm,hold_slack_ns,-0.107718
+hillerod_sdm,max_delays_ns,13.1794
+hillerod_sdm,period_ns,1.17942
+hillerod_sdm,power_mw,113.581
+hillerod_sdm,setup_slack_ns,0.021453
+hillerod_sdm,synth_cells,110489
+hillerod_sdm,timed_endpoints,84065
+hillerod_sdm,wire_length_um,686703

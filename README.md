@@ -38,7 +38,7 @@ R05 and R07). The `rtl` check's miss is explained and fixed in synthesis
 | Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart` (R05) |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion |
 | Synthesized cells | plan 50,000, limit 150,000 | 110,490 (sign-off's count) | sign-off size (R05) |
-| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +22.7 / +843.3 / +9,329 ps; met at TT and FF too | sign-off slack (R05) |
+| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack (R05) |
 | Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack (R05) |
 | Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack (R05) |
 | Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack (R05) |
@@ -47,6 +47,7 @@ R05 and R07). The `rtl` check's miss is explained and fixed in synthesis
 | Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss) | sign-off electrical (R05) |
 | Clock insertion, FUNC_HI at SS / FF | at most 350 ps | 586.6 / 394.0 ps (miss) | `make clock-check` (R05) |
 | Clock skew, FUNC_HI at SS / FF | at most 80 ps | 169.9 / 147.1 ps (miss) | `make clock-check` (R05) |
+| Clock insertion / skew at SS, FUNC_LO clk_sys and SHIFT clk_scan | 350 / 80 ps | 629.7 / 407.6 and 584.1 / 378.0 ps (miss) | `make clock-check` (R05) |
 
 The figures come from the runs recorded in `runs/`, on the commit that adds
 them. Open items stand in `signoff/pending`.
