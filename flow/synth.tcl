@@ -20,6 +20,15 @@ hierarchy -check -top $top
 chformal -remove
 delete {t:$print}
 
+# register arrays
+# read_slang makes a memory of each unpacked array. They are mapped to
+# registers here, before synth's memory passes, with word widening off, so
+# that each register keeps its RTL element's name (location[3][5], not bit 29
+# of a widened word location[0]).
+yosys proc
+memory -nowiden
+opt_clean
+
 synth -top $top -flatten -noabc
 
 # synchronizer instances, kept out of the scan chains
