@@ -94,6 +94,16 @@ of each mode stand in ``r05_worst_paths.txt``.
                       u_backend.u_rs_decoder.u_berlekamp.location[0][1]$_DFF_P_/SI;
                       10 of 27825 endpoints miss, by 0.237 ns in all
 
+The run's verdict was ``SIGNOFF FAIL``. Fifteen checks that passed failed
+only because ``signoff/pending`` still held rows for them from before the
+routed database existed; those rows were removed after the run, so that every
+remaining failure is a listed miss. The run has not been repeated with the
+new list::
+
+   SIGNOFF FAIL hillerod_sdm (not signed off): 10 passed; failed: placement, macros, grid,
+     routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
+     goals, record; open: rtl, ir, slack, clocks, electrical
+
 The clock tree was measured on the routed database with the extracted
 parasitics of each corner (``make clock-check``).
 

@@ -73,6 +73,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make views` | LEF abstract, SPEF and a Liberty model per mode and corner (each corner in a session of its own), netlist and SDCs in `build/hillerod_sdm/views/` |
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch, SLVT share and utilization |
 | `make timing-report` | Placed timing of each mode at SS and FF |
+| `python3 flow/routed_picture.py GDS PNG` | Picture of the routed layout (run with `$PYTHON_EXE`, which has KLayout) |
 | `python3 tests/cases/generate.py` | Regenerates the committed test cases from the reference model |
 | `python3 model/test_sdm_model.py` | Tests of the reference model |
 | `python3 tests/unit/demapper/run.py`, `python3 tests/unit/backend/run.py` | Unit benches against the model |
