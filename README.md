@@ -38,6 +38,7 @@ R05 and R07). The `rtl` check's miss is explained and fixed in synthesis
 | Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart` (R05) |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion |
 | Synthesized cells | plan 50,000, limit 150,000 | 110,490 (sign-off's count) | sign-off size (R05) |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.3%, 56.1% | `make cell-check` (R05) |
 | Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack (R05) |
 | Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack (R05) |
 | Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack (R05) |
