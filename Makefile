@@ -40,7 +40,7 @@ export FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 MODE_SDCS := $(wildcard constraints/$(DESIGN)_func_hi.sdc constraints/$(DESIGN)_func_lo.sdc constraints/$(DESIGN)_shift.sdc)
 
 # synthesis
-CELL_WRAPPERS := sdm_clock_gate sdm_clock_or sdm_clock_mux
+CELL_WRAPPERS := sdm_clock_gate sdm_clock_and sdm_clock_or sdm_clock_mux
 RTL_DIR ?= rtl
 export SYNTH_RTL   := $(filter-out $(CELL_WRAPPERS:%=$(RTL_DIR)/%.sv),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_CELLS := $(CELL_WRAPPERS:%=flow/cells/%.v)
@@ -65,8 +65,9 @@ SYNTH_SETTINGS := $(SYNTH_PARAMS) $(SYNTH_PERIOD_PS) $(SYNTH_DRIVER) $(SYNTH_LOA
   $(SYNTH_ICG_MIN_FLOPS) $(SYNTH_GATE_ENABLES) $(SYNTH_NO_SCAN_MODULES) $(SYNTH_DONT_USE) $(VT_LIST)
 
 # floorplan
-export CORE_UTILIZATION := 52
-export CORE_ASPECT := 5
+# The outline was fixed at RTL freeze, at 52% utilization of that netlist.
+export CORE_WIDTH_UM := 130.248
+export CORE_HEIGHT_UM := 651.24
 export CORE_MARGIN_UM := 1.08
 export MACRO_CHANNEL_UM := 8
 export MACRO_HALO_UM := 2
@@ -74,7 +75,7 @@ export PIN_LAYER_H := M4
 export PIN_LAYER_V := M5
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(MACRO_CHANNEL_UM) \
+FLOORPLAN_SETTINGS := $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(CORE_MARGIN_UM) $(MACRO_CHANNEL_UM) \
   $(MACRO_HALO_UM) $(PIN_LAYER_H) $(PIN_LAYER_V) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # scan
@@ -86,11 +87,16 @@ export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY := 0.62
+export CLOCK_PORTS := clk_hi clk_sys clk_fe clk_scan
+export CLOCK_PORT_BUFFER := BUFx12f_ASAP7_75t_SL
+export SYNTH_TIELO_PORT := TIELOx1_ASAP7_75t_L/L
+export SYNTH_TIEHI_PORT := TIEHIx1_ASAP7_75t_L/H
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 export SETUP_MARGIN_PS := 20
 export REPAIR_TNS_PCT := 20
 export CLOCK_WIRE_LAYER := M5
-PLACE_SETTINGS := $(PLACE_DENSITY) $(FLOW_DONT_USE) $(CLOCK_WIRE_LAYER)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(FLOW_DONT_USE) $(CLOCK_WIRE_LAYER) $(CLOCK_PORTS) $(CLOCK_PORT_BUFFER) \
+  $(SYNTH_TIELO_PORT) $(SYNTH_TIEHI_PORT)
 REPAIR_SETTINGS := $(FLOW_DONT_USE) $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT) $(CLOCK_WIRE_LAYER)
 
 B := $(BUILD)

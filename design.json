@@ -6,6 +6,7 @@
     "rtl/sdm_async_fifo.sv",
     "rtl/sdm_axis_point.sv",
     "rtl/sdm_backend.sv",
+    "rtl/sdm_clock_and.sv",
     "rtl/sdm_clock_control.sv",
     "rtl/sdm_clock_gate.sv",
     "rtl/sdm_clock_mux.sv",

@@ -40,8 +40,9 @@ def overlaps(a, b):
 
 # flow settings
 settings = {
-    "CORE_UTILIZATION": ("52", lambda value: float(value) == 52),
-    "CORE_ASPECT": ("5", lambda value: float(value) == 5),
+    "CORE_WIDTH_UM": ("130.248", lambda value: float(value) == 130.248),
+    "CORE_HEIGHT_UM": ("651.24", lambda value: float(value) == 651.24),
+    "CORE_MARGIN_UM": ("1.08", lambda value: float(value) == 1.08),
     "MACRO_CHANNEL_UM": ("at least 8", lambda value: float(value) >= 8),
     "MACRO_HALO_UM": ("at least 2", lambda value: float(value) >= 2),
     "MIN_ROUTING_LAYER": ("M2", lambda value: value == "M2"),
@@ -58,8 +59,12 @@ for name, (target, accept) in settings.items():
 # outline and utilization
 width = um(core.xMax() - core.xMin())
 height = um(core.yMax() - core.yMin())
-if abs(height / width - 5) > 0.05:
-    miss(f"core {width:.1f} x {height:.1f} um is not 1:5")
+die_width = um(die.xMax() - die.xMin())
+die_height = um(die.yMax() - die.yMin())
+if abs(width - 130.248) > 0.001 or abs(height - 651.24) > 0.001:
+    miss(f"core {width:.3f} x {height:.3f} um, target 130.248 x 651.24")
+if abs(die_width - 132.408) > 0.001 or abs(die_height - 653.40) > 0.001:
+    miss(f"die {die_width:.3f} x {die_height:.3f} um, target 132.408 x 653.40")
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 

@@ -5,7 +5,8 @@ load_stage 4_2_balance.odb
 
 # scan outputs held low outside test
 # Each chain ends on a flop without reset, so a plain port buffer left scan_out
-# unknown after reset in the functional modes. An AND with test_mode replaces it.
+# unknown after reset in the functional modes. An AND with test_mode goes ahead
+# of each port buffer.
 set block [ord::get_db_block]
 set test_mode_net ""
 foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
@@ -20,17 +21,20 @@ set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
 set gated 0
 for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set inst [[$port_net getFirstOutput] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    error "scan_out\[$index\] is driven by [$inst getName], not a port buffer"
+  set buffer [[$port_net getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan_out\[$index\] is driven by [$buffer getName], not a port buffer"
   }
-  set chain_net [[$inst findITerm A] getNet]
-  lassign [$inst getLocation] x y
-  odb::dbInst_destroy $inst
+  set buffer_input [$buffer findITerm A]
+  set chain_net [$buffer_input getNet]
+  $buffer_input disconnect
+  set gated_net [odb::dbNet_create $block scan_port_gated_$index]
+  lassign [$buffer getLocation] x y
   set gate [odb::dbInst_create $block $gate_master scan_port_gate_$index]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $test_mode_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
+  $buffer_input connect $gated_net
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   incr gated

@@ -9,7 +9,7 @@ read_corners
 read_verilog $::env(STAGE_DIR)/1_synth.v
 link_design $::env(DESIGN)
 
-# core area from the synthesized cells and the macros
+# fixed outline, and the utilization of the synthesized cells and macros in it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,23 +23,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
-set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-if {$site eq "NULL"} {
-  foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite asap7sc7p5t]
-    if {$site ne "NULL"} break
-  }
+set site ""
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set width [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set width [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($width * $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
 set margin_x [expr {round($::env(CORE_MARGIN_UM) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN_UM) / $row_height) * $row_height}]
+foreach {size step} [list $width $site_width $height $row_height $margin_x $site_width $margin_y $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "outline size $size um is off the $step um grid"
+  }
+}
 
 puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

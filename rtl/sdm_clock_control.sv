@@ -25,9 +25,11 @@ module sdm_clock_control (
   logic hi_enable;
   logic sys_chain;
   logic sys_enable;
+  logic hi_gate_enable;
+  logic sys_gate_enable;
   logic hi_gated;
   logic sys_gated;
-  logic clk_func;
+  logic scan_gated;
   logic hi_enable_core;
   logic sys_enable_core;
   logic new_source_alone;
@@ -55,34 +57,42 @@ module sdm_clock_control (
     end
   end
 
-  // gates and muxes
+  // gates and the core clock
+  // Each source passes one gate and one OR on its way to the core tree, so
+  // that clk_hi, clk_sys and clk_scan reach it through cells of the same kind
+  // and depth. test_mode is static: it closes the functional gates in test and
+  // opens the scan gate, which can therefore be a plain AND.
+  assign hi_gate_enable  = hi_enable & ~test_mode;
+  assign sys_gate_enable = sys_enable & ~test_mode;
+
   sdm_clock_gate u_hi_gate (
     .clk        (clk_hi),
-    .enable     (hi_enable),
+    .enable     (hi_gate_enable),
     .test_enable(1'b0),
     .gated_clk  (hi_gated)
   );
 
   sdm_clock_gate u_sys_gate (
     .clk        (clk_sys),
-    .enable     (sys_enable),
+    .enable     (sys_gate_enable),
     .test_enable(1'b0),
     .gated_clk  (sys_gated)
   );
 
-  sdm_clock_or u_func_or (
+  sdm_clock_and u_scan_gate (
+    .clk   (clk_scan),
+    .enable(test_mode),
+    .gated_clk(scan_gated)
+  );
+
+  sdm_clock_or u_core_or (
     .clk_a(hi_gated),
     .clk_b(sys_gated),
-    .clk  (clk_func)
+    .clk_c(scan_gated),
+    .clk  (clk_core)
   );
 
-  sdm_clock_mux u_core_mux (
-    .clk_func   (clk_func),
-    .clk_test   (clk_scan),
-    .select_test(test_mode),
-    .clk        (clk_core)
-  );
-
+  // side clocks
   sdm_clock_mux u_in_mux (
     .clk_func   (clk_fe),
     .clk_test   (clk_scan),

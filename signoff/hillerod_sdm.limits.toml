@@ -86,3 +86,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tone_rate_pct"
 min = 99.0
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen
+# netlist (44,097 um2 of cells and macros), core 130.248 x 651.24 um,
+# die 132.408 x 653.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 86520.0

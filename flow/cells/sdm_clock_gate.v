@@ -6,7 +6,7 @@ module sdm_clock_gate (
   output gated_clk
 );
 
-  ICGx2_ASAP7_75t_L u_cell (
+  ICGx4_ASAP7_75t_SL u_cell (
     .CLK (clk),
     .ENA (enable),
     .SE  (test_enable),

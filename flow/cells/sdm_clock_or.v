@@ -2,12 +2,14 @@
 module sdm_clock_or (
   input  clk_a,
   input  clk_b,
+  input  clk_c,
   output clk
 );
 
-  OR2x2_ASAP7_75t_L u_cell (
+  OR3x4_ASAP7_75t_SL u_cell (
     .A(clk_a),
     .B(clk_b),
+    .C(clk_c),
     .Y(clk)
   );
 

@@ -33,7 +33,7 @@ if ! $python flow/cell_share.py "$database" > "$scratch/clean_share.log" 2>&1; t
 fi
 
 # one fault each
-for fault in pin_side macro_orientation scan_chain supply slvt; do
+for fault in pin_side macro_orientation scan_chain supply slvt outline; do
   $python tests/flow/spoil_database.py $fault "$database" "$scratch/$fault.odb" > "$scratch/spoil_$fault.log" 2>&1 \
     || { echo "FAIL $fault: could not make the faulty copy"; failures=$((failures + 1)); }
 done
@@ -45,6 +45,8 @@ expect scan_chain "scan chains, target 16" \
   $python flow/check_placed.py "$scratch/scan_chain.odb" --stage global --floorplan "$floorplan"
 expect supply "/VDD is unconnected" \
   $python flow/check_placed.py "$scratch/supply.odb" --stage global --floorplan "$floorplan"
+expect outline "die 132.462 x 653.400 um, target" \
+  $python flow/check_placed.py "$scratch/outline.odb" --stage global --floorplan "$floorplan"
 expect slvt "SLVT share" \
   $python flow/cell_share.py "$scratch/slvt.odb"
 

@@ -41,6 +41,9 @@ elif fault == "slvt":
         name = inst.getMaster().getName()
         if index % 3 == 0 and name.endswith("_ASAP7_75t_R") and name.replace("_75t_R", "_75t_SL") in masters:
             inst.swapMaster(masters[name.replace("_75t_R", "_75t_SL")])
+elif fault == "outline":
+    # die one site column wider than the fixed outline
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 54, die.yMax()))
 else:
     sys.exit(f"error: unknown fault {fault}")
 

@@ -52,7 +52,7 @@ def main():
         for flop in ("u_clock_control.hi_chain$_DFF_PN0_", "u_clock_control.hi_enable$_DFF_PN0_"):
             text = rewire(text, flop, "RESETN", gatesim.pin_net(cells, flop, "SETN"))
     elif args.fault == "glitch":
-        text = rewire(text, "u_clock_control.u_func_or.u_cell", "B", "clk_sys")
+        text = rewire(text, "u_clock_control.u_core_or.u_cell", "B", "clk_sys")
     else:
         text = rewire(text, "u_clock_control.hi_enable$_DFF_PN0_", "D", "1'b0")
     with open(args.target, "w") as out:

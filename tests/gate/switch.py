@@ -20,7 +20,7 @@ def main():
     netlist_text = gatesim.read_netlist(netlist)
     cells = gatesim.instances(netlist_text)
     probes = {
-        "CORE_CLOCK": gatesim.probe(cells, "u_clock_control.u_core_mux.u_cell", "Y"),
+        "CORE_CLOCK": gatesim.probe(cells, "u_clock_control.u_core_or.u_cell", "Y"),
         "HI_GATED": gatesim.probe(cells, "u_clock_control.u_hi_gate.u_cell", "GCLK"),
         "SYS_GATED": gatesim.probe(cells, "u_clock_control.u_sys_gate.u_cell", "GCLK"),
         "RATE_FLOP": gatesim.probe(cells, gatesim.find_instance(cells, "u_parser.rate_hi$"), "QN"),

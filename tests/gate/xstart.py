@@ -19,7 +19,7 @@ def main():
 
     netlist_text = gatesim.read_netlist(netlist)
     cells = gatesim.instances(netlist_text)
-    core_clock = gatesim.probe(cells, "u_clock_control.u_core_mux.u_cell", "Y")
+    core_clock = gatesim.probe(cells, "u_clock_control.u_core_or.u_cell", "Y")
     gatesim.write_probes(os.path.join(work, "gate_nets.svh"), "dut", {"CORE_CLOCK": core_clock})
     print(f"core clock net {core_clock.strip()}")
 
