@@ -529,6 +529,27 @@ synchronized into ``clk_sys`` by two flops that only ``rst_core_n`` clears
 (through the chain flop), so it falls only once the ``clk_hi`` gate has
 closed.
 
+The controller sees both gate enables through a two-flop synchronizer of its
+own on the core clock. A switch is in progress from the cycle after the one
+in which the parser executes the RATE command until the third core-clock
+edge from the new source. After the second edge the controller's copy shows
+the new source's gate open and the old one's closed, and at the third it
+drops the hold. The step enable is registered, so the first step after a
+switch is the cycle between the fourth and fifth edges from the new source,
+and no step ends on any of the first four. The parser handles its next beat
+at the fourth edge. When the RATE command closely follows a symbol, that
+first step is a drain step of the symbol, and the drain continues on the new
+clock.
+
+In a switch to ``clk_sys``, ``sts_rate_hi`` falls at the ``clk_sys`` edge at
+which the ``clk_sys`` gate's enable rises, because both take the ``clk_hi``
+gate's enable through two ``clk_sys`` flops (the select is already low by
+then). If ``sts_rate_hi`` falls at edge ``n``, the core's first edge from
+``clk_sys`` is ``n + 1`` and the first step after the switch ends at
+``n + 5``. In a switch to ``clk_hi`` that raises ``sts_rate_hi`` at edge
+``n``, the ``clk_hi`` gate's enable rose between edges ``n - 2`` and
+``n - 1``.
+
 .. list-table::
    :header-rows: 1
 
@@ -677,11 +698,17 @@ Step control and drain
 ======================
 
 A drain step is taken when no tone is ready, the last tone seen was the last
-tone of a symbol, and fewer than ``DRAIN_STEPS = 320`` steps have passed since
-that tone. 320 covers ``L1`` (160), the stage-2 traceback and reorder (at
-most 130) and the packer. A tone in the middle of a symbol never gets a drain
-step, because an invalid section would break the symbol's trellis; it waits
-for the next tone.
+tone of a symbol, and fewer than ``DRAIN_STEPS = 320`` drain steps have
+followed that tone. A symbol that no tone follows therefore gets exactly 320
+drain steps, and the block takes no step after them until the next tone
+arrives. 320 covers ``L1`` (160), the stage-2 traceback and reorder (at most
+130) and the packer. The drain counts steps, so cycles without a step (no
+room at the back end, a clock switch) delay its end and do not shorten it. A
+tone that arrives during the drain ends it, once the second step of a pair in
+progress has been taken, and that symbol's own drain starts afresh after its
+last tone. A tone in the middle of a symbol never gets a drain step, because
+an invalid section would break the symbol's trellis; it waits for the next
+tone.
 
 An assertion in the step control checks that no tone reaches stage 2 more
 than 256 core cycles after it left the input FIFO. Cycles without a step

@@ -16,6 +16,11 @@ module hillerod_sdm_tb;
   localparam real DrainTimeoutNs = 30000.0;
   localparam real QuietNs = 3000.0;
   localparam real OutputWaitNs = 20000.0;
+  localparam real IdleNs = 1000.0;
+
+  localparam int DrainSteps = 320;
+  localparam int SwitchQuietEdges = 4;
+  localparam int QueuedBeats = 20;
 
   // ports
   logic        clk_hi;
@@ -322,6 +327,18 @@ module hillerod_sdm_tb;
   int          falls_seen = 0;
   bit          err_seen = 1'b0;
 
+  // steps, counted as tone window reads by the macro model
+  real         sys_edge_ns = 0.0;
+  bit          switch_open = 1'b0;
+  bit          switch_to_hi = 1'b0;
+  int          switch_edge = 0;
+  real         switch_edge_ns = 0.0;
+  int          switch_resets = 0;
+  int          switches_checked = 0;
+  bit          close_seen = 1'b0;
+  int unsigned close_reads = 0;
+  real         close_ns = 0.0;
+
   // expected output of the current stream
   int          segment_stream = -1;
   int          segment_index = 0;
@@ -441,6 +458,11 @@ module hillerod_sdm_tb;
         end
         moved_in_window = measure_rate && feed_stream == 0 && (info & InfoTone) != 0
                           && beat_symbol[0][present_index] >= 1;
+        if ((info & InfoCloses) != 0) begin
+          close_seen = 1'b1;
+          close_reads = window_read_log::count;
+          close_ns = $realtime;
+        end
       end
     end
   endfunction
@@ -545,6 +567,68 @@ module hillerod_sdm_tb;
     candidates[0] = segment_index;
   endfunction
 
+  // Every step reads exactly one of the two tone window macros, and nothing
+  // else reads them, so the model's log of window reads is a log of steps.
+  function automatic real window_read_in(input real after_ns, input real until_ns);
+    int unsigned count;
+    real         read_ns;
+    count = window_read_log::count;
+    for (int unsigned back = 1; back <= count; back++) begin
+      read_ns = window_read_log::times[(count - back) % window_read_log::Entries];
+      if (read_ns <= after_ns)
+        return -1.0;
+      if (read_ns <= until_ns)
+        return read_ns;
+
+      // A full log whose oldest entry is still later than the window cannot
+      // show the window, so it counts as a step in it.
+      if (back == window_read_log::Entries)
+        return until_ns;
+    end
+    return -1.0;
+  endfunction
+
+  // rate switch steps
+  // No step ends on the first four core-clock edges from the new source. In a
+  // switch to clk_sys these are the four clk_sys edges after the one at which
+  // sts_rate_hi falls. In a switch to clk_hi the gate enable rose between the
+  // second and the first clk_sys edge before the one at which sts_rate_hi
+  // rises, so we can only pin down the clk_hi edges after the first of those
+  // and up to four clk_hi periods after the second.
+  function automatic void open_switch_check(input logic to_hi);
+    switch_open = 1'b1;
+    switch_to_hi = to_hi;
+    switch_edge = sys_edges;
+    switch_edge_ns = sys_edge_ns;
+    switch_resets = reset_count;
+  endfunction
+
+  function automatic void check_switch_steps();
+    real   after_ns;
+    real   until_ns;
+    real   read_ns;
+    string change;
+    if (!switch_open || sys_edges < switch_edge + (switch_to_hi ? 1 : SwitchQuietEdges))
+      return;
+    switch_open = 1'b0;
+    if (reset_count != switch_resets)
+      return;
+    if (switch_to_hi) begin
+      after_ns = switch_edge_ns - sys_period_ns;
+      until_ns = switch_edge_ns - 2.0 * sys_period_ns + real'(SwitchQuietEdges) * hi_period_ns;
+      change = "clk_hi after sts_rate_hi rose";
+    end else begin
+      after_ns = switch_edge_ns;
+      until_ns = sys_edge_ns;
+      change = "clk_sys after sts_rate_hi fell";
+    end
+    read_ns = window_read_in(after_ns, until_ns);
+    if (read_ns >= 0.0)
+      fail($sformatf("step at %0.3f ns, among the first %0d core-clock edges from %s at %0.3f ns", read_ns,
+                     SwitchQuietEdges, change, switch_edge_ns));
+    switches_checked++;
+  endfunction
+
   // deframer monitor, a quarter period before each rising edge of clk_sys
   function automatic void dfr_sample();
     int          since_core;
@@ -612,7 +696,10 @@ module hillerod_sdm_tb;
           rises_seen++;
         else
           falls_seen++;
+        if (!hi_forced_stop)
+          open_switch_check(sts_rate_hi);
       end
+      check_switch_steps();
       if (sts_rate_hi !== rate_expect && rate_deadline_ns >= 0.0 && $realtime > rate_deadline_ns)
         fail($sformatf("sts_rate_hi is still %b %0.0f ns after the RATE command was taken", sts_rate_hi, RateLimitNs));
       if (sts_rate_hi === 1'b1 && !hi_enable && !hi_forced_stop)
@@ -640,6 +727,7 @@ module hillerod_sdm_tb;
 
   always @(posedge clk_sys) begin
     sys_edges = sys_edges + 1;
+    sys_edge_ns = $realtime;
     if (dfr_taken) begin
       dfr_taken = 1'b0;
       -> dfr_beat_taken;
@@ -661,6 +749,7 @@ module hillerod_sdm_tb;
       core_reset_start_sys = sys_edges;
       core_reset_start_ns = $realtime;
       rate_expect = 1'b0;
+      close_seen = 1'b0;
       rate_deadline_ns = -1.0;
     end
     if (sys) begin
@@ -717,6 +806,7 @@ module hillerod_sdm_tb;
     feed_index = 0;
     feed_stop = beat_total[stream];
     feed_on = 1'b1;
+    close_seen = 1'b0;
   endtask
 
   task automatic wait_fed();
@@ -746,11 +836,36 @@ module hillerod_sdm_tb;
     segment_index = expect_total[segment_stream];
     beats_lost = expect_total[segment_stream] - segment_taken;
     #(QuietNs);
+    check_drain_end();
     if (sts_cfg_err !== expect_cfg_err[segment_stream])
       fail($sformatf("%s: sts_cfg_err is %b after the stream, expected %b", case_name[segment_stream], sts_cfg_err,
                      expect_cfg_err[segment_stream]));
     $display("%s: all %0d deframer beats match, %0d lost to rst_sys_n, sts_cfg_err %b",
              case_name[segment_stream], expect_total[segment_stream], beats_lost, sts_cfg_err);
+  endtask
+
+  // After the last symbol of a stream the block takes exactly DrainSteps drain
+  // steps and then none. The steps after the beat that closed the symbol are
+  // its two tones, the drain, and the tones of the beats still queued then in
+  // the input FIFO and the parser, at most QueuedBeats.
+  task automatic check_drain_end();
+    int unsigned reads;
+    int unsigned steps;
+    real         read_ns;
+    reads = window_read_log::count;
+    #(IdleNs);
+    read_ns = window_read_in($realtime - IdleNs, $realtime);
+    if (read_ns >= 0.0)
+      fail($sformatf("%s: %0d steps in the %0.0f ns after the drain should have ended, the last at %0.3f ns",
+                     case_name[segment_stream], window_read_log::count - reads, IdleNs, read_ns));
+    if (!close_seen)
+      return;
+    steps = reads - close_reads;
+    if (steps < 2 + DrainSteps || steps > 2 * QueuedBeats + DrainSteps)
+      fail($sformatf("%s: %0d steps after the last symbol closed at %0.3f ns, expected %0d to %0d",
+                     case_name[segment_stream], steps, close_ns, 2 + DrainSteps, 2 * QueuedBeats + DrainSteps));
+    $display("%s: %0d steps after the last symbol closed, then none for %0.0f ns", case_name[segment_stream],
+             steps, IdleNs);
   endtask
 
   task automatic run_stream(input int stream);
@@ -1055,7 +1170,11 @@ module hillerod_sdm_tb;
                          rises_expected[0], falls_expected[0]));
         if (hi_stops < falls_expected[0])
           fail($sformatf("clk_hi was stopped %0d times for %0d falls of sts_rate_hi", hi_stops, falls_expected[0]));
-        $display("sts_rate_hi rose %0d and fell %0d times, clk_hi stopped %0d times", rises_seen, falls_seen, hi_stops);
+        if (switches_checked != rises_expected[0] + falls_expected[0])
+          fail($sformatf("steps were checked at %0d of %0d rate switches", switches_checked,
+                         rises_expected[0] + falls_expected[0]));
+        $display("sts_rate_hi rose %0d and fell %0d times, clk_hi stopped %0d times, steps checked at %0d switches",
+                 rises_seen, falls_seen, hi_stops, switches_checked);
       end
       "clkhi_stopped": begin
         if (first_rate_hi[0] >= 17 && moved_at_hi_start < 17)

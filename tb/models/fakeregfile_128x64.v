@@ -2,6 +2,21 @@
 // Liberty (the kit's own model has other pins): one read and one bit-masked
 // write per cycle, read data registered and unknown after a cycle without a
 // read, and a read of the word being written returns the old word.
+//
+// The design uses this macro only for the tone window, which every step reads
+// exactly once, so the model also logs each read for the testbench's step
+// checks.
+package window_read_log;
+  localparam int unsigned Entries = 64;
+  int unsigned count = 0;
+  realtime     times [Entries];
+
+  function automatic void log_read(input realtime read_ns);
+    times[count % Entries] = read_ns;
+    count = count + 1;
+  endfunction
+endpackage
+
 module fakeregfile_128x64 (
   input             rclk,
   input             ren_in,
@@ -13,6 +28,8 @@ module fakeregfile_128x64 (
   input      [63:0] wdata_in,
   input      [63:0] wmask_in
 );
+
+  import window_read_log::log_read;
 
   reg [63:0] mem [0:127];
 
@@ -26,6 +43,12 @@ module fakeregfile_128x64 (
       rdata_out <= mem[raddr_in];
     else
       rdata_out <= {64{1'bx}};
+  end
+
+  // read log
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1)
+      log_read($realtime);
   end
 
 endmodule
