@@ -630,6 +630,15 @@ its chain's last flop and ``test_mode``, so it is low in the functional
 modes: the last flop has no reset, and a plain port buffer left the output
 unknown after reset.
 
+In shift the registers take ``clk_scan`` through three trees (core, input
+side and output side), and within a chain the flops of each tree follow one
+another. Where a chain passes into another tree, it goes through a lock-up
+latch (``scan_lockup_<i>_<n>``, a DLLx1) that is clocked by the tree it
+leaves and open while that clock is low. The latch holds the data until the
+falling edge, so the next tree may clock up to half a period late, and it
+adds neither a shift stage nor an inversion. ``scan_chains.txt`` names it on
+a ``lockup`` line between its two flops.
+
 Supply feed
 ===========
 

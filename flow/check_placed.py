@@ -214,33 +214,90 @@ for net in block.getNets():
                 miss(f"supply {net.getName()} has a wire on {layer.getName()}")
                 break
 
-# scan chains, traced from each scan input through buffers, SI and QN
+# scan chains, traced from each scan input through buffers, lock-up latches, SI and QN
+# A chain must pass a lock-up latch, clocked on the tree it leaves, wherever it
+# moves from one clock tree to another.
+TREES = ("clk_in", "clk", "clk_out")
+tree_cache = {}
+
+
+def tree_of(clock_pin):
+    """Root net of the tree that drives a clock pin, through clock gates and buffers."""
+    net = clock_pin.getNet()
+    path = []
+    while net is not None and net.getName() not in TREES and net.getId() not in tree_cache and net.getId() not in path:
+        path.append(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        cell = drivers[0].getInst()
+        master = cell.getMaster().getName()
+        if master.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif master.startswith("BUF"):
+            net = cell.findITerm("A").getNet()
+        else:
+            break
+    if net is not None and net.getId() in tree_cache:
+        root = tree_cache[net.getId()]
+    elif net is not None and net.getName() in TREES:
+        root = net.getName()
+    else:
+        stop = "no net" if net is None else f"net {net.getName()}"
+        miss(f"{clock_pin.getInst().getName()} is on no clock tree, its clock stops at {stop}")
+        root = None
+    for passed in path:
+        tree_cache[passed] = root
+    return root
+
+
 def onward(net):
-    """Next chain flop or scan output reached from a net through buffers only."""
-    pending = [net]
+    """Next chain flop or scan output reached from a net through buffers and lock-up latches."""
+    pending = [(net, ())]
     seen = set()
     while pending:
-        current = pending.pop()
+        current, latches = pending.pop()
         if current is None or current.getId() in seen:
             continue
         seen.add(current.getId())
         for bterm in current.getBTerms():
             if bterm.getName().startswith("scan_out["):
-                return None, bterm.getName()
+                return None, bterm.getName(), latches
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
                 continue
-            if iterm.getMTerm().getName() == "SI":
-                return iterm.getInst(), None
-            if iterm.getInst().getMaster().getName().startswith("BUF"):
-                pending.append(iterm.getInst().findITerm("Y").getNet())
-    return None, None
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI":
+                return inst, None, latches
+            if inst.getMaster().getName().startswith("BUF"):
+                pending.append((inst.findITerm("Y").getNet(), latches))
+            elif inst.getMaster().getName().startswith("DLL") and pin == "D":
+                pending.append((inst.findITerm("Q").getNet(), latches + (inst,)))
+    return None, None, ()
+
+
+def crossing(previous, flop, latches):
+    left = tree_of(previous.findITerm("CLK"))
+    entered = tree_of(flop.findITerm("CLK"))
+    if left is None or entered is None or (left == entered and not latches):
+        return 0
+    if left != entered and not latches:
+        miss(f"scan chain passes from tree {left} to tree {entered} without a lock-up latch, "
+             f"from {previous.getName()} to {flop.getName()}")
+    for latch in latches:
+        clocked = tree_of(latch.findITerm("CLK"))
+        if clocked is not None and clocked != left:
+            miss(f"lock-up latch {latch.getName()} is on tree {clocked}, not on tree {left} of {previous.getName()}")
+    return int(left != entered)
 
 
 flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
 if arguments.stage != "floorplan" and flops:
     chained = set()
     chains = 0
+    changes = 0
+    latch_count = 0
     for term in block.getBTerms():
         match = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
         if not match:
@@ -248,18 +305,24 @@ if arguments.stage != "floorplan" and flops:
         net = term.getNet()
         length = 0
         end = None
+        previous = None
         while True:
-            flop, end = onward(net)
+            flop, end, latches = onward(net)
             if flop is None or flop.getName() in chained:
                 break
+            if previous is not None:
+                changes += crossing(previous, flop, latches)
+                latch_count += len(latches)
             chained.add(flop.getName())
             length += 1
+            previous = flop
             net = flop.findITerm("QN").getNet()
         if end == f"scan_out[{match.group(1)}]" and length > 0:
             chains += 1
         elif length > 0:
             miss(f"chain from {term.getName()} ends after {length} flops without reaching scan_out[{match.group(1)}]")
-    print(f"{chains} scan chains hold {len(chained)} of {len(flops)} scan flops")
+    print(f"{chains} scan chains hold {len(chained)} of {len(flops)} scan flops, "
+          f"{changes} tree changes, {latch_count} lock-up latches")
     if chains or arguments.stage == "placed":
         if chains != int(os.environ.get("SCAN_CHAINS", 16)):
             miss(f"{chains} scan chains, target {os.environ.get('SCAN_CHAINS', 16)}")

@@ -1,5 +1,7 @@
 # Scan chains stitched by location: one vertical strip of flops per chain,
-# up its west half and down its east half, with its ports on the south edge
+# up its west half and down its east half, with its ports on the south edge.
+# Within a strip the flops of each clock tree follow one another, and a lock-up
+# latch joins the chain wherever it passes from one tree to the next.
 import os
 import sys
 
@@ -11,6 +13,9 @@ odb.read_db(database, source)
 block = database.getChip().getBlock()
 chains = int(os.environ["SCAN_CHAINS"])
 buffer_master = database.findMaster(os.environ["SCAN_PORT_BUFFER"])
+latch_master = database.findMaster("DLLx1_ASAP7_75t_L")
+if buffer_master is None or latch_master is None:
+    sys.exit("error: the scan port buffer or the lock-up latch is not in the libraries")
 
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 if len(flops) < chains:
@@ -21,6 +26,46 @@ def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
+
+# clock trees
+# In shift every flop runs on clk_scan, but through one of three trees that are
+# built and balanced apart, so a shift from one tree into another sees their skew.
+# The core's flops come first in a chain, so every latch is clocked by the core
+# tree. It then opens half a core period after its flop, well inside the
+# functional crossing bounds into either side.
+TREES = ("clk", "clk_in", "clk_out")
+
+
+def tree_of(flop):
+    net = flop.findITerm("CLK").getNet()
+    seen = set()
+    while net is not None and net.getName() not in TREES and net.getId() not in seen:
+        seen.add(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        cell = drivers[0].getInst()
+        master = cell.getMaster().getName()
+        if master.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif master.startswith("BUF"):
+            net = cell.findITerm("A").getNet()
+        else:
+            break
+    if net is None or net.getName() not in TREES:
+        return None, "no net" if net is None else net.getName()
+    return net.getName(), None
+
+
+trees = {}
+lost = []
+for flop in flops:
+    tree, stop = tree_of(flop)
+    if tree is None:
+        lost.append(f"{flop.getName()} (stops at {stop})")
+    trees[flop.getName()] = tree
+if lost:
+    sys.exit(f"error: the clock of {len(lost)} scan flops reaches none of {', '.join(TREES)}, such as {lost[0]}")
 
 flops.sort(key=lambda inst: (centre(inst)[0], inst.getName()))
 strips = [flops[len(flops) * index // chains:len(flops) * (index + 1) // chains] for index in range(chains)]
@@ -59,6 +104,18 @@ def output_of(net):
     return drivers[0] if len(drivers) == 1 else None
 
 
+def lockup(name, previous, data_net):
+    latch = odb.dbInst.create(block, latch_master, name)
+    latch.findITerm("D").connect(data_net)
+    latch.findITerm("CLK").connect(previous.findITerm("CLK").getNet())
+    output = odb.dbNet.create(block, f"{name}_q")
+    latch.findITerm("Q").connect(output)
+    supply(latch)
+    latch.setLocation(*previous.getLocation())
+    latch.setPlacementStatus("PLACED")
+    return output
+
+
 def net_of(iterm, name):
     net = iterm.getNet()
     if net is None:
@@ -68,12 +125,16 @@ def net_of(iterm, name):
 
 
 ties = set()
+latch_counts = []
 with open(listing, "w") as out:
+    out.write("# A line 'lockup NAME' is the lock-up latch between the flops above and below it.\n"
+              "# It adds no shift stage and no inversion, so the counts leave it out.\n")
     for index, strip in enumerate(strips):
         middle = sorted(centre(inst)[0] for inst in strip)[len(strip) // 2]
         west = sorted((inst for inst in strip if centre(inst)[0] < middle), key=lambda inst: centre(inst)[1])
         east = sorted((inst for inst in strip if centre(inst)[0] >= middle), key=lambda inst: -centre(inst)[1])
-        order = west + east
+        # The sort is stable, so each tree keeps the location order.
+        order = sorted(west + east, key=lambda inst: TREES.index(trees[inst.getName()]))
 
         # chain input
         scan_in, in_net = port_net(f"scan_in[{index}]")
@@ -81,9 +142,19 @@ with open(listing, "w") as out:
         port_buffer(f"scan_in[{index}]", in_net, first_net, scan_in)
         order[0].findITerm("SI").connect(first_net)
 
-        # Each flop shifts from the QN of the one before, so the chain inverts once per flop.
+        # Each flop shifts from the QN of the one before, so the chain inverts once
+        # per flop. Where the tree changes, a latch that is open while the clock is
+        # low keeps the previous flop's old value until the falling edge, so the
+        # next tree may clock up to half a period late.
+        after = {}
         for previous, flop in zip(order, order[1:]):
-            flop.findITerm("SI").connect(net_of(previous.findITerm("QN"), f"scan_chain_{index}_{previous.getId()}"))
+            net = net_of(previous.findITerm("QN"), f"scan_chain_{index}_{previous.getId()}")
+            if trees[previous.getName()] != trees[flop.getName()]:
+                name = f"scan_lockup_{index}_{len(after)}"
+                net = lockup(name, previous, net)
+                after[previous.getName()] = name
+            flop.findITerm("SI").connect(net)
+        latch_counts.append(len(after))
         last_net = net_of(order[-1].findITerm("QN"), f"scan_chain_{index}_last")
 
         # Synthesis drives each scan output from a tie cell, most often through a
@@ -112,6 +183,8 @@ with open(listing, "w") as out:
         out.write(f"chain {index} scan_in[{index}] scan_out[{index}] flops {len(order)} inversions {len(order)}\n")
         for flop in order:
             out.write(f"  {flop.getName()}\n")
+            if flop.getName() in after:
+                out.write(f"  lockup {after[flop.getName()]}\n")
 
 # tie cells left without loads
 for tie in ties:
@@ -123,4 +196,8 @@ for tie in ties:
 
 lengths = [len(strip) for strip in strips]
 print(f"{len(flops)} scan flops in {chains} chains of {min(lengths)} to {max(lengths)}")
+for tree in TREES:
+    print(f"  {sum(1 for name in trees if trees[name] == tree)} on the tree of {tree}")
+print(f"{sum(latch_counts)} lock-up latches"
+      + "".join(f", chain {index}: {count}" for index, count in enumerate(latch_counts) if count))
 odb.write_db(database, target)

@@ -30,6 +30,13 @@ elif fault == "scan_chain":
     flop = next(inst for inst in block.getInsts()
                 if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is not None)
     flop.findITerm("SI").disconnect()
+elif fault == "lockup_bypass":
+    # the flop behind a lock-up latch fed straight from the flop ahead of it
+    latch = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DLL"))
+    for iterm in list(latch.findITerm("Q").getNet().getITerms()):
+        if iterm.isInputSignal():
+            iterm.disconnect()
+            iterm.connect(latch.findITerm("D").getNet())
 elif fault == "supply":
     # one cell's power pin left off the grid
     inst = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))

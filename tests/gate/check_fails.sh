@@ -28,13 +28,14 @@ expect() {
 
 expect chain_cut scan_shift.py "^chain  5: .*FAIL$"
 expect scan_enable scan_shift.py "^chain  9: .*FAIL$"
+expect lockup_closed scan_shift.py "FAIL: 15 of 16 chains shift, [0-9]+ flops$"
 expect output_x xstart.py "^  UNKNOWN sts_rate_hi"
 expect hi_chain_reset xstart.py "^  UNKNOWN core clock"
 expect glitch switch.py "core clock phases shorter than the limit"
 expect hi_never_enabled switch.py "no switch to clk_hi measured"
 
 if [ "$failures" -ne 0 ]; then
-  echo "check_fails: $failures of 6 faults not caught"
+  echo "check_fails: $failures of 7 faults not caught"
   exit 1
 fi
-echo "check_fails: all 6 faults caught"
+echo "check_fails: all 7 faults caught"

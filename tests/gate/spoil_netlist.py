@@ -6,7 +6,7 @@ import re
 import gatesim
 import scan_shift
 
-FAULTS = ("chain_cut", "scan_enable", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled")
+FAULTS = ("chain_cut", "scan_enable", "lockup_closed", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled")
 
 
 def rewire(text, instance, pin, net):
@@ -44,6 +44,13 @@ def main():
         # The chain stays wired as listed, so only the simulation can see this one.
         flop = middle_flop(scan_shift.read_chains(args.chains), 9)
         text = rewire(text, flop, "SE", "1'b0")
+    elif args.fault == "lockup_closed":
+        # The latch stays where the listing has it, so only the simulation can see this one.
+        chains = scan_shift.read_chains(args.chains)
+        latch = next((names[0] for chain in chains for names in chain["latches"].values()), None)
+        if latch is None:
+            raise gatesim.CheckError(f"{args.chains} lists no lock-up latch")
+        text = rewire(text, latch, "CLK", "1'b1")
     elif args.fault == "output_x":
         flop = "u_clock_control.u_rate_sync.q$_DFF_P_"
         text = rewire(text, flop, "QN", "spoiled_open")
