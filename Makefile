@@ -258,8 +258,9 @@ export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 VIEW_CORNERS := ss ff
 VIEW_MODES := $(MODE_SDCS:constraints/$(DESIGN)_%.sdc=%)
 VIEW_BASE := $(VIEWS_DIR)/$(DESIGN)
-views: $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_CORNERS:%=$(VIEW_BASE)_%.spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_BASE)_$(mode)_%.lib)) $(MODE_SDCS:constraints/%=$(VIEWS_DIR)/%)
+VIEW_SETS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+views: $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_CORNERS:%=$(VIEW_BASE)_%.spef) \
+  $(VIEW_SETS:%=$(VIEW_BASE)_%.sdc) $(VIEW_SETS:%=$(VIEW_BASE)_%.lib)
 
 $(B)/abstract.hash: HASH_FILES = flow/abstract.tcl
 $(VIEW_BASE).lef: $(B)/6_final.odb $(B)/abstract.hash
@@ -271,18 +272,38 @@ $(VIEW_BASE)_%.spef: $(B)/6_final.odb $(B)/extract.hash
 	@mkdir -p $(@D)
 	$(call run_stage,6_extract_$*,env VIEW_CORNER=$* $(OPENROAD) flow/extract.tcl)
 
-$(B)/model.hash: HASH_FILES = flow/timing_model.tcl $(MODE_SDCS)
-$(VIEW_BASE)_%_ss.lib: $(VIEW_BASE)_ss.spef $(B)/model.hash
-	$(call run_stage,6_model_$*_ss,env VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/timing_model.tcl)
-$(VIEW_BASE)_%_ff.lib: $(VIEW_BASE)_ff.spef $(B)/model.hash
-	$(call run_stage,6_model_$*_ff,env VIEW_MODE=$* VIEW_CORNER=ff VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/timing_model.tcl)
+# Each plain SDC is read back by sta alone and must time the ports as the
+# project's SDC did.
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+$(B)/sdc.hash: HASH_FILES = flow/write_sdc.tcl flow/check_sdc.tcl $(MODE_SDCS)
+$(VIEW_BASE)_%_ss.sdc: $(VIEW_BASE)_ss.spef $(VIEW_BASE).v $(B)/sdc.hash
+	$(call run_stage,6_sdc_$*_ss,env VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/write_sdc.tcl)
+	$(call run_stage,6_sdc_check_$*_ss,env VIEW_MODE=$* VIEW_CORNER=ss $(STA) flow/check_sdc.tcl)
+$(VIEW_BASE)_%_ff.sdc: $(VIEW_BASE)_ff.spef $(VIEW_BASE).v $(B)/sdc.hash
+	$(call run_stage,6_sdc_$*_ff,env VIEW_MODE=$* VIEW_CORNER=ff VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD) flow/write_sdc.tcl)
+	$(call run_stage,6_sdc_check_$*_ff,env VIEW_MODE=$* VIEW_CORNER=ff $(STA) flow/check_sdc.tcl)
+
+$(B)/model.hash: HASH_FILES = flow/timing_model.tcl
+$(VIEW_BASE)_%_ss.lib: $(VIEW_BASE)_%_ss.sdc $(B)/model.hash
+	$(call run_stage,6_model_$*_ss,env VIEW_MODE=$* VIEW_CORNER=ss $(OPENROAD) flow/timing_model.tcl)
+$(VIEW_BASE)_%_ff.lib: $(VIEW_BASE)_%_ff.sdc $(B)/model.hash
+	$(call run_stage,6_model_$*_ff,env VIEW_MODE=$* VIEW_CORNER=ff $(OPENROAD) flow/timing_model.tcl)
 
 $(VIEW_BASE).v: $(B)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEW_BASE).gds: $(B)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# figure tables of the integration notes, from the final database, its views
+# and its sign-off report; RUN names the run that built the database
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+.PHONY: integration-tables
+integration-tables: $(B)/6_final.odb views
+	@test -n "$(RUN)" || { echo "name the run of $<, as in make integration-tables RUN=R05"; exit 1; }
+	$(ORPYTHON) flow/integration_tables.py $< --views $(VIEWS_DIR) --config signoff/$(DESIGN).toml \
+	  --report $(SIGNOFF_REPORT) --pending signoff/pending --run $(RUN) --out doc/integration_figures.rst
 
 # gate-level checks of a netlist
 NETLIST ?= $(B)/6_final.v

@@ -10,21 +10,11 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 }
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN)_$corner.spef
 
-# mode constraints without input drivers
-# A driving cell on the clock port would be counted into every arc of the
-# model, so set_driving_cell is left out and the top supplies its own drive.
-set mode $::env(VIEW_MODE)
-set source [open $::env(VIEW_SDC)]
-set text [read $source]
-close $source
-regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
-set sdc $::env(STAGE_DIR)/model_${mode}_$corner.sdc
-set target [open $sdc w]
-puts -nonewline $target $text
-close $target
+# The plain SDC of the same mode and corner has no driving cell, which the
+# model would otherwise count into every arc from the clock port.
+set name $::env(DESIGN)_$::env(VIEW_MODE)_$corner
+read_sdc $::env(VIEWS_DIR)/$name.sdc
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-set ::clock_tree_built 1
-read_sdc $sdc
-
-set name $::env(DESIGN)_${mode}_$corner
 write_timing_model -library_name $name -cell_name $::env(DESIGN) $::env(VIEWS_DIR)/$name.lib

@@ -82,6 +82,32 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 Each flow stage saves a database and reruns only when the content of its
 inputs changes. `build/` may be a link to a cache folder.
 
+## Hand-off views
+
+`make views` writes the chip team's views of the final database into
+`build/hillerod_sdm/views/`, each timing view in an OpenROAD session of its own:
+
+| View | File | Content |
+|---|---|---|
+| Layout | `hillerod_sdm.gds` | The final GDS; the macros, which have no layout in the kit, stand as outlines |
+| Abstract | `hillerod_sdm.lef` | Outline, signal pins on M4 and M5, M7 supply straps, M1 to M7 blocked |
+| Netlist | `hillerod_sdm.v` | Final netlist without fillers and taps |
+| Parasitics | `hillerod_sdm_ss.spef`, `hillerod_sdm_ff.spef` | Extracted per corner |
+| Constraints | `hillerod_sdm_MODE_CORNER.sdc` | Plain SDC per mode and corner: every object named, clocks propagated, port delays as numbers from the clock pin, no driving cell and no helper script; read back by `sta` alone and checked to time every port as the project's SDC does |
+| Timing models | `hillerod_sdm_MODE_CORNER.lib` | Liberty model per mode and corner, from the plain SDC of the same mode and corner |
+
+The kit's fakeram and fakeregfile Liberty files have a single typical
+characterisation (`tt_1.0_25.0`), so at SS and FF the macros keep their
+typical arcs with a 10% derate. The SDCs, and any timing of the netlist with
+its parasitics, rest on these typical views, as do the sign-off's slack
+figures. The Liberty models' arcs do not: no port reaches a macro, or is
+reached from one, without a flop between (checked on the netlist of run
+R05). The IR-drop figure counts the macros with their Liberty power and an
+assumed power on top, and the GDS has no macro layout.
+`make integration-tables RUN=Rnn` regenerates the figure tables of the
+Hillerod-SDM integration notes from the final database, its views and its
+sign-off report.
+
 ## Repository
 
 | Folder | Content |
