@@ -181,20 +181,27 @@ $(B)/3_4_placed.odb: $(B)/3_3_repair.odb $(B)/detail_place.hash
 	$(call run_stage,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # clock trees
-export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_TRUNK_LEVELS := 3
-export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_WIRE_LAYERS := M6 M7
+export CTS_TRUNK_WIDTH := 0.16
+export CTS_TRUNK_SPACING := 0.096
+export CTS_REGION_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_GATE_CELL := ICGx4_ASAP7_75t_SL
+export CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE := 16
 export CTS_CLUSTER_DIAMETER_UM := 40
-export CTS_EARLY_GATE_FANOUT := 200
-export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_DELAY_STEP_PS := 25
-# The routed pass R05 ran without balancing; "sides leaves" runs both steps (R04d).
-export CTS_BALANCE ?= none
-CTS_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_LEVELS) $(CTS_EARLY_GATE_FANOUT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+# The delay chains are SLVT like the core tree, so that they scale alike from SS to FF.
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
+export CTS_DELAY_STEP_PS := 20
+export CTS_LEAF_WINDOW_PS := 30
+export CTS_BALANCE ?= sides leaves
+CTS_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_LEVELS) $(CTS_WIRE_LAYERS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) \
+  $(CTS_REGION_BUFFER) $(CTS_GATE_CELL) $(CTS_MACRO_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
   $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM)
-BALANCE_SETTINGS := $(CTS_SETTINGS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP_PS) $(CTS_BALANCE)
+BALANCE_SETTINGS := $(CTS_SETTINGS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP_PS) $(CTS_LEAF_WINDOW_PS) $(CTS_BALANCE)
 cts: $(B)/4_1_cts.odb
 $(B)/cts.hash: HASH_FILES = flow/load.tcl flow/cts.tcl $(FLOW_SDC)
 $(B)/cts.hash: HASH_SETTINGS = $(CTS_SETTINGS) $(PLACE_SETTINGS)
@@ -209,7 +216,7 @@ $(B)/4_2_balance.odb: $(B)/4_1_cts.odb $(B)/balance.hash
 # repair with the trees built
 export HOLD_MARGIN_PS := 10
 export SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
-CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) $(HOLD_MARGIN_PS) $(SCAN_OUT_GATE) $(SCAN_CHAINS)
+CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) $(CTS_WIRE_LAYERS) $(HOLD_MARGIN_PS) $(SCAN_OUT_GATE) $(SCAN_CHAINS)
 cts_repair: $(B)/4_3_repair.odb
 $(B)/cts_repair.hash: HASH_FILES = flow/load.tcl flow/cts_repair.tcl $(FLOW_SDC)
 $(B)/cts_repair.hash: HASH_SETTINGS = $(CTS_REPAIR_SETTINGS)
@@ -217,7 +224,8 @@ $(B)/4_3_repair.odb: $(B)/4_2_balance.odb $(B)/cts_repair.hash
 	$(call run_stage,4_3_repair,$(OPENROAD) flow/cts_repair.tcl)
 
 # routing
-export MIN_CLOCK_LAYER := M4
+# Global routing holds every clock net on M6 and M7, the trunk's layers.
+export MIN_CLOCK_LAYER := M6
 export ROUTING_ADJUSTMENT := 0.25
 ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT)
 global_route: $(B)/5_1_global_route.odb
@@ -317,6 +325,20 @@ gate-switch:
 	python3 tests/gate/switch.py $(NETLIST)
 gate-fails:
 	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/check_fails.sh $(NETLIST)
+
+# rate switches with delays: SDF of the final database at SS and FF, each
+# corner in a session of its own, from the extracted parasitics of the views
+SDF_BASE := $(B)/sdf/$(DESIGN)
+SDF_FILES := $(SDF_BASE)_ss.sdf $(SDF_BASE)_ff.sdf
+.PHONY: gate-switch-sdf gate-switch-sdf-fails
+$(SDF_BASE)_%.sdf: $(B)/6_final.odb $(VIEW_BASE)_%.spef flow/write_sdf.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,6_sdf_$*,env SDF_DATABASE=$(B)/6_final.odb SDF_CORNER=$* SDF_SPEF=$(VIEW_BASE)_$*.spef \
+	  SDF_FILE=$@ $(OPENROAD) flow/write_sdf.tcl)
+gate-switch-sdf: $(SDF_FILES)
+	python3 tests/gate/switch_sdf.py $(NETLIST) --sdf ss=$(SDF_BASE)_ss.sdf --sdf ff=$(SDF_BASE)_ff.sdf
+gate-switch-sdf-fails: $(SDF_FILES)
+	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/switch_sdf_fails.sh $(NETLIST) $(SDF_FILES)
 
 # clock insertion and skew
 CLOCK_CHECK_DATABASE ?= 6_final.odb

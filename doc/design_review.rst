@@ -222,3 +222,134 @@ Findings of the design work
      - Checks start once the core reset has been seen.
      - Random-start builds of the bench (330 runs without a firing).
 
+
+Clock structure review
+======================
+
+The clock structure of the Clock tree section was reviewed before its first
+routed run by a reviewer who had no part in it, from the requirements, the
+design specification and the interface specification, with read-only
+queries of a trial tree built on R05's placement (R08 probe). Its cases C1
+to C16 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The tree script hung 11 of the 22 macro clock pins on leaves below
+       datapath clock gates, so those macros would clock only while an
+       unrelated enable is high.
+     - high
+     - A macro is hung only on a leaf whose path to the root passes no clock
+       gate; the script stops if it finds none.
+     - The ``cts`` stage log lists each macro's leaf; bench and gate-level
+       runs on the final netlist (sign-off's gatesim).
+   * - C2
+     - The trunk's wide-wire rule was rejected by ``create_ndr`` with a
+       warning only, and global routing put the trunk on M4 and M5.
+     - high
+     - The rule is written in the form the tool takes and read back, and the
+       stage stops unless M6 and M7 carry the width and spacing; global
+       routing holds every clock net on M6 and M7.
+     - The ``cts`` stage; the trunk nets' layers after global routing (run
+       R08).
+   * - C3
+     - The insertion budget of 347 ps did not match the trial tree, which
+       reached 569 ps at SS with 11 to 13 cells from pin to sink.
+     - high
+     - The trunk lost a level (eight taps), the pin stage lost a cell and
+       the budget was redone from the measured parts.
+     - ``make clock-check`` and the path of the latest sink, runs R08 and
+       later.
+   * - C4
+     - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
+       360 ps in SHIFT, and port budgets that move by 250 ps between modes.
+     - high
+     - Side and leaf balancing are on (``CTS_BALANCE = sides leaves``).
+     - ``make clock-check``; sign-off's clocks check (port skew).
+   * - C5
+     - Taps with 2 and with 50 loads, leaf trees of 2 to 4 levels, small gate
+       copies and macro buffers spread the core's arrivals by 95 ps.
+     - high
+     - Leaf balancing within each tree pads every leaf more than a window
+       (30 ps) earlier than the tree's latest leaf.
+     - ``make clock-check`` at SS and FF.
+   * - C6
+     - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
+       OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold
+       repair would pad the port.
+     - medium
+     - The hold repair stages take ``test_mode`` out of hold analysis; it is
+       static, and the mode SDCs hold it by case analysis.
+     - The hold buffer count of the repair stages (run R08).
+   * - C7
+     - Sign-off's clocks check reported the mux chain flops as registers with
+       no tree between port and flop.
+     - medium
+     - Every clock port now drives a port buffer first.
+     - Sign-off's clocks check on the next routed database.
+   * - C8
+     - A delay chain behind the input mux also delays ``clk_fe``, which is
+       asynchronous to the core and needs none.
+     - medium
+     - The input side's chain sits on the mux's ``clk_scan`` input only.
+     - ``make clock-check`` for clk_fe in FUNC_HI and FUNC_LO.
+   * - C9
+     - LVT delay chains balanced at SS come out about 45 ps early at FF
+       against an SLVT core tree.
+     - medium
+     - The chains use SLVT buffers, which scale with the core tree.
+     - ``make clock-check`` at FF.
+   * - C10
+     - No procedure is given for entering or leaving test mode; a change of
+       ``test_mode`` with clocks running can cut a clock pulse.
+     - medium
+     - The interface specification, section Resets, gives the sequence:
+       every reset held and ``clk_scan`` low at each change of
+       ``test_mode``, and 80 ns of reset after it.
+     - Not covered by a test; an open item.
+   * - C11
+     - A core reset asserted during a ``clk_hi`` pulse can merge it with a
+       ``clk_sys`` pulse at the OR.
+     - low
+     - None: it happens only while the core is in reset.
+     - Not covered by a test.
+   * - C12
+     - A ``clk_hi`` that stops high leaves its gate open, and no reset moves
+       the core to ``clk_sys``.
+     - low
+     - The interface specification, section Resets, requires ``clk_hi`` to
+       stop low.
+     - Not covered by a test.
+   * - C13
+     - ``sts_rate_hi`` samples the ``clk_hi`` gate enable on the output tree,
+       later than the ``clk_sys`` chain does at the pin, so it can fall one
+       ``clk_sys`` edge before the gate opens.
+     - low
+     - None yet: the safety claim holds, the edge-exact statement does not.
+     - The gate-level rate switch with delays (``make gate-switch-sdf``).
+   * - C14
+     - Scan capture is never timed: SHIFT holds every scan enable at 1.
+     - low
+     - None: no capture mode is specified.
+     - An open item.
+   * - C15
+     - Port budgets follow the tree's mean arrival, so registers above the
+       mean eat the minimum input delay (R05's ``scan_in`` hold misses).
+     - low
+     - A balanced tree keeps the spread around the mean small; hold repair
+       adds the rest.
+     - Sign-off's slack check.
+   * - C16
+     - A comment in the scan stitcher said every lock-up latch is clocked by
+       the core tree, which is wrong for a chain that holds both side trees.
+     - low
+     - To be corrected with the stitcher's next change; the comment is a
+       stage input, and R08 was placed with it.
+     - Reading of ``flow/scan_stitch.py``.

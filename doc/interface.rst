@@ -292,6 +292,13 @@ must be written before the first symbol.
        that it holds is kept. ``sts_cfg_err`` reads 0 until 3 cycles after
        the release. ``sts_rate_hi`` is not affected.
 
+``test_mode`` may change only while ``rst_core_n``, ``rst_fe_n`` and
+``rst_sys_n`` are held low and ``clk_scan`` is low, and the resets must stay
+low for 80 ns after it changes. It switches the clock gates and muxes
+without regard to the running clocks, so a change at another time can cut a
+clock pulse short. ``clk_hi`` must stop low: a ``clk_hi`` that stops high
+keeps its clock gate open, and no reset moves the core to ``clk_sys``.
+
 A beat is never taken, and an output beat never offered, while the logic
 behind the port is in reset. The first beat after a reset moves in the first
 cycle in which valid and ready are both high.

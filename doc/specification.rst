@@ -508,16 +508,21 @@ Clocks and modes
      - every register in SHIFT
      - 300 / 8
 
-The core clock is ``test_mode ? clk_scan : gfmux(clk_hi, clk_sys)``. The
-input side runs on ``test_mode ? clk_scan : clk_fe`` and the output side on
-``test_mode ? clk_scan : clk_sys``, each through a matching mux cell. The
-glitch-free mux has one enable chain of two flops for each source, clocked by
-that source, feeding a clock-gate cell; the gated clocks are ORed. The chain
-of one source can enable only while the other's gate enable is low. The four
-chain flops are non-scan flops with an asynchronous reset from
-``rst_core_n`` that clears the ``clk_hi`` chain and sets the ``clk_sys``
-chain, so the core clock starts on ``clk_sys`` even when ``clk_hi`` is
-stopped or the flops power up unknown. A stopped ``clk_hi`` rests low.
+The core clock is the OR of three gated clocks: ``clk_hi`` through a clock
+gate, ``clk_sys`` through a clock gate, and ``clk_scan`` through an AND with
+``test_mode``. Each source thus reaches the core tree through one gate and
+the OR, and the same two cell levels serve all three modes. ``test_mode``
+also closes both functional gates, through their enables. The input side
+runs on ``test_mode ? clk_scan : clk_fe`` and the output side on
+``test_mode ? clk_scan : clk_sys``, each through a mux cell. Each functional
+gate has an enable chain of two flops clocked by its own source, and the
+chain of one source can enable only while the other's gate enable is low, so
+the two gated clocks never overlap. The four chain flops are non-scan flops
+with an asynchronous reset from ``rst_core_n`` that clears the ``clk_hi``
+chain and sets the ``clk_sys`` chain, so the core clock starts on ``clk_sys``
+even when ``clk_hi`` is stopped or the flops power up unknown. A stopped
+``clk_hi`` rests low. The gate and OR cells are ``ICGx4`` and ``OR3x4`` in
+SLVT, and every clock port drives a ``BUFx12f`` first.
 
 The mode controller receives the rate mode from the parser at a symbol
 boundary. It holds the step enable low, changes the mux select, waits for
@@ -582,40 +587,83 @@ asynchronous to the core in both modes.
 Clock tree
 ==========
 
-The core is five times taller than wide and its clock pins are half way up
-the west edge. On this outline the tree builder's own H-tree took nine or ten
-levels, so the core tree starts with a trunk of our own. A root buffer on the
-core's vertical centre line takes the core mux output, and a balanced binary
-trunk of ``BUFx24`` buffers runs north and south from it in three levels to
-eight taps, one for each 81 um band of rows. Each tap drives the registers
-and the small clock gates of its band, and the tree builder makes the leaf
-trees below each tap and below every datapath clock gate. The three clock
-gates with more than 200 registers each span several bands and need a deep
-tree of their own, so they take their clock from the trunk root, two levels
-ahead of the taps. The macros' clock pins are taken off before the tree is
-built and hung on the nearest register leaf of the core tree afterwards,
-because the tree builder otherwise gives them an earlier tree of their own.
+The core holds about 12,600 clock sinks (registers, clock gates and the
+macros' clock pins) on a column of 130 x 651 um, with its clock pins half way
+up the west edge. Its tree has four parts, each built by ``flow/cts.tcl``
+from queries of the placed netlist:
 
-A balancing stage then delays the input and output side trees at their
-roots, behind their muxes, to the core tree's mean delay from its mux, so
-that ``clk_scan`` in SHIFT meets one insertion everywhere. ``clk_sys`` passes
-a clock gate and the OR ahead of the core mux, so buffers of the same delay
-go into its way to the output mux as well. Finally every leaf that arrives
-earlier than the latest by more than one buffer delay (25.7 ps at SS) gets a
-chain of delay buffers between its net and its registers, in up to three
-rounds. The chain goes ahead of the registers only, so that clock gates and
-buffers on the same net keep their time. Balancing is off in the first
-routed pass (``CTS_BALANCE = none``): it brings the core skew to about 81 ps
-but raises insertion to about 780 ps, and the hold on the mux chain flops'
-paths into the core can then no longer be repaired (run R04).
+#. The pin stage: the port buffer, the source's gate and the OR, next to the
+   clock pins.
+#. The trunk: a binary tree of ``BUFx24`` buffers in SLVT whose root sits at
+   the core's centre. Three levels halve the core along its height, so each
+   of the 8 taps serves a band of about 130 x 81 um, and every tap is four
+   buffers and the same wire length from the root. The trunk nets have a
+   non-default rule of wide, spaced wires (0.16 um wide, 0.096 um apart on M6
+   and M7), and global routing holds every clock net on M6 and M7. The
+   router takes one layer range for all clock nets, so the leaves run there
+   too.
+#. The region stage: each band's tap drives one ``BUFx16f`` for the
+   registers without a clock gate in each half of the band, and a copy of
+   each datapath clock gate for the gated registers of the band. A
+   step-enabled gate clocks up to 2,300 registers over most of the core's
+   height, so the script copies it once for each band that holds some of its
+   registers, with the same enable. Gated and free registers thus pass one
+   cell each below the tap.
+#. The leaves: the tree builder makes the trees below each region buffer and
+   each gate copy. Each macro clock pin gets a ``BUFx16f`` of its own, fed
+   from the input of the nearest last-level leaf buffer that no clock gate
+   drives, so it is clocked on the free clock at the level of that leaf's
+   registers.
+
+The input and output side trees (about 800 and 60 sinks) are built by the
+tree builder below their muxes. A balancing stage (``flow/clock_balance.tcl``)
+then delays each side to the core's mean arrival with chains of SLVT
+buffers, which scale from SS to FF as the core tree does. The output side's
+chain sits behind its mux and is matched with ``clk_sys`` as in FUNC_LO,
+which also serves SHIFT. The input side's chain sits on the mux's
+``clk_scan`` input only and is matched with ``clk_scan`` as in SHIFT,
+because ``clk_fe`` is asynchronous to the core and needs no delay. Last,
+within each tree, every leaf whose registers arrive more than 30 ps before
+the tree's latest leaf gets delay buffers between its net and its registers.
+The four mux chain flops are clocked at the pins, ahead of every tree, so
+their paths into the core need hold delay of about the core's insertion,
+which repair adds in the data path.
 
 Insertion and skew are measured per clock, mode and corner by
 ``flow/clock_skew.tcl`` over every register and macro clock pin below the
-muxes. It leaves out the four mux chain flops, which are clocked ahead of the
-muxes and are timed like any other register. The targets are 350 ps of
-insertion and 80 ps of skew. The first full pass misses the insertion
-target by far, because the pin cells and the trunk alone take about 410 ps
-at SS (run R04), and the figures of each run are in ``runs/``.
+three tree roots (the OR and the side muxes), with extracted parasitics and
+the sign-off derates. It leaves out the four mux chain flops, which are
+timed like any other register. The targets are 350 ps of insertion and 80 ps
+of skew at SS and FF.
+
+.. list-table:: Insertion budget at SS, late derate 1.05
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Budget (ps)
+   * - Pin stage
+     - port buffer, gate, OR, and 65 um to the centre
+     - 80
+   * - Trunk
+     - root, three levels along the height, tap
+     - 160
+   * - Region stage
+     - region buffer or gate copy
+     - 30
+   * - Leaves
+     - two levels of the tree builder's buffers
+     - 60
+   * - Derate
+     - 5% of the above
+     - 17
+   * - Total
+     -
+     - 347
+
+The budget leaves no room for a deeper trunk or a third leaf level, and
+none for wire delay beyond what the wide trunk rule allows. Runs R08 and
+later in ``runs/`` give the measured figures.
 
 Scan
 ====

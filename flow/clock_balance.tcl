@@ -2,16 +2,16 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
+
+# Clock nets are routed on M6 and M7 from here on, so they are estimated there.
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 set block [ord::get_db_block]
 
-# The flow SDC leaves test_mode free with an input delay, and its way through
-# the mux selects would count as clock arrival, so it is held for measuring.
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set steps $::env(CTS_BALANCE)
 
-# sinks of each tree below its mux
+# sinks of each tree below its root cell
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -22,44 +22,41 @@ proc tree_sinks {net} {
       set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
       lappend sinks {*}[tree_sinks [[$inst findITerm $output] getNet]]
     } else {
-      lappend sinks [list $inst [[$iterm getMTerm] getName]]
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   return $sinks
 }
-foreach {root mux} {clk u_core_mux clk_in u_in_mux clk_out u_out_mux} {
-  set mux_output [[$block findInst u_clock_control.$mux.u_cell] findITerm Y]
-  set sinks($root) [tree_sinks [$mux_output getNet]]
+foreach {root cell} {clk u_core_or clk_in u_in_mux clk_out u_out_mux} {
+  set root_cell($root) u_clock_control.$cell.u_cell
+  set root_output [[$block findInst $root_cell($root)] findITerm Y]
+  set sinks($root) [tree_sinks [$root_output getNet]]
   puts "$root: [llength $sinks($root)] sinks"
 }
 
 # side trees delayed to the core's insertion
-# Every domain must meet one insertion, because clk_sys reaches the core and the
-# output side in FUNC_LO and clk_scan reaches all three in SHIFT. From the mux
-# outputs, buffers go ahead of each side's tree until its delay is within one
-# buffer of the core's. clk_sys passes a clock gate and an OR ahead of the core
-# mux only, so its way into the output mux takes matching buffers as well.
+# clk_sys reaches the core and the output side in FUNC_LO, and clk_scan reaches
+# all three trees in SHIFT. The output side is delayed behind its mux, with
+# clk_sys as in FUNC_LO, which serves SHIFT as well. The input side is delayed
+# on the mux's clk_scan input only, with clk_scan as in SHIFT, because clk_fe is
+# asynchronous to the core and needs no delay.
 
-proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc tree_delay {mux sinks} {
-  set start [arrival $mux/Y]
+proc mean_arrival {pins} {
   set total 0.0
-  foreach sink $sinks {
-    lassign $sink inst pin
-    set total [expr {$total + [arrival "[$inst getName]/$pin"] - $start}]
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
   }
-  return [expr {$total / [llength $sinks]}]
+  return [expr {$total / [llength $pins]}]
 }
 
 # A chain is made in OpenDB, because insert_buffer updates timing after each
-# buffer and took minutes per hundred at this size.
-proc delay_chain {inst input count name} {
+# buffer and took minutes per hundred at this size. It goes between the net of
+# a pin and the pin itself.
+proc pin_chain {inst_name pin_name count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-  set pin [$inst findITerm $input]
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $pin_name]
   set net [$pin getNet]
   lassign [$inst getLocation] x y
   $pin disconnect
@@ -75,10 +72,11 @@ proc delay_chain {inst input count name} {
   $pin connect $net
 }
 
-proc root_chain {mux count name} {
+# The chain goes between the mux and its tree, so that the mux keeps its load.
+proc root_chain {inst_name count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-  set output [[$block findInst $mux] findITerm Y]
+  set output [[$block findInst $inst_name] findITerm Y]
   set net [$output getNet]
   lassign [[$output getInst] getLocation] x y
   $output disconnect
@@ -102,41 +100,63 @@ proc root_chain {mux count name} {
 
 set buffer_delay $::env(CTS_DELAY_STEP_PS)
 if {"sides" in $steps} {
-  set core_delay [tree_delay u_clock_control.u_core_mux.u_cell $sinks(clk)]
-  puts [format "core tree %.1f ps from its mux" $core_delay]
-  foreach {root mux} {clk_in u_clock_control.u_in_mux.u_cell clk_out u_clock_control.u_out_mux.u_cell} {
+  foreach {root test_mode held} {clk_out 0 clk_hi clk_in 1 {}} {
+    set_case_analysis $test_mode [get_ports test_mode]
+    if {$held ne ""} {
+      set_case_analysis 0 [get_ports $held]
+    }
     set added 0
-    set delay [tree_delay $mux $sinks($root)]
-    while {$core_delay - $delay > $buffer_delay} {
-      set count [expr {int(($core_delay - $delay) / $buffer_delay)}]
-      set before $delay
-      root_chain $mux $count ${root}_delay_$added
+    set core [mean_arrival $sinks(clk)]
+    set side [mean_arrival $sinks($root)]
+    puts [format "%s: core %.1f ps, side %.1f ps" $root $core $side]
+    # Each round adds four fifths of the buffers that the gap asks for, so that
+    # a first guess of the buffer delay on the low side does not overshoot.
+    while {$core - $side > $buffer_delay} {
+      set count [expr {max(1, int(0.8 * ($core - $side) / $buffer_delay))}]
+      set before $side
+      if {$root eq "clk_out"} {
+        root_chain $root_cell($root) $count ${root}_delay_$added
+      } else {
+        pin_chain $root_cell($root) B1 $count ${root}_scan_delay_$added
+      }
       global_connect
       estimate_parasitics -placement
-      set delay [tree_delay $mux $sinks($root)]
-      set buffer_delay [expr {max($buffer_delay, ($delay - $before) / $count)}]
+      set side [mean_arrival $sinks($root)]
+      set buffer_delay [expr {max($buffer_delay, ($side - $before) / $count)}]
       incr added $count
     }
-    puts [format "%s tree %.1f ps from its mux after %d buffers, %.1f ps a buffer" $root $delay $added $buffer_delay]
+    puts [format "%s: side %.1f ps after %d buffers, %.1f ps a buffer" $root $side $added $buffer_delay]
+    unset_case_analysis [get_ports test_mode]
+    if {$held ne ""} {
+      unset_case_analysis [get_ports $held]
+    }
   }
-
-  set core_input u_clock_control.u_core_mux.u_cell/A1
-  set output_input u_clock_control.u_out_mux.u_cell/A1
-  set gap [expr {[arrival $core_input] - [arrival $output_input]}]
-  set count [expr {int($gap / $buffer_delay)}]
-  if {$count > 0} {
-    delay_chain [$block findInst u_clock_control.u_out_mux.u_cell] A1 $count clk_sys_delay
-    global_connect
-    estimate_parasitics -placement
-  }
-  puts [format "clk_sys at the core mux %.1f ps, at the output mux %.1f ps after %d buffers" \
-    [arrival $core_input] [arrival $output_input] $count]
 }
 
 # leaf balancing
 # Leaves below a datapath clock gate pass one more cell, and often a deeper
-# tree, than the others. Each leaf that is early by more than a step gets delay
-# buffers ahead of its driver, in rounds, until all are within a step of the latest.
+# tree, than the others. Within each tree, every leaf that arrives earlier than
+# the tree's latest leaf by more than the window gets delay buffers ahead of its
+# registers, so the spread closes without padding the leaves that are already
+# near the latest.
+proc tree_of_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match u_clock_control.* [$inst getName]]} {
+      return [$net getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+}
+
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -151,24 +171,16 @@ proc clock_leaves {} {
       if {[$iterm isOutputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {($pin eq "CLK" && [regexp {^(SDF|DFF)} $master]) || $pin in {clk wclk rclk}} {
+      if {($pin eq "CLK" && [regexp {^(SDF|DFF|DLL)} $master]) || $pin in {clk wclk rclk}} {
         lappend sinks $iterm
         lappend pins "[[$iterm getInst] getName]/$pin"
       }
     }
     if {$sinks ne ""} {
-      lappend leaves [list $net $sinks $pins]
+      lappend leaves [list $net $sinks $pins [tree_of_net $net]]
     }
   }
   return $leaves
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
 }
 
 # The chain goes between a leaf net and its registers only, so that clock
@@ -193,34 +205,44 @@ proc sink_chain {net sinks count name} {
 }
 
 if {"leaves" in $steps} {
+  set_case_analysis 0 [get_ports test_mode]
+  set window $::env(CTS_LEAF_WINDOW_PS)
   for {set round 0} {$round < 3} {incr round} {
     set leaves [clock_leaves]
-    set latest 0.0
+    array unset latest
     set index 0
     foreach leaf $leaves {
+      set tree [lindex $leaf 3]
       set mean($index) [mean_arrival [lindex $leaf 2]]
-      set latest [expr {max($latest, $mean($index))}]
-      incr index
-    }
-    set added 0
-    set index 0
-    foreach leaf $leaves {
-      set steps_needed [expr {int(($latest - $mean($index)) / $buffer_delay)}]
-      if {$steps_needed > 0} {
-        lassign $leaf leaf_net leaf_sinks
-        sink_chain $leaf_net $leaf_sinks $steps_needed leaf_delay_${round}_$index
-        incr added $steps_needed
+      if {![info exists latest($tree)] || $mean($index) > $latest($tree)} {
+        set latest($tree) $mean($index)
       }
       incr index
     }
-    puts [format "leaf balancing round %d: %d leaves, latest %.1f ps, %d buffers" $round [llength $leaves] $latest $added]
+    set added 0
+    set padded 0
+    set index 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_sinks leaf_pins tree
+      set steps_needed [expr {int(($latest($tree) - $window - $mean($index)) / $buffer_delay)}]
+      if {$steps_needed > 0} {
+        sink_chain $leaf_net $leaf_sinks $steps_needed leaf_delay_${round}_$index
+        incr added $steps_needed
+        incr padded
+      }
+      incr index
+    }
+    foreach tree [lsort [array names latest]] {
+      puts [format "leaf balancing round %d: tree %s, latest leaf %.1f ps" $round $tree $latest($tree)]
+    }
+    puts [format "leaf balancing round %d: %d leaves, %d padded with %d buffers" $round [llength $leaves] $padded $added]
     if {$added == 0} break
     global_connect
     estimate_parasitics -placement
   }
+  unset_case_analysis [get_ports test_mode]
 }
 
-unset_case_analysis [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Clock insertion and skew of one mode at one corner, over the sinks below the clock muxes
+# Clock insertion and skew of one mode at one corner, over the sinks below the tree roots
 source flow/load.tcl
 
 set mode $::env(SKEW_MODE)
@@ -110,14 +110,15 @@ proc clock_names {pin} {
   return $names
 }
 
+# roots of the three trees: the core clock's OR and the side muxes
 set muxes [dict create]
-foreach cell [get_cells u_clock_control.u_*_mux.u_cell] {
+foreach cell [get_cells {u_clock_control.u_*_mux.u_cell u_clock_control.u_core_or.u_cell}] {
   dict set muxes [get_full_name $cell] 1
 }
-if {[dict size $muxes] == 0} {
-  error "no clock mux found"
+if {[dict size $muxes] != 3} {
+  error "found [dict size $muxes] tree roots, expected 3"
 }
-puts "muxes: [lsort [dict keys $muxes]]"
+puts "tree roots: [lsort [dict keys $muxes]]"
 
 # insertion and skew by clock
 # Each arrival is taken from the clock's own edge at its port, so an inverting
@@ -161,12 +162,12 @@ foreach clock [all_clocks] {
 
   puts "== $clock_name in $mode at $corner"
   if {$count == 0} {
-    puts "no register or macro clock pin below the muxes"
+    puts "no register or macro clock pin below the tree roots"
     lappend summary [format "%s %s %s: no sink, fails" $mode $corner $clock_name]
     lappend failures "$clock_name has no sink"
   } else {
     set skew [expr {$latest - $earliest}]
-    puts [format "sinks below the muxes: %d" $count]
+    puts [format "sinks below the tree roots: %d" $count]
     puts [format "earliest %7.1f ps  %s" $earliest $earliest_pin]
     puts [format "latest   %7.1f ps  %s" $latest $latest_pin]
     set verdict pass
@@ -184,7 +185,7 @@ foreach clock [all_clocks] {
   if {[llength $left_out] == 0} {
     puts "left out: none"
   } else {
-    puts "left out, clocked ahead of the muxes:"
+    puts "left out, clocked ahead of the tree roots:"
     foreach entry [lsort -index 0 $left_out] {
       puts [format "  %7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
     }

@@ -3,6 +3,15 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_stage 4_2_balance.odb
 
+# Clock nets are routed on M6 and M7 from here on, so they are estimated there.
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+
+# test_mode is static, and the flow SDC leaves it free only so that both of
+# its values are timed for setup. Its hold checks against clk_scan, at the
+# scan clock's AND among others, are not real paths, and hold repair would pad
+# nanoseconds onto the port.
+set_false_path -hold -from [get_ports test_mode]
+
 # scan outputs held low outside test
 # Each chain ends on a flop without reset, so a plain port buffer left scan_out
 # unknown after reset in the functional modes. An AND with test_mode goes ahead

@@ -3,6 +3,12 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_stage 4_3_repair.odb
 
+# test_mode is static, and the flow SDC leaves it free only so that both of
+# its values are timed for setup. Its hold checks against clk_scan, at the
+# scan clock's AND among others, are not real paths, and hold repair would pad
+# nanoseconds onto the port.
+set_false_path -hold -from [get_ports test_mode]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route \
