@@ -584,6 +584,14 @@ side are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``
 with hold cut; in FUNC_LO they are one clock and timed normally. ``clk_fe`` is
 asynchronous to the core in both modes.
 
+The three modes share one layout. The flow places, clocks, repairs and routes
+one database, the closing ECO stage makes one list of changes that is timed
+in every mode, and the sign-off configuration names that one final database
+for all three modes. Sign-off's ``slack``, ``clocks`` and ``electrical``
+checks time it in FUNC_HI, FUNC_LO and SHIFT at SS and FF (and setup at TT),
+each mode with its own SDC, and ``make clock-check`` measures its trees per
+mode and corner.
+
 Clock tree
 ==========
 
@@ -690,13 +698,18 @@ a ``lockup`` line between its two flops.
 Supply feed
 ===========
 
-The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
-for each net. The chip's M8 grid is taken as straps of each net at a
-43.2 um pitch, those of VSS half a pitch above those of VDD, starting
-10.8 um above the core's south edge. The IR-drop check feeds each net only
-where such an M8 strap would cross one of its M7 straps, 180 points for each
-net, which ``flow/power_sources.py`` writes from the placed database into
-the sign-off configuration.
+The block's supply pins are its M7 straps, 0.544 um wide, with a strap of
+each net every 2.7 um. M6 has straps of the same width and pitch, and the
+macros have M5 straps of 0.312 um every 2.7 um down to their M4 pins. The
+chip's M8 grid is taken as straps of each net at a 43.2 um pitch, those of
+VSS half a pitch above those of VDD, starting 10.8 um above the core's south
+edge. The IR-drop check feeds each net at 180 points on its M7 straps, which
+``flow/power_sources.py`` wrote into the sign-off configuration when the M7
+straps of a net were 10.8 um apart. The M7 offset has not moved since, so the
+points still lie on straps of their own net, but they are now only every
+fourth crossing of an M8 strap with the block's straps of that net. The drop
+figures therefore rest on a quarter of the feed that the chip's grid would
+give. Run R08's power grid record gives the drop with both lists.
 
 Resets
 ======
