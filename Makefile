@@ -110,11 +110,12 @@ all: place
 
 # content stamps
 # A stage reruns when the hash of its inputs and settings changes, because the
-# checkout is laid anew in every session while build/ is kept.
+# checkout is laid anew in every session while build/ is kept. Each make
+# writes its own temporary stamp, since CI runs two makes on one build.
 $(B)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(HASH_SETTINGS)'; sha256sum $(HASH_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new.$$$$; { printf '%s\n' '$(HASH_SETTINGS)'; sha256sum $(HASH_FILES); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 FORCE:
 
 define run_stage
