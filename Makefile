@@ -102,7 +102,7 @@ REPAIR_SETTINGS := $(FLOW_DONT_USE) $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT) $(CLOCK
 B := $(BUILD)
 export STAGE_DIR := $(B)
 
-.PHONY: all synth floorplan pdn place_global repair place cts balance cts_repair global_route route ci early check test-flow \
+.PHONY: all synth floorplan pdn place_global repair place cts balance cts_repair global_route route eco ci early check test-flow \
   timing-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -240,6 +240,28 @@ $(B)/detail_route.hash: HASH_SETTINGS = $(ROUTE_SETTINGS)
 $(B)/5_2_route.odb: $(B)/5_1_global_route.odb $(B)/detail_route.hash
 	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
+# closing ECO
+# The routed block is extracted, and each mode's SDC is resolved in a session
+# of its own. Every mode and corner is then timed in one session, and one
+# change list serves them all. The last session applies it to the routed
+# block, legalizes and routes the changed cells and nets, and times every mode
+# and corner again. With nothing to fix the block passes through unchanged.
+export ECO_SDCS := $(MODE_SDCS)
+export ECO_HOLD_MARGIN_PS := 10
+export ECO_SETUP_MARGIN_PS := 10
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS)
+eco: $(B)/5_3_eco.odb
+$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_sdc.tcl flow/eco_fixes.tcl flow/eco.tcl \
+  $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS)
+$(B)/5_3_eco.odb: $(B)/5_2_route.odb $(B)/eco.hash
+	@rm -rf $(B)/eco
+	$(call run_stage,5_3_eco_sdc_func_hi,env ECO_MODE=func_hi ECO_EXTRACT=1 $(OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
 # fill and final database
 # The placer fills each gap with fillers of its neighbours' Vt implant, so
 # every Vt in use needs its own.
@@ -248,7 +270,7 @@ export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 final: $(B)/6_final.odb
 $(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl $(FLOW_SDC)
 $(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS)
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/5_2_route.odb $(B)/final.hash
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/5_3_eco.odb $(B)/final.hash
 	$(call run_stage,6_final,$(OPENROAD) flow/fill.tcl)
 
 # GDS

@@ -644,34 +644,53 @@ the sign-off derates. It leaves out the four mux chain flops, which are
 timed like any other register. The targets are 350 ps of insertion and 80 ps
 of skew at SS and FF.
 
-.. list-table:: Insertion budget at SS, late derate 1.05
+.. list-table:: Insertion of the latest register at SS, late derate 1.05 (run R08, balancing stage, M6 and M7 wire estimate)
    :header-rows: 1
 
    * - Part
      - Cells
-     - Budget (ps)
+     - Measured (ps)
+     - Budget for 350 ps (ps)
    * - Pin stage
-     - port buffer, gate, OR, and 65 um to the centre
-     - 80
+     - port, port buffer, gate, OR
+     - 77
+     - 77
    * - Trunk
-     - root, three levels along the height, tap
-     - 160
+     - root and two levels along the height
+     - 154
+     - 110
+   * - Tap
+     - tap buffer with up to 53 loads
+     - 38 to 41
+     - 40
    * - Region stage
      - region buffer or gate copy
-     - 30
+     - 35 to 81
+     - 35
    * - Leaves
-     - two levels of the tree builder's buffers
-     - 60
-   * - Derate
-     - 5% of the above
-     - 17
+     - the tree builder's three levels
+     - 72 to 103
+     - 70
+   * - Leaf padding
+     - delay buffers of the leaf balancing
+     - up to 60
+     - 0
    * - Total
      -
-     - 347
+     - 458
+     - 332
 
-The budget leaves no room for a deeper trunk or a third leaf level, and
-none for wire delay beyond what the wide trunk rule allows. Runs R08 and
-later in ``runs/`` give the measured figures.
+Every buffer stage costs 34 to 42 ps at SS with its derate, and each long
+trunk hop adds 20 to 30 ps of wire. The pin stage is fixed by the four cells
+that every source must pass. The budget thus leaves about 250 ps below the
+OR for the trunk and the leaves, which is six buffer stages with short
+wires. The R08 structure spends eight to ten, because the heavily loaded taps
+slow the region buffers behind them, the tree builder adds three levels
+below each region, and leaf balancing pads every early leaf up to the
+slowest one. It misses the insertion target, and the Clock tree record of
+run R08 gives the figures. Note that the scan lock-up latches act on the
+falling edge, which passes the OR about 20 ps and the whole tree about 60 ps
+later than the rising edge, so they are the latest sinks in every mode.
 
 Scan
 ====

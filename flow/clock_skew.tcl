@@ -22,7 +22,9 @@ set_cmd_units -time ps
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_spef $::env(SKEW_SPEF)
 } else {
+  # Clock nets are routed on the tree's layers only, so they are estimated there.
   set_parasitics
+  set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
   estimate_parasitics -placement
 }
 
@@ -132,6 +134,7 @@ foreach clock [all_clocks] {
   set clock_name [get_full_name $clock]
   set count 0
   set left_out {}
+  set arrivals {}
   foreach item [clock_pins $clock $muxes] {
     lassign $item pin source below inverted edge
     set clocks [clock_names $pin]
@@ -149,6 +152,7 @@ foreach clock [all_clocks] {
       lappend left_out [list $pin_name $arrival]
       continue
     }
+    lappend arrivals [list $arrival $pin_name]
     if {$count == 0 || $arrival < $earliest} {
       set earliest $arrival
       set earliest_pin $pin_name
@@ -170,6 +174,20 @@ foreach clock [all_clocks] {
     puts [format "sinks below the tree roots: %d" $count]
     puts [format "earliest %7.1f ps  %s" $earliest $earliest_pin]
     puts [format "latest   %7.1f ps  %s" $latest $latest_pin]
+
+    # spread
+    set sorted [lsort -real -index 0 $arrivals]
+    set quantiles {}
+    foreach share {0.01 0.05 0.25 0.5 0.75 0.95 0.99} {
+      set index [expr {min($count - 1, int($share * $count))}]
+      lappend quantiles [format "%g%% %.1f" [expr {$share * 100}] [lindex $sorted $index 0]]
+    }
+    puts "arrival quantiles (ps): [join $quantiles {, }]"
+    foreach {label first last} [list earliest 0 4 latest [expr {$count - 5}] [expr {$count - 1}]] {
+      foreach entry [lrange $sorted [expr {max(0, $first)}] $last] {
+        puts [format "  %-8s %7.1f ps  %s" $label [lindex $entry 0] [lindex $entry 1]]
+      }
+    }
     set verdict pass
     if {$latest > $insertion_limit} {
       set verdict fails

@@ -1,0 +1,298 @@
+# Closing ECO: the change list applied to the routed block, legalized, routed and timed again
+source flow/load.tcl
+source flow/eco_timing.tcl
+set ::clock_tree_built 1
+set eco_dir $::env(STAGE_DIR)/eco
+set report_file $::env(STAGE_DIR)/5_3_eco_report.txt
+file delete $report_file
+
+read_db $::env(STAGE_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+set source [open $eco_dir/changes.txt]
+set changes [split [string trim [read $source]] "\n"]
+close $source
+set source [open $eco_dir/before.txt]
+set before_table [string trimright [read $source]]
+close $source
+
+set report [list "Closing ECO of $::env(DESIGN) on 5_2_route.odb, from flow/eco_fixes.tcl and flow/eco.tcl." \
+  "Sign-off modes at SS and FF on extracted parasitics, with the mode SDCs' derates; times in ps." \
+  "" "routed" $before_table ""]
+
+proc write_report {lines} {
+  set file [open $::report_file w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
+# pass-through
+if {[llength $changes] == 0} {
+  lappend report "No change: the routed database is passed on as it is."
+  write_report $report
+  save_stage 5_3_eco.odb
+  exit
+}
+
+# The router keeps its own copy of the routes from here on and notes every net
+# that the changes below touch.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+
+check_antennas
+set antennas_routed [ant::antenna_violation_count]
+
+# changes
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "change list names net $name, which does not exist"
+  }
+  return $net
+}
+
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "change list names cell $name, which does not exist"
+  }
+  return $inst
+}
+
+proc note_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      set ::touched([$net getName]) 1
+    }
+  }
+}
+
+array set touched {}
+array set moved {}
+set added 0
+set resized 0
+set removed 0
+foreach change $changes {
+  set arguments [lrange $change 1 end]
+  switch -- [lindex $change 0] {
+    net {
+      odb::dbNet_create $block [lindex $arguments 0]
+    }
+    cell {
+      lassign $arguments name master_name x y orient
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "no master $master_name for $name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set moved($name) 1
+      incr added
+    }
+    master {
+      lassign $arguments name master_name
+      set inst [find_cell $name]
+      note_nets $inst
+      if {![$inst swapMaster [[ord::get_db] findMaster $master_name]]} {
+        error "$name cannot take master $master_name"
+      }
+      set moved($name) 1
+      incr resized
+    }
+    connect {
+      lassign $arguments name pin net_name
+      set iterm [[find_cell $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "$name has no pin $pin"
+      }
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        set touched([$old getName]) 1
+        $iterm disconnect
+      }
+      if {$net_name ne ""} {
+        $iterm connect [find_net $net_name]
+        set touched($net_name) 1
+      }
+    }
+    port {
+      lassign $arguments name net_name
+      set bterm [$block findBTerm $name]
+      set old [$bterm getNet]
+      if {$old ne "NULL"} {
+        set touched([$old getName]) 1
+        $bterm disconnect
+      }
+      if {$net_name ne ""} {
+        $bterm connect [find_net $net_name]
+        set touched($net_name) 1
+      }
+    }
+    remove_cell {
+      set inst [find_cell [lindex $arguments 0]]
+      note_nets $inst
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    remove_net {
+      set net [find_net [lindex $arguments 0]]
+      unset -nocomplain touched([$net getName])
+      odb::dbNet_destroy $net
+    }
+    default {
+      error "unknown change: $change"
+    }
+  }
+}
+global_connect
+
+# legal placement of the new and resized cells
+# Every other cell is locked in place, so that only these move. Where they
+# find no room that way, the placer runs again with every cell free, and the
+# cells that it moves are routed again as well.
+set places [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moved([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set failed [catch {detailed_placement}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  puts "the new and resized cells alone found no legal place, so every cell may move"
+  detailed_placement
+}
+check_placement -verbose
+set displaced 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    set moved($name) 1
+    incr displaced
+  }
+}
+puts "cells moved by legalization: $displaced"
+foreach name [array names moved] {
+  note_nets [$block findInst $name]
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set rerouted 0
+foreach name [array names touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "changes: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+
+# detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, next to a moved cell. That net loses its wires too,
+# and the route is run again.
+proc route_pass {name} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $::env(STAGE_DIR)/route_drc_$name.rpt \
+        -save_guide_updates \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach line [split $log "\n"] {
+      if {![string match *DRT-1231* $line] && ![string match -nocase "*access point*" $line]} continue
+      foreach word [regexp -all -inline {[^\s(),']+} $line] {
+        set word [string trimright $word .:]
+        set net [[ord::get_db_block] findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+          set inst [[ord::get_db_block] findInst $inst_name]
+          if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+            set net [[$inst findITerm $pin] getNet]
+          }
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "detailed route failed: $message"
+    }
+    puts "pins without access on [llength $nets] nets, their wires removed: [join $nets { }]"
+    foreach net_name $nets {
+      set wire [[[ord::get_db_block] findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  error "detailed route still fails after removing the wires of nets without pin access"
+}
+route_pass eco
+
+# Rerouted nets can break the antenna rules again.
+check_antennas -report_file $::env(STAGE_DIR)/antenna_eco.rpt
+for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > $antennas_routed} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  route_pass eco_antenna_$round
+  check_antennas -report_file $::env(STAGE_DIR)/antenna_eco.rpt
+}
+set antennas [ant::antenna_violation_count]
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $::env(STAGE_DIR)/route_drc_*.rpt"
+}
+if {$antennas > $antennas_routed} {
+  error "$antennas antenna violations, against $antennas_routed on the routed database"
+}
+
+# every mode and corner again, extracted
+set modes [eco_modes]
+eco_read_libraries
+eco_define_scenes $modes
+eco_extract $eco_dir/eco.spef
+eco_read_constraints $modes $eco_dir/eco.spef
+set after [eco_figures $modes]
+
+lappend report "after the ECO" [eco_table $after] "" \
+  "$added cells added, $resized resized, $removed removed; $rerouted nets routed again." \
+  "Detailed route: $violations violations. Antenna violations: $antennas (routed database: $antennas_routed)."
+set worse {}
+set before_rows [dict create]
+foreach line [split $before_table "\n"] {
+  if {[regexp {^(\S+)\s+(ss|ff)\s+(.*)$} $line -> mode corner row]} {
+    dict set before_rows ${mode}_$corner $row
+  }
+}
+dict for {scene row} $after {
+  if {$scene eq "electrical" || ![dict exists $before_rows $scene]} continue
+  lassign [dict get $before_rows $scene] setup_before - - hold_before
+  lassign $row setup_after - - hold_after
+  if {$setup_after < min(0, $setup_before) || $hold_after < min(0, $hold_before)} {
+    lappend worse $scene
+  }
+}
+if {[llength $worse]} {
+  lappend report "Worse than routed, below zero: [join $worse {, }]."
+}
+write_report $report
+save_stage 5_3_eco.odb
