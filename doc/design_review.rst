@@ -1,6 +1,6 @@
-=========================
+==========================
 Hillerod-SDM design review
-=========================
+==========================
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. The table keeps each failing case, its
@@ -257,16 +257,17 @@ to C16 follow.
      - The rule is written in the form the tool takes and read back, and the
        stage stops unless M6 and M7 carry the width and spacing; global
        routing holds every clock net on M6 and M7.
-     - The ``cts`` stage; the trunk nets' layers after global routing (run
-       R08).
+     - The ``cts`` stage. In run R08 global routing held every clock net on
+       M6 and M7, ran extra iterations against overflow and dropped the rule
+       on the most loaded tap net, so the trunk needs its own layers (open).
    * - C3
      - The insertion budget of 347 ps did not match the trial tree, which
        reached 569 ps at SS with 11 to 13 cells from pin to sink.
      - high
      - The trunk lost a level (eight taps), the pin stage lost a cell and
        the budget was redone from the measured parts.
-     - ``make clock-check`` and the path of the latest sink, runs R08 and
-       later.
+     - ``make clock-check`` and the path of the latest sink: 457.8 ps for
+       registers at the tree stage in R08, 371.0 ps in R09 (open).
    * - C4
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
@@ -279,7 +280,9 @@ to C16 follow.
      - high
      - Leaf balancing within each tree pads every leaf more than a window
        (30 ps) earlier than the tree's latest leaf.
-     - ``make clock-check`` at SS and FF.
+     - ``make clock-check`` at SS and FF: in R08 the registers and macros
+       spread 57 ps in FUNC_HI at SS after balancing, the lock-up latches
+       up to 60 ps more.
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold
@@ -287,7 +290,7 @@ to C16 follow.
      - medium
      - The hold repair stages take ``test_mode`` out of hold analysis; it is
        static, and the mode SDCs hold it by case analysis.
-     - The hold buffer count of the repair stages (run R08).
+     - The hold buffer count of the repair stages: 8,239 in R08.
    * - C7
      - Sign-off's clocks check reported the mux chain flops as registers with
        no tree between port and flop.

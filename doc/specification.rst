@@ -216,7 +216,7 @@ Add-compare-select
 ------------------
 
 The ACS runs once per section, in the step of the section's second tone, and
-closes in one cycle. For each 4D subset ``(u0, u1, u2)``:
+closes in one cycle. For each 4D subset ``(u0, u1, u2)``::
 
     P(u0,u1,u2,u3) = BMa(v) + BMb(w)                 (first and second tone)
     M4(u0,u1,u2)   = min over u3 of P, ties to u3 = 0
@@ -587,10 +587,11 @@ asynchronous to the core in both modes.
 The three modes share one layout. The flow places, clocks, repairs and routes
 one database, the closing ECO stage makes one list of changes that is timed
 in every mode, and the sign-off configuration names that one final database
-for all three modes. Sign-off's ``slack``, ``clocks`` and ``electrical``
-checks time it in FUNC_HI, FUNC_LO and SHIFT at SS and FF (and setup at TT),
-each mode with its own SDC, and ``make clock-check`` measures its trees per
-mode and corner.
+for all three modes. Sign-off's ``slack`` items ``setup/MODE/CORNER`` and
+``hold/MODE/CORNER`` time it in FUNC_HI, FUNC_LO and SHIFT at SS and FF (and
+setup at TT), each mode with its own SDC, its ``clocks`` and ``electrical``
+checks judge the same database, and ``make clock-check`` measures its trees
+per mode and corner.
 
 Clock tree
 ==========

@@ -131,3 +131,25 @@ reach.
      - n/r
      - n/r
      - ``r07_clock_probes.rst``
+   * - R08
+     - b22d96a
+     - repair with the second clock structure; global routing started
+     - 119,349 after repair, taps aside
+     - +26.6
+     - 0
+     - +4.8
+     - extra iterations (clock nets on M6 and M7)
+     - n/r
+     - 46,933 with macros
+     - ``r08_clock_tree.rst``, ``r08_power_grid.rst``
+   * - R09
+     - b22d96a
+     - third clock structure on R08's placement, through repair
+     - n/r
+     - +12.6
+     - 0
+     - +4.8
+     - n/r
+     - n/r
+     - 46,546 with macros
+     - ``r09_clock_probe.rst``

@@ -1,0 +1,169 @@
+======================================================
+R08: second clock structure, placed, clocked, repaired
+======================================================
+
+R08 is the flow of commit ``753cf32`` run by make from an empty build folder
+at twelve threads: the new clock pin stage (R07's finding, one gate per
+source and a three-input OR), the fixed outline, the power grid of the R08
+power grid record, then the second clock structure of the specification's
+Clock tree section (an eight-tap H-tree of ``BUFx24`` on M6 and M7 under a
+wide rule, gate copies and region buffers per band, leaves by the tree
+builder, side and leaf balancing), repair with the trees, and global
+routing. Detailed routing, extraction and sign-off were not reached in the
+session.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Area with macros (um2)
+     - Run time
+   * - Synthesis
+     - n/r
+     - n/r
+     - 43,661
+     - 607 s
+   * - Placement, repair
+     - +19.1, ideal clocks
+     - n/r
+     - 45,790
+     - 6,819 s repair, 86 s detailed placement
+   * - Clock trees
+     - -85.5
+     - n/r
+     - 46,210
+     - 168 s
+   * - Balancing
+     - -91.2
+     - n/r
+     - 46,325
+     - 770 s
+   * - Repair with the trees
+     - +26.6
+     - +4.8
+     - 46,933
+     - 1,697 s
+
+Electrical repair at placement took 1.9 hours, against 55 minutes in R03:
+the nets from about 87,000 to 105,000 of the 105,406 in its list took
+10 to 25 minutes per thousand, each repaired net recomputing the delays
+behind it. The netlist and the repair script are as in R06 apart from the
+tie cells and the port buffers; the cause was not looked into further.
+
+Trees
+=====
+
+The tree stage reports 22 macro clock pins taken off the tree and hung on
+their own buffers, 15 trunk nets with 8 taps, and 12 gate copies added to
+the 85 datapath clock gates. Balancing delayed the output side with 9
+buffers (209 to 400 ps, against 409 ps for the core) and the input side's
+scan input with 11 (163 to 404 ps, against 416 ps), and padded 679 of 1,052
+leaves with 1,105 buffers.
+
+``flow/clock_skew.tcl`` on ``4_2_balance.odb``, clock wires estimated on M6
+and M7, sign-off derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS insertion / skew (ps)
+     - FF insertion / skew (ps)
+     - Arrival quantiles at SS, 1% / 50% / 99% (ps)
+   * - clk_hi, FUNC_HI
+     - 517.8 / 116.9
+     - 369.3 / 95.0
+     - 406.1 / 427.8 / 452.8
+   * - clk_sys, FUNC_HI (output side)
+     - 458.7 / 63.1
+     - 325.0 / 58.8
+     -
+   * - clk_fe, FUNC_HI and FUNC_LO (input side)
+     - 153.3 / 7.3
+     - 96.0 / 5.8
+     -
+   * - clk_sys, FUNC_LO
+     - 529.3 / 133.7
+     - 377.0 / 110.8
+     - 417.2 / 439.3 / 464.3
+   * - clk_scan, SHIFT
+     - 538.4 / 174.6
+     - 381.0 / 144.7
+     - 403.4 / 445.4 / 471.3
+
+Three things set these figures:
+
+- The four latest sinks in every mode are the scan lock-up latches. They
+  act on the falling edge, which is slower than the rising edge through
+  the OR3 (52.6 against 31.8 ps) and the buffers, so it arrives about 60 ps
+  after the rising edge at the same leaf. Without them, FUNC_HI's registers
+  and macros span 400.9 to 457.8 ps (57 ps) and FUNC_LO's 395.6 to 469.3 ps
+  (74 ps).
+- In SHIFT the output side is about 80 ps early (363.8 ps). Its delay chain
+  matches ``clk_sys`` in FUNC_LO, while ``clk_scan`` reaches the output mux
+  without the AND and OR that it passes on its way to the core.
+- Insertion is set by the slowest branch, because leaf balancing pads every
+  early leaf up to it. The latest register's path, a deinterleaver macro:
+
+  ::
+
+     10.8   10.8 ^ clk_hi (in)
+     17.9   28.7 ^ clk_hi_port_buffer94/Y (BUFx12f_ASAP7_75t_SL)
+     15.9   44.6 ^ u_clock_control.u_hi_gate.u_cell/GCLK (ICGx4_ASAP7_75t_SL)
+     31.8   76.5 ^ u_clock_control.u_core_or.u_cell/Y (OR3x4_ASAP7_75t_SL)
+     44.6  121.1 ^ trunk/Y (BUFx24_ASAP7_75t_SL)
+     67.1  188.2 ^ trunk_0/Y (BUFx24_ASAP7_75t_SL)
+     42.3  230.5 ^ trunk_0_1/Y (BUFx24_ASAP7_75t_SL)
+     41.1  271.6 ^ trunk_0_1_0/Y (BUFx24_ASAP7_75t_SL)     53 loads, 140 fF, 91 ps slew
+     80.8  352.4 ^ region_5/Y (BUFx16f_ASAP7_75t_SL)
+     25.4  377.8 ^ clkbuf_0_region_5_clk/Y (BUFx16f_ASAP7_75t_SL)
+     40.1  418.0 ^ clkbuf_2_1_0_region_5_clk/Y (BUFx16f_ASAP7_75t_SL)
+     ...   457.8 ^ u_backend.u_deinterleaver.g_macro[3].u_ram.u_macro/clk
+
+  The tap of band 5 drives 53 loads (the region buffers and about 50 small
+  gate copies), and its slow slew costs the region buffer 80.8 ps against
+  35 ps elsewhere. Below the taps the tree spends about 185 ps.
+
+Hold buffers
+============
+
+Repair with the trees found 4,042 hold endpoints and added 8,239 hold
+buffers, against 16,256 in R05 at the end of its flow. Traced forward
+through their chains on ``4_3_repair.odb``, 6,460 end at a scan flop's SI
+pin (shift paths between neighbouring flops), 589 at macro inputs, about
+1,830 at logic inputs and 63 at a flop's D pin. Global routing's repair
+may add more.
+
+Global routing
+==============
+
+With every clock net held on M6 and M7 (``MIN_CLOCK_LAYER``), the router
+found 2,515 clock nets, ran its extra iterations against overflow, and took
+the wide rule off the most loaded tap net::
+
+   [INFO GRT-0019] Found 2515 clock nets.
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_0_1_0_clk
+
+A probe of the same database with clock nets allowed on M4 to M7 had no
+overflow at once, but put the trunk on M4 and M5. The leaf nets need not be
+on M6 and M7, and only the trunk does. The router takes one layer range for
+all the nets that timing sees as clock nets, and neither a signal type of
+SIGNAL on the leaf nets, nor disabled timing arcs below the taps, nor a
+clock sense that stops propagation at the taps changed its count of 2,515
+(three probes on a copy of ``4_3_repair.odb``). The next run's trunk
+therefore needs its wires drawn on M6 and M7 before global routing, with the
+other clock nets on M4 to M7, or the wide rule only on the trunk's upper
+levels, whose few loads leave room around them.
+
+Not run
+=======
+
+Detailed routing, the ECO stage, extraction, ``make clock-check`` on
+extracted parasitics, and the sign-off were not reached. The figures above
+use placement estimates of the wires, which do not see the wide rule.

@@ -14,44 +14,55 @@ Routed design (run R05): tone tables in the north row, deinterleaver in the
 south row, survivor and window register files on the east side, RS codeword
 buffers above the deinterleaver, FEQ and clock pins at mid-west.
 
-**The block is not signed off.** The first full pass (R05) was built by
-`make signoff` from an empty build folder, routed with no DRC violation and
-streamed to GDS, and the whole sign-off ran on it. Setup is met in every
-mode at SS, TT and FF. The misses stand in `signoff/pending` with their
-figures and causes: hold on the scan input and `feq_ready` port paths, IR
-drop, slew at the clock-control gates and on some register clock pins, and the
-clock tree, which misses its insertion and skew targets by far (runs R04,
-R05 and R07). The `rtl` check's miss is explained and fixed in synthesis
-(R06), which the next layout run is the first to use.
+**The block is not signed off.** The last run that went through routing and
+the whole sign-off is R05 (flow of commit `7593aac`), built by `make
+signoff` from an empty build folder: routed with no DRC violation, setup met
+in every mode at SS, TT and FF, and the misses listed in `signoff/pending`.
+The clock tree misses its insertion and skew targets by far, and most of the
+other misses (port hold, port skew, clock slew) follow from it. Since R05 the
+clock pins, the power grid and the clock structure have been redesigned
+(R07, R08) and a closing ECO stage added. R08 is the first run of the new
+flow and has reached global routing. A third clock structure (R09) was
+probed through repair. Neither has been routed or signed off, and release
+1.0 has not been made.
+
+All three modes are signed off on one layout: one database, one list of
+ECO changes, and sign-off's `slack` items `setup/MODE/CORNER` and
+`hold/MODE/CORNER` for FUNC_HI, FUNC_LO and SHIFT at SS and FF (setup also
+at TT), with its `clocks` and `electrical` checks, all on that database.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | `signoff --only bench` (R05) |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | bench |
-| Bench on the synthesized and final netlists | every run, four starts | 24 of 24 items | sign-off gatesim (R05) |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 | `signoff --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage` |
-| Rate switch, final netlist | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch` (R05) |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,304 flops | `make gate-scan` (R05) |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart` (R05) |
-| Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion |
-| Synthesized cells | plan 50,000, limit 150,000 | 110,490 (sign-off's count) | sign-off size (R05) |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.3%, 56.1% | `make cell-check` (R05) |
-| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack (R05) |
-| Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack (R05) |
-| Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack (R05) |
-| Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack (R05) |
-| DRC, LVS (metal traced to cell pins), antenna | clean | pass | sign-off drc, lvs, antenna (R05) |
-| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss) | sign-off ir (R05) |
-| Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss) | sign-off electrical (R05) |
-| Clock insertion, FUNC_HI at SS / FF | at most 350 ps | 586.6 / 394.0 ps (miss) | `make clock-check` (R05) |
-| Clock skew, FUNC_HI at SS / FF | at most 80 ps | 169.9 / 147.1 ps (miss) | `make clock-check` (R05) |
-| Clock insertion / skew at SS, FUNC_LO clk_sys and SHIFT clk_scan | 350 / 80 ps | 629.7 / 407.6 and 584.1 / 378.0 ps (miss) | `make clock-check` (R05) |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | `signoff --only bench`, `64d4ede` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | bench, `64d4ede` |
+| Bench on the synthesized and final netlists | every run, four starts | 24 of 24 items | sign-off gatesim, R05, `7593aac` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | `signoff --only mutants`, `64d4ede` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage`, `64d4ede` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, R05, `7593aac` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | not run on a routed netlist | `make gate-switch-sdf` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,304 flops | `make gate-scan`, R05, `7593aac` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R05, `7593aac` |
+| Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
+| Size | plan about 50,000 cells, limit 150,000 | 112,544 synthesized at `RELIABILITY_DEPTH` 12 (specification, Size); 110,490 in sign-off's count | R02, `ccfe1b2`; R05, `7593aac` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.3%, 56.1% routed; 17.9%, 55.3% after repair with the trees | `make cell-check`, R05, `7593aac`; R08, `753cf32` |
+| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack, R05, `7593aac` |
+| Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack, R05, `7593aac` |
+| Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack, R05, `7593aac` |
+| Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack, R05, `7593aac` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | pass | sign-off drc, lvs, antenna, R05, `7593aac` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss); 1.70% / 1.61% with the new grid on R05's layout | sign-off ir, R05, `7593aac`; R08 grid, `753cf32` |
+| Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss); a tie cell per load since `b22d96a`, not yet measured | sign-off electrical, R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 586.6 / 169.9 ps routed (miss); 517.8 / 116.9 ps (R08) and 400.8 / 87.5 ps (R09) at the tree stage | `make clock-check`, R05, `7593aac`; R08, `753cf32`; R09 |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 629.7 / 407.6 ps routed (miss); 529.3 / 133.7 (R08) and 412.3 / 87.4 (R09) at the tree stage | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 584.1 / 378.0 ps routed (miss); 538.4 / 174.6 (R08) and 421.4 / 123.6 (R09) at the tree stage | as above |
+| Hold buffers | as few as the trees allow | 16,256 routed (R05); 8,239 (R08) and 4,977 (R09) after repair with the trees | R05, R08, R09 |
 
-The figures come from the runs recorded in `runs/`, on the commit that adds
-them. Open items stand in `signoff/pending`.
+The figures come from the runs recorded in `runs/`. Tree-stage figures use
+placement estimates of the wires on M6 and M7. R09's tree script is
+`runs/r09_cts.tcl` on the flow of `753cf32`. Open items stand in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -75,6 +86,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch, SLVT share and utilization |
 | `make timing-report` | Placed timing of each mode at SS and FF |
 | `python3 flow/routed_picture.py GDS PNG` | Picture of the routed layout (run with `$PYTHON_EXE`, which has KLayout) |
+| `make layout-picture` | Picture of a database (`DATABASE`, by default the final one): cell density, macros, clock cells by kind, the trunk, and the worst setup path of each mode at SS, also written to a text file beside the picture |
 | `python3 tests/cases/generate.py` | Regenerates the committed test cases from the reference model |
 | `python3 model/test_sdm_model.py` | Tests of the reference model |
 | `python3 tests/unit/demapper/run.py`, `python3 tests/unit/backend/run.py` | Unit benches against the model |
