@@ -156,8 +156,10 @@ on M6 and M7, and only the trunk does. The router takes one layer range for
 all the nets that timing sees as clock nets, and neither a signal type of
 SIGNAL on the leaf nets, nor disabled timing arcs below the taps, nor a
 clock sense that stops propagation at the taps changed its count of 2,515
-(three probes on a copy of ``4_3_repair.odb``). The next run's trunk
-therefore needs its wires drawn on M6 and M7 before global routing, with the
+(three probes on a copy of ``4_3_repair.odb``). In both R08 and R09 the rule was dropped on a net of
+many loads (a tap of 53, region nets of 12), where the wide, spaced wires
+and their vias meet the M6 and M7 straps, which take 31% of those layers'
+tracks at a 2.7 um pitch. The next run's trunk therefore needs its wires drawn on M6 and M7 before global routing, with the
 other clock nets on M4 to M7, or the wide rule only on the trunk's upper
 levels, whose few loads leave room around them.
 

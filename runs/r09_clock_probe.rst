@@ -131,7 +131,14 @@ hold on both structures, with fewer hold buffers on R09:
 Not checked
 ===========
 
-Global routing of R09 was started and had not ended when the session's
-records were written. The wide-wire rule, detailed routing and extraction
+Global routing of R09, which has 869 clock nets, also ran extra iterations
+against overflow and took the wide rule off two region nets of 12 loads
+each::
+
+   [INFO GRT-0019] Found 869 clock nets.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: region_2_1_1_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: region_3_0_0_clk
+
+It had not ended when the session's records were written. The wide-wire rule, detailed routing and extraction
 were not run on R09. The lock-up latches' falling edge is slowed by the pin
 stage's OR (about 20 ps more than the rising edge) and was left as it is.
