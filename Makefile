@@ -410,6 +410,18 @@ timing-report: $(B)/3_4_placed.odb
 	  sed -n '/^== /,$$p' $(B)/timing/$$mode.log; \
 	done
 
+# picture of a database with its clock cells, trunk and the worst setup path of
+# each mode; the database is not made here, so that no stage reruns for it
+DATABASE ?= $(B)/6_final.odb
+PICTURE ?= $(B)/pictures/$(basename $(notdir $(DATABASE))).png
+PICTURE_WIDTH ?= 600
+PICTURE_SPEF ?=
+.PHONY: layout-picture
+layout-picture:
+	@test -f $(DATABASE) || { echo "no database $(DATABASE)"; exit 1; }
+	@mkdir -p $(dir $(PICTURE))
+	$(ORPYTHON) flow/layout_picture.py $(DATABASE) $(PICTURE) --width $(PICTURE_WIDTH) $(if $(PICTURE_SPEF),--spef $(PICTURE_SPEF))
+
 test-flow: $(B)/3_2_stitch.odb
 	bash tests/flow/check_placed_fails.sh $<
 

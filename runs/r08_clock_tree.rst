@@ -129,6 +129,15 @@ Three things set these figures:
   gate copies), and its slow slew costs the region buffer 80.8 ps against
   35 ps elsewhere. Below the taps the tree spends about 185 ps.
 
+``r08_repaired.png`` (``make layout-picture`` on ``4_3_repair.odb``, turned
+a quarter clockwise, north to the right) shows the placed cells, the trunk
+from the core centre with its taps and region buffers, the gate copies, the
+delay buffers of leaf balancing, and the worst setup path of each mode at SS
+with placement estimates. ``r08_repaired_paths.txt`` lists those paths: in
+FUNC_HI (+26.6 ps) the registered step enable still reaches a deinterleaver
+macro through five buffers across 474 um of the core, FUNC_LO has +553.5 ps
+and SHIFT +2,904.7 ps.
+
 Hold buffers
 ============
 
