@@ -135,7 +135,7 @@ from the core centre with its taps and region buffers, the gate copies, the
 delay buffers of leaf balancing, and the worst setup path of each mode at SS
 with placement estimates. ``r08_repaired_paths.txt`` lists those paths: in
 FUNC_HI (+26.6 ps) the registered step enable still reaches a deinterleaver
-macro through five buffers across 474 um of the core, FUNC_LO has +553.5 ps
+macro through seven buffers and an inverter, 474 um of wire from cell to cell, FUNC_LO has +553.5 ps
 and SHIFT +2,904.7 ps.
 
 Hold buffers
