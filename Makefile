@@ -349,19 +349,21 @@ gate-switch:
 gate-fails:
 	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/check_fails.sh $(NETLIST)
 
-# rate switches with delays: SDF of the final database at SS and FF, each
-# corner in a session of its own, from the extracted parasitics of the views
+# rate switches with delays: SDF and clock pin slews of the final database at
+# SS and FF, each corner in a session of its own, from the extracted
+# parasitics of the views
 SDF_BASE := $(B)/sdf/$(DESIGN)
-SDF_FILES := $(SDF_BASE)_ss.sdf $(SDF_BASE)_ff.sdf
+SDF_FILES := $(foreach corner,ss ff,$(SDF_BASE)_$(corner).sdf $(SDF_BASE)_$(corner).slews)
+SDF_CORNERS := $(foreach corner,ss ff,--corner $(corner) $(SDF_BASE)_$(corner).sdf $(SDF_BASE)_$(corner).slews)
 .PHONY: gate-switch-sdf gate-switch-sdf-fails
-$(SDF_BASE)_%.sdf: $(B)/6_final.odb $(VIEW_BASE)_%.spef flow/write_sdf.tcl
+$(SDF_BASE)_%.sdf $(SDF_BASE)_%.slews: $(B)/6_final.odb $(VIEW_BASE)_%.spef flow/write_sdf.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,6_sdf_$*,env SDF_DATABASE=$(B)/6_final.odb SDF_CORNER=$* SDF_SPEF=$(VIEW_BASE)_$*.spef \
-	  SDF_FILE=$@ $(OPENROAD) flow/write_sdf.tcl)
+	  SDF_FILE=$(SDF_BASE)_$*.sdf SDF_SLEWS=$(SDF_BASE)_$*.slews $(OPENROAD) flow/write_sdf.tcl)
 gate-switch-sdf: $(SDF_FILES)
-	python3 tests/gate/switch_sdf.py $(NETLIST) --sdf ss=$(SDF_BASE)_ss.sdf --sdf ff=$(SDF_BASE)_ff.sdf
+	python3 tests/gate/switch_sdf.py $(NETLIST) $(SDF_CORNERS)
 gate-switch-sdf-fails: $(SDF_FILES)
-	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/switch_sdf_fails.sh $(NETLIST) $(SDF_FILES)
+	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/switch_sdf_fails.sh $(NETLIST) $(SDF_CORNERS)
 
 # clock insertion and skew
 CLOCK_CHECK_DATABASE ?= 6_final.odb

@@ -148,6 +148,39 @@ pin (shift paths between neighbouring flops), 589 at macro inputs, about
 1,830 at logic inputs and 63 at a flop's D pin. Global routing's repair
 may add more.
 
+Rate switch with delays
+=======================
+
+``tests/gate/switch_sdf.py`` was tried on ``4_3_repair.odb``: SDF and
+netlist written by ``flow/write_sdf.tcl`` with placement estimates
+(``SDF_SPEF=placement``, since no routed database existed), both switches of
+the ``switch`` case simulated in Icarus at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Switches to clk_hi / to clk_sys (clk_sys cycles, limit 8)
+     - 5.72 and 5.53 / 4.18
+     - 5.22 and 5.62 / 4.27
+   * - Shortest high / low at the OR output (ps), minimum pulse width
+     - 616 / 562, 181.6
+     - 601 / 577, 191.2
+   * - Shortest high / low at six leaf clock pins (ps)
+     - 641 to 652 / 526 to 546
+     - 614 to 626 / 552 to 564
+   * - Tones in, bytes out
+     - 1,024 of 1,024, 992 of 992
+     - 1,024 of 1,024, 992 of 992
+
+The check passed in 923 s for both corners. On the netlist with the two
+gate enables swapped (``spoil_netlist.py enables_swapped``) it failed at
+both corners, stalling after 546 of 1,024 tones, so
+``switch_sdf_fails.sh`` passed (748 s). The make targets run it on the final
+database with its extracted SPEF per corner, which does not exist yet.
+
 Global routing
 ==============
 

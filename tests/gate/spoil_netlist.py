@@ -6,7 +6,8 @@ import re
 import gatesim
 import scan_shift
 
-FAULTS = ("chain_cut", "scan_enable", "lockup_closed", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled")
+FAULTS = ("chain_cut", "scan_enable", "lockup_closed", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled",
+          "enables_swapped")
 
 
 def rewire(text, instance, pin, net):
@@ -17,7 +18,8 @@ def rewire(text, instance, pin, net):
     end = text.index(");", header.end())
     if net.startswith("\\"):
         net += " "
-    block, count = re.subn(r"\.%s\(\s*(\\\S+\s|[^()\s]+)?\s*\)" % pin, f".{pin}({net})", text[header.start():end])
+    block, count = re.subn(r"\.%s\(\s*(\\\S+\s|[^()\s]+)?\s*\)" % pin, lambda _: f".{pin}({net})",
+                           text[header.start():end])
     if count != 1:
         raise gatesim.CheckError(f"{instance} has {count} pins {pin}")
     return text[:header.start()] + block + text[end:]
@@ -60,8 +62,13 @@ def main():
             text = rewire(text, flop, "RESETN", gatesim.pin_net(cells, flop, "SETN"))
     elif args.fault == "glitch":
         text = rewire(text, "u_clock_control.u_core_or.u_cell", "B", "clk_sys")
-    else:
+    elif args.fault == "hi_never_enabled":
         text = rewire(text, "u_clock_control.hi_enable$_DFF_PN0_", "D", "1'b0")
+    else:
+        cells = gatesim.instances(text)
+        hi_gate, sys_gate = "u_clock_control.u_hi_gate.u_cell", "u_clock_control.u_sys_gate.u_cell"
+        hi_enable, sys_enable = gatesim.pin_net(cells, hi_gate, "ENA"), gatesim.pin_net(cells, sys_gate, "ENA")
+        text = rewire(rewire(text, hi_gate, "ENA", sys_enable), sys_gate, "ENA", hi_enable)
     with open(args.target, "w") as out:
         out.write(text)
     print(f"{args.fault}: {args.target}")

@@ -41,7 +41,7 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | `signoff --only mutants`, `64d4ede` |
 | Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage`, `64d4ede` |
 | Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, R05, `7593aac` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | not run on a routed netlist | `make gate-switch-sdf` |
+| Rate switch, netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | not run on a routed netlist; on R08's repaired placement with estimated wires 5.72 / 4.18 cycles at SS, 5.62 / 4.27 at FF, shortest phase 526 ps against 181.6, every tone and byte | `switch_sdf.py`, R08, `753cf32` |
 | Scan shift, final netlist | 16 chains | 16 of 16, 13,304 flops | `make gate-scan`, R05, `7593aac` |
 | Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R05, `7593aac` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
