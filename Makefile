@@ -387,7 +387,7 @@ test-clock-check: $(B)/4_1_cts.odb
 
 # sign-off: the signoff command and the project's own checks on the final design
 # Every part runs even when an earlier one misses, and signoff fails if any did.
-SIGNOFF_PARTS := signoff-run clock-check gate-scan gate-xstart gate-switch cell-check
+SIGNOFF_PARTS := signoff-run clock-check gate-scan gate-xstart gate-switch gate-switch-sdf cell-check
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: $(B)/6_final.gds views
 	$(MAKE) -k $(SIGNOFF_PARTS)
