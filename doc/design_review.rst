@@ -316,13 +316,19 @@ to C16 follow.
      - The interface specification, section Resets, gives the sequence:
        every reset held and ``clk_scan`` low at each change of
        ``test_mode``, and 80 ns of reset after it.
-     - Not covered by a test; an open item.
+     - The bench's ``clkhi_stopped`` run enters and leaves test mode by
+       this sequence (with 30 shift cycles between) and then checks a whole
+       stream bit for bit against the model.
    * - C11
      - A core reset asserted during a ``clk_hi`` pulse can merge it with a
        ``clk_sys`` pulse at the OR.
      - low
      - None: it happens only while the core is in reset.
-     - Not covered by a test.
+     - The bench's ``resets`` run asserts ``rst_core_n`` twice inside a
+       ``clk_hi`` pulse with a ``clk_sys`` rise before its end, counts both,
+       and checks the stream after each bit for bit (testbench, Core reset
+       inside a clk_hi pulse). The merged pulse itself is seen only at gate
+       level with delays, which does not run this case.
    * - C12
      - A ``clk_hi`` that stops high leaves its gate open, and no reset moves
        the core to ``clk_sys``.

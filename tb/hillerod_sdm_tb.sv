@@ -288,6 +288,11 @@ module hillerod_sdm_tb;
   int sys_resets_on_hi = 0;
   real core_reset_start_ns = 0.0;
 
+  // core resets inside a clk_hi pulse with the core on clk_hi
+  localparam int HiPulseResets = 2;
+  real hi_rise_ns = 0.0;
+  int  core_resets_in_hi_pulse = 0;
+
   // FEQ side
   int      feed_stream = 0;
   int      feed_index = 0;
@@ -725,6 +730,9 @@ module hillerod_sdm_tb;
     end
   end
 
+  always @(posedge clk_hi)
+    hi_rise_ns = $realtime;
+
   always @(posedge clk_sys) begin
     sys_edges = sys_edges + 1;
     sys_edge_ns = $realtime;
@@ -745,6 +753,9 @@ module hillerod_sdm_tb;
     end
     if (core) begin
       rst_core_n = 1'b0;
+      if (rate_sampled === 1'b1 && clk_hi === 1'b1 && clk_sys === 1'b0 && $realtime - hi_rise_ns > 0.05 * hi_period_ns
+          && sys_edge_ns + sys_period_ns < hi_rise_ns + 0.45 * hi_period_ns)
+        core_resets_in_hi_pulse++;
       core_reset_start_fe = fe_edges;
       core_reset_start_sys = sys_edges;
       core_reset_start_ns = $realtime;
@@ -937,6 +948,25 @@ module hillerod_sdm_tb;
     expect_move_after_release("rst_core_n");
   endtask
 
+  // The core reset opens the clk_sys gate at once while the clk_hi gate holds
+  // its pulse, so a clk_sys rise before that pulse ends merges the two at the
+  // OR (design review, Clock structure review, C11). We pick a clk_hi pulse
+  // with a clk_sys rise in its middle and assert the reset halfway to it.
+  task automatic core_reset_in_hi_pulse(input int next_stream);
+    real gap;
+    int  tries;
+    wait (rate_sampled === 1'b1);
+    gap = 0.0;
+    tries = 0;
+    while (!(gap > 0.2 * hi_period_ns && gap < 0.4 * hi_period_ns) && tries < 100) begin
+      @(posedge clk_hi);
+      gap = clk_sys === 1'b0 ? sys_edge_ns + sys_period_ns - $realtime : 0.0;
+      tries++;
+    end
+    #(gap / 2.0);
+    core_reset(1'b0, 1'b0, next_stream);
+  endtask
+
   task automatic run_resets();
     int  boundary;
     int  target;
@@ -944,6 +974,9 @@ module hillerod_sdm_tb;
 
     start_segment(0);
     start_stream(0);
+
+    // core reset inside a clk_hi pulse as soon as the stream selects clk_hi
+    core_reset_in_hi_pulse(0);
 
     // input and output side alone, in mid-traffic
     for (int round = 0; round < 4; round++) begin
@@ -974,8 +1007,7 @@ module hillerod_sdm_tb;
     release_resets();
     expect_move_after_release("rst_fe_n with a full input FIFO");
     repeat (4) @(feq_beat_moved);
-    #(core_offset(0));
-    core_reset(1'b0, 1'b0, 0);
+    core_reset_in_hi_pulse(0);
 
     // The mux must leave clk_hi at once even when it has stopped, so we
     // stop it under a running core before this reset.
@@ -996,7 +1028,11 @@ module hillerod_sdm_tb;
       #(core_offset(step));
       core_reset(step % 2 == 0, step % 2 == 0, 1);
     end
-    $display("%s: 8 rst_core_n pulses, 3 of them with every reset", case_name[1]);
+    $display("%s: 9 rst_core_n pulses, 3 of them with every reset", case_name[1]);
+    if (core_resets_in_hi_pulse < HiPulseResets)
+      fail($sformatf("%0d rst_core_n pulses fell inside a clk_hi pulse with the core on clk_hi, expected %0d",
+                     core_resets_in_hi_pulse, HiPulseResets));
+    $display("%0d rst_core_n pulses inside a clk_hi pulse with the core on clk_hi", core_resets_in_hi_pulse);
 
     wait_fed();
     drain_segment();
