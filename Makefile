@@ -412,6 +412,32 @@ timing-report: $(B)/3_4_placed.odb
 	  sed -n '/^== /,$$p' $(B)/timing/$$mode.log; \
 	done
 
+# scan capture timing of a database, each corner in a session of its own;
+# the database is not made here, so that no stage reruns for it
+CAPTURE_DATABASE ?= $(B)/6_final.odb
+CAPTURE_SDC ?= constraints/$(DESIGN)_capture.sdc
+CAPTURE_SPEF_SS ?=
+CAPTURE_SPEF_FF ?=
+CAPTURE_CORNERS ?= ss ff
+CAPTURE_DIR ?= $(B)/capture
+.PHONY: capture-timing capture-timing-fails
+capture-timing:
+	@test -f $(CAPTURE_DATABASE) || { echo "no database $(CAPTURE_DATABASE)"; exit 1; }
+	@mkdir -p $(CAPTURE_DIR)
+	@failed=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	  log=$(CAPTURE_DIR)/$$corner.log; \
+	  CAPTURE_DATABASE=$(CAPTURE_DATABASE) CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_CORNER=$$corner CAPTURE_DIR=$(CAPTURE_DIR) \
+	    CAPTURE_SPEF_SS=$(CAPTURE_SPEF_SS) CAPTURE_SPEF_FF=$(CAPTURE_SPEF_FF) \
+	    $(OPENROAD) flow/capture_timing.tcl > $$log 2>&1 || failed=1; \
+	  bash flow/unmatched_constraints.sh $$log || failed=1; \
+	  if grep -q '^== capture' $$log; then sed -n '/^== capture/,$$p' $$log; else tail -5 $$log; fi; \
+	done; \
+	exit $$failed
+capture-timing-fails:
+	@test -f $(CAPTURE_DATABASE) || { echo "no database $(CAPTURE_DATABASE)"; exit 1; }
+	bash tests/flow/capture_timing_fails.sh $(CAPTURE_DATABASE) $(CAPTURE_DIR)/fails
+
 # picture of a database with its clock cells, trunk and the worst setup path of
 # each mode; the database is not made here, so that no stage reruns for it
 DATABASE ?= $(B)/6_final.odb

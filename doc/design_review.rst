@@ -346,8 +346,14 @@ to C16 follow.
    * - C14
      - Scan capture is never timed: SHIFT holds every scan enable at 1.
      - low
-     - None: no capture mode is specified.
-     - An open item.
+     - None needed in the modes: the kit's scan flops keep their setup and
+       hold checks on D whatever the select, so SHIFT times the capture
+       paths on ``clk_scan`` as well. ``constraints/hillerod_sdm_capture.sdc``
+       holds the select at 0 for a timing run of its own.
+     - ``make capture-timing`` at SS and FF. On R08's repaired placement
+       with estimated wires it gave the same figures as the SHIFT SDC, down
+       to the D pins (worst D setup 5,108 ps at SS, worst D hold 6.6 ps at
+       FF).
    * - C15
      - Port budgets follow the tree's mean arrival, so registers above the
        mean eat the minimum input delay (R05's ``scan_in`` hold misses).

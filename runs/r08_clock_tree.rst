@@ -185,12 +185,44 @@ Global routing
 ==============
 
 With every clock net held on M6 and M7 (``MIN_CLOCK_LAYER``), the router
-found 2,515 clock nets, ran its extra iterations against overflow, and took
-the wide rule off the most loaded tap net::
+found 2,515 clock nets and ran its extra iterations against overflow. After
+each round of up to 100 iterations it took the wide rule off one more trunk
+net, seven of the trunk's 15 nets in all, the root net last::
 
    [INFO GRT-0019] Found 2515 clock nets.
    [INFO GRT-0101] Running extra iterations to remove overflow.
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_0_1_0_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_0_1_1_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_1_0_0_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_0_0_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_1_0_1_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_1_1_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_clk
+   [INFO GRT-0303] Global routing runtime = 03:54:10
+
+The last round ended with no overflow on any layer (M6 5.5% used, M7 0.9%,
+883,915 um of wire). The stage took 19,041 s at 12 threads, where R05's
+took about 40 minutes, and it ran on past the end of its session. The
+repair on the global routes then found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow SDC, FUNC_HI)
+     - Before repair
+     - After repair
+   * - Setup WNS / TNS at SS
+     - -79.0 ps / -3.69 ns
+     - +4.9 ps / 0
+   * - Hold WNS at FF
+     - -67.5 ps (2,351 endpoints, scan SI the worst)
+     - +10.0 ps
+   * - Cells added by the repair
+     - none
+     - 136 slew buffers on 70 nets, 7 setup buffers, 1,865 hold buffers
+   * - Area
+     - 46,933 um2
+     - 47,248 um2 (56%)
 
 A probe of the same database with clock nets allowed on M4 to M7 had no
 overflow at once, but put the trunk on M4 and M5. The leaf nets need not be
@@ -198,11 +230,12 @@ on M6 and M7, and only the trunk does. The router takes one layer range for
 all the nets that timing sees as clock nets, and neither a signal type of
 SIGNAL on the leaf nets, nor disabled timing arcs below the taps, nor a
 clock sense that stops propagation at the taps changed its count of 2,515
-(three probes on a copy of ``4_3_repair.odb``). In both R08 and R09 the rule was dropped on a net of
-many loads (a tap of 53, region nets of 12), where the wide, spaced wires
-and their vias meet the M6 and M7 straps, which take 31% of those layers'
-tracks at a 2.7 um pitch. The next run's trunk therefore needs its wires drawn on M6 and M7 before global routing, with the
-other clock nets on M4 to M7, or the wide rule only on the trunk's upper
+(three probes on a copy of ``4_3_repair.odb``). In both R08 and R09 the
+rule was first dropped on a net of many loads (a tap of 53, region nets of
+12), where the wide, spaced wires and their vias meet the M6 and M7 straps,
+which take 31% of those layers' tracks at a 2.7 um pitch. A next trunk
+therefore needs its wires drawn on M6 and M7 before global routing, with
+the other clock nets on M4 to M7, or the wide rule only on the trunk's upper
 levels, whose few loads leave room around them.
 
 Not run
