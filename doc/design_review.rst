@@ -335,7 +335,9 @@ to C16 follow.
      - low
      - The interface specification, section Resets, requires ``clk_hi`` to
        stop low.
-     - Not covered by a test.
+     - Not covered by a test. The rule binds the chip's clock source, and
+       the bench's clock source stops every clock low, so no run drives a
+       ``clk_hi`` that stops high.
    * - C13
      - ``sts_rate_hi`` samples the ``clk_hi`` gate enable on the output tree,
        later than the ``clk_sys`` chain does at the pin, so it can fall one
