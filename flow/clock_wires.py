@@ -19,10 +19,15 @@ def lengths(net):
     total = collections.Counter()
     if wire is None:
         return total
-    for box in wire.getGeometry(False):
-        if box.isVia():
-            continue
-        total[box.getTechLayer().getName()] += max(box.getDX(), box.getDY()) / unit
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                continue
+            total[shape.layer.getName()] += max(shape.shape.getDX(), shape.shape.getDY()) / unit
     return total
 
 
@@ -31,6 +36,11 @@ trunk = sorted((net for net in block.getNets() if re.fullmatch(r"trunk(_[01])*_c
                key=lambda net: net.getName())
 if not trunk:
     sys.exit("no trunk nets (trunk*_clk) in the database")
+# A net with a driver alone has no wire to report.
+idle = [net for net in trunk if net.getITermCount() + net.getBTermCount() < 2]
+for net in idle:
+    print(f"{net.getName()}: no loads")
+trunk = [net for net in trunk if net not in idle]
 unrouted = [net.getName() for net in trunk if net.getWire() is None]
 if unrouted:
     sys.exit(f"trunk nets without wires: {' '.join(unrouted)}")
