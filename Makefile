@@ -250,16 +250,21 @@ export ECO_SDCS := $(MODE_SDCS)
 export ECO_HOLD_MARGIN_PS := 10
 export ECO_SETUP_MARGIN_PS := 10
 ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS)
+# The change list and its application are stages of their own, so that a
+# change to the second reuses the first.
 eco: $(B)/5_3_eco.odb
-$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_sdc.tcl flow/eco_fixes.tcl flow/eco.tcl \
+$(B)/eco_fixes.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_sdc.tcl flow/eco_fixes.tcl \
   $(MODE_SDCS) $(RCX_RULES)
-$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS)
-$(B)/5_3_eco.odb: $(B)/5_2_route.odb $(B)/eco.hash
+$(B)/eco_fixes.hash: HASH_SETTINGS = $(ECO_SETTINGS)
+$(B)/eco/changes.txt: $(B)/5_2_route.odb $(B)/eco_fixes.hash
 	@rm -rf $(B)/eco
 	$(call run_stage,5_3_eco_sdc_func_hi,env ECO_MODE=func_hi ECO_EXTRACT=1 $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
+$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS)
+$(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 # fill and final database

@@ -198,7 +198,12 @@ foreach name [array names touched] {
   incr rerouted
 }
 puts "changes: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+# The incremental route of R08's 9,932 changed nets was still in its maze
+# passes after half an hour, as the first global route spent hours against
+# overflow around the trunk's wide-rule nets. A few passes serve the changed
+# nets, and the detailed router clears what is left.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
 
 # detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net
