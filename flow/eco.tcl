@@ -38,6 +38,20 @@ if {[llength $changes] == 0} {
 # that the changes below touch.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# The first global route took the trunk's wide rule off some of its nets to
+# clear overflow, but the rule is still on them in the database, and with it
+# R08's incremental route was still in maze passes after half an hour, most
+# likely against that same overflow. The trunk keeps its routed wires, so the
+# rule is taken off for the global route and put back after it.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -start_incremental
 
 check_antennas
@@ -198,12 +212,14 @@ foreach name [array names touched] {
   incr rerouted
 }
 puts "changes: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
-# The incremental route of R08's 9,932 changed nets was still in its maze
-# passes after half an hour, as the first global route spent hours against
-# overflow around the trunk's wide-rule nets. A few passes serve the changed
-# nets, and the detailed router clears what is left.
+# A few passes serve the changed nets, and the detailed router clears what
+# overflow is left.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+foreach {net rule} $rule_nets {
+  $net setNonDefaultRule $rule
+}
+puts "wide rule off and on again for global routing: [expr {[llength $rule_nets] / 2}] nets"
 
 # detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net
