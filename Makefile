@@ -271,11 +271,16 @@ $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 # The placer fills each gap with fillers of its neighbours' Vt implant, so
 # every Vt in use needs its own.
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# ECO_STAGE = 0 builds the final database straight from the detailed route,
+# to measure a routed run whose closing ECO has not run. Such a database is
+# never a release.
+ECO_STAGE ?= 1
+export FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_2_route.odb,5_3_eco.odb)
 .PHONY: final gds views
 final: $(B)/6_final.odb
 $(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl $(FLOW_SDC)
-$(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS)
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/5_3_eco.odb $(B)/final.hash
+$(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS) $(FINAL_SOURCE)
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/$(FINAL_SOURCE) $(B)/final.hash
 	$(call run_stage,6_final,$(OPENROAD) flow/fill.tcl)
 
 # GDS

@@ -1,7 +1,7 @@
 # Filler cells and the final database, DEF, netlist and SDC
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage $::env(FINAL_SOURCE)
 
 # fill
 # Only the plain fillers are used. The decap cells carry M1 shapes, which can
