@@ -26,8 +26,30 @@ if {$::env(SDF_SPEF) eq "placement"} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "no parasitic annotation report"
   }
-  if {$unannotated > 0} {
-    error "$unannotated drivers without parasitics from $::env(SDF_SPEF)"
+  # A driver with no load has no wire, so the extraction writes no net for
+  # it (unread macro outputs, a trunk tap over an empty band).
+  with_output_to_variable listing {
+    report_parasitic_annotation -report_unannotated
+  }
+  set loaded {}
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "unannotated driver $name not found"
+    }
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} {
+        lappend loaded $name
+        break
+      }
+    }
+    $iterator finish
+  }
+  if {[llength $loaded] > 0} {
+    error "[llength $loaded] of $unannotated unannotated drivers from $::env(SDF_SPEF) have loads, such as [lindex $loaded 0]"
   }
 }
 
