@@ -257,9 +257,11 @@ to C16 follow.
      - The rule is written in the form the tool takes and read back, and the
        stage stops unless M6 and M7 carry the width and spacing; global
        routing holds every clock net on M6 and M7.
-     - The ``cts`` stage. In run R08 global routing held every clock net on
-       M6 and M7, ran extra iterations against overflow and dropped the rule
-       on the most loaded tap net, so the trunk needs its own layers (open).
+     - The ``cts`` stage, and ``flow/clock_wires.py`` on the routed block.
+       In run R08 global routing held every clock net on M6 and M7, ran
+       extra iterations against overflow and dropped the rule on seven of
+       the trunk's 15 nets, and the routed root net runs 326 um on M5, so
+       the trunk needs its own layers (open).
    * - C3
      - The insertion budget of 347 ps did not match the trial tree, which
        reached 569 ps at SS with 11 to 13 cells from pin to sink.
@@ -267,7 +269,8 @@ to C16 follow.
      - The trunk lost a level (eight taps), the pin stage lost a cell and
        the budget was redone from the measured parts.
      - ``make clock-check`` and the path of the latest sink: 457.8 ps for
-       registers at the tree stage in R08, 371.0 ps in R09 (open).
+       registers at the tree stage in R08 and 587.5 ps routed, 371.0 ps in
+       R09 at the tree stage (open).
    * - C4
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.

@@ -40,10 +40,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # The first global route took the trunk's wide rule off some of its nets to
-# clear overflow, but the rule is still on them in the database, and with it
-# R08's incremental route was still in maze passes after half an hour, most
-# likely against that same overflow. The trunk keeps its routed wires, so the
-# rule is taken off for the global route and put back after it.
+# clear overflow, but the rule is still on them in the database. The trunk
+# keeps its routed wires, so the rule is taken off for the incremental route
+# and put back after it. Note that R08's incremental route of 9,727 nets still
+# had not finished after 80 minutes with this and ten congestion passes.
 set rule_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -212,8 +212,7 @@ foreach name [array names touched] {
   incr rerouted
 }
 puts "changes: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
-# A few passes serve the changed nets, and the detailed router clears what
-# overflow is left.
+# Ten passes, and the detailed router clears what overflow is left.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
 foreach {net rule} $rule_nets {

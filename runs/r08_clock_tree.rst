@@ -178,8 +178,34 @@ the ``switch`` case simulated in Icarus at each corner:
 The check passed in 923 s for both corners. On the netlist with the two
 gate enables swapped (``spoil_netlist.py enables_swapped``) it failed at
 both corners, stalling after 546 of 1,024 tones, so
-``switch_sdf_fails.sh`` passed (748 s). The make targets run it on the final
-database with its extracted SPEF per corner, which does not exist yet.
+``switch_sdf_fails.sh`` passed (748 s).
+
+On the routed block (``ECO_STAGE=0``, SDF from the extracted SPEF of each
+corner) it passed again, in 1,097 s for both corners side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed
+     - SS
+     - FF
+   * - Switches to clk_hi / to clk_sys (clk_sys cycles, limit 8)
+     - 5.72 and 5.54 / 5.18
+     - 5.22 and 5.44 / 4.27
+   * - High / low at the OR output (ps), widest minimum of the pins behind it
+     - 615 / 563, 416.4
+     - 602 / 576, 470.9
+   * - Shortest high / low at six leaf clock pins (ps)
+     - 638 to 678 / 500 to 540
+     - 615 to 654 / 524 to 563
+   * - Tones in, bytes out
+     - 1,024 of 1,024, 992 of 992
+     - 1,024 of 1,024, 992 of 992
+
+Its first try on the routed block stopped in ``flow/write_sdf.tcl``, which
+took the 128 drivers without a load (unread macro outputs and the empty
+band's tap) for missing parasitics. The writer now fails only on an
+unannotated driver that has a load.
 
 Global routing
 ==============
@@ -238,9 +264,188 @@ therefore needs its wires drawn on M6 and M7 before global routing, with
 the other clock nets on M4 to M7, or the wide rule only on the trunk's upper
 levels, whose few loads leave room around them.
 
+Detailed routing
+================
+
+Detailed routing took 4,323 s at 12 threads and 21.9 GB. It started from
+41,245 violations after the first pass (12,456 of them end-of-line keep-outs
+on M2) and cleared them in seven passes (5,017, 3,576, 281, 32, 7, 7, 0).
+No antenna violation was found, so no repair pass ran. The routed block has
+708,394 um of wire and 1,288,345 vias.
+
+The wire report of the routed database (``flow/clock_wires.py``) shows where
+the trunk went. Every trunk net still carries the wide rule in the
+database, but the root net runs 325.6 um on M5, and so do the next level's
+south net (162.5 um) and two of the level below. The router put the vertical
+runs of the nets it had taken the rule off, and one more, on M5 instead of
+M7. One tap net (``trunk_1_1_1_clk``) drives no load, because its band, the
+northmost of the eight, holds no register and no clock gate. The 2,501 other clock nets have 11.0 mm of wire on M2 and
+16.6 mm on M3 against 5.9 mm on M6 and M7.
+
+Closing ECO
+===========
+
+The ECO stage's first sessions extracted the routed block and timed every
+mode at both corners with the sign-off SDCs (``5_3_eco_fixes`` log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold endpoints failing
+   * - FUNC_HI, SS / FF
+     - +16.2 / +348.2
+     - -76.9 / -108.5
+     - 7 / 1,462
+   * - FUNC_LO, SS / FF
+     - +509.6 / +580.1
+     - -77.8 / -109.2
+     - 7 / 1,465
+   * - SHIFT, SS / FF
+     - +2,454.3 / +3,379.3
+     - -83.2 / -112.0
+     - 7 / 1,485
+
+Repair at global routing had ended at +10.0 ps of hold with estimated
+wires, so the misses come from the difference between the estimates, which
+put every clock wire on M6 and M7, and the routed clock nets (see Detailed
+routing). The change list holds 5,076 hold buffers, 10 slew buffers on 12
+nets and one resized cell. Timed with the changed nets estimated, it leaves
+24 hold misses at FF of up to -41.5 ps, all at the pins of one RS codeword
+buffer macro (``u_backend.u_rs_decoder.u_buffer.g_macro[1]``)::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+That macro's clock arrives at 457 ps at FF and the registers that write it
+at 261 ps. Of the difference, 168 ps lies at the region buffer
+``region_5``, most of it on the tap net ``trunk_0_1_0_clk`` (53 loads,
+158 fF, 115 of its 168 um on M2 to M5). Setup into the same pins from the
+registers behind ``region_5`` has 59.6 ps at SS, less than the hold buffers
+would cost there.
+
+The change list could not be applied. After legalization (5,086 cells
+moved, at most 22.4 um), ``global_route -end_incremental`` over the 9,727
+changed nets did not finish in any of five tries, which were stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Stopped after
+   * - Default congestion passes
+     - 26 min
+   * - 10 passes, congestion allowed, wide rule off the trunk nets
+     - 80 min
+   * - No passes, congestion allowed (probe)
+     - 7 min
+   * - The same with no layer adjustment (probe)
+     - 13 min
+   * - The same with clock nets on M2 to M7 (probe)
+     - 6 min
+
+Each time the stack stood in ``FastRouteCore::mazeRouteMSMD``, and the
+router printed nothing after its net count. The cause was not found. With no
+``5_3_eco.odb``, the routed block was measured and signed off straight from
+the detailed route (``ECO_STAGE=0``), which is not a release.
+
+Routed and extracted
+====================
+
+``make clock-check`` on the routed block (``ECO_STAGE=0``, SPEF per corner
+from the views) with the sign-off derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS insertion / skew (ps)
+     - FF insertion / skew (ps)
+     - SS arrivals at 1%, 50%, 95%, 99% (ps)
+     - Tree stage, SS (ps)
+   * - clk_hi, FUNC_HI
+     - 663.5 / 263.8
+     - 534.4 / 256.0
+     - 407.2, 439.1, 561.7, 569.7
+     - 517.8 / 116.9
+   * - clk_sys, FUNC_LO
+     - 674.5 / 271.9
+     - 542.7 / 267.9
+     - 416.3, 449.2, 571.9, 579.9
+     - 529.3 / 133.7
+   * - clk_scan, SHIFT
+     - 678.8 / 309.7
+     - 542.9 / 298.6
+     - 398.1, 451.0, 574.7, 583.3
+     - 538.4 / 174.6
+   * - clk_sys, FUNC_HI (output side)
+     - 439.4 / 36.8
+     - 309.0 / 34.1
+     - 402.5, 406.8, 410.4, 439.4
+     - 458.7 / 63.1
+   * - clk_fe
+     - 152.6 / 10.5
+     - 97.2 / 9.3
+     - 142.6, 148.4, 151.4, 152.2
+     - 153.3 / 7.3
+
+Most registers arrive as estimated (median 439 ps against the tree stage's
+458 ps latest), but about 5% of them, the registers behind ``region_5``,
+arrive 120 to 150 ps later, and the lock-up latch ``scan_lockup_15_0`` is
+latest in every mode. The late path (a register of the RS decoder's output
+stage behind ``region_5``, SS, late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell
+     - Arrival (ps)
+     - Delay (ps)
+   * - Pin stage to the core OR
+     - BUFx12f, ICGx4, OR3x4
+     - 71.1
+     - 71.1
+   * - Trunk root
+     - BUFx24
+     - 110.0
+     - 38.9
+   * - Level 1, behind the root net on M5 (326 um)
+     - BUFx24
+     - 203.4
+     - 93.3
+   * - Level 2
+     - BUFx24
+     - 244.9
+     - 41.5
+   * - Tap
+     - BUFx24
+     - 279.8
+     - 34.9
+   * - Region buffer, behind the tap net on M2 to M6 (53 loads, 158 fF)
+     - BUFx16f
+     - 449.0
+     - 169.2
+   * - Leaf tree, three levels
+     - BUFx16f
+     - 560.3
+     - 111.3
+
+The two wire-heavy stages, the root net on M5 and the tap net of
+``trunk_0_1_0``, cost 262 ps where the tree stage's estimate on M6 and M7
+gave them about 148 ps (R08 tree stage, latest path). Both are nets whose
+wide rule global routing dropped. The structure therefore misses its targets
+by wider margins routed than at the tree stage, and more than R05 did
+(586.6 / 169.9 ps in FUNC_HI at SS), because the routed trunk is not the
+trunk that was built.
+
 Not run
 =======
 
-Detailed routing, the ECO stage, extraction, ``make clock-check`` on
-extracted parasitics, and the sign-off were not reached. The figures above
-use placement estimates of the wires, which do not see the wide rule.
+The closing ECO was not applied (see Closing ECO), so the sign-off ran on
+the detailed route with the hold misses above. The hand-off views and the
+integration notes' figure tables were written for that database only inside
+the sign-off run and were not regenerated into the repository, because it is
+not a release. The fails test of the SDF check was not run again on the
+routed block.

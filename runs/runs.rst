@@ -133,14 +133,14 @@ reach.
      - ``r07_clock_probes.rst``
    * - R08
      - b22d96a
-     - repair with the second clock structure; global routing started
-     - 119,349 after repair, taps aside
-     - +26.6
+     - second clock structure routed; ECO change list not applied; sign-off on the detailed route
+     - 123,359 routed, taps and fillers aside
+     - +4.9 at global route; +16.2 extracted (sign-off SDC)
      - 0
-     - +4.8
-     - extra iterations (clock nets on M6 and M7)
-     - n/r
-     - 46,933 with macros
+     - +10.0 at global route; -108.5 extracted at FF (sign-off SDC, 1,462 endpoints)
+     - 0 at the end, after the wide rule was dropped on seven trunk nets
+     - 0
+     - 47,248 with macros
      - ``r08_clock_tree.rst``, ``r08_power_grid.rst``
    * - R09
      - b22d96a

@@ -8,23 +8,24 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r05_routed.png" width="110" alt="Routed design">
+<img src="runs/r08_routed.png" width="600" alt="Routed design, run R08">
 
-Routed design (run R05): tone tables in the north row, deinterleaver in the
-south row, survivor and window register files on the east side, RS codeword
-buffers above the deinterleaver, FEQ and clock pins at mid-west.
+Routed design (run R08, turned a quarter clockwise, north to the right):
+placed cells by density, the macros, the clock trunk from the core centre
+with its taps, and the worst setup path of each mode at SS. The tone tables
+stand in the north row, the deinterleaver in the south row, the survivor
+and window register files on the east side.
 
-**The block is not signed off.** The last run that went through routing and
-the whole sign-off is R05 (flow of commit `7593aac`), built by `make
-signoff` from an empty build folder: routed with no DRC violation, setup met
-in every mode at SS, TT and FF, and the misses listed in `signoff/pending`.
-The clock tree misses its insertion and skew targets by far, and most of the
-other misses (port hold, port skew, clock slew) follow from it. Since R05 the
-clock pins, the power grid and the clock structure have been redesigned
-(R07, R08) and a closing ECO stage added. R08 is the first run of the new
-flow and has reached global routing. A third clock structure (R09) was
-probed through repair. Neither has been routed or signed off, and release
-1.0 has not been made.
+**The block is not signed off.** R08, the second clock structure, is the
+first run of the new flow to be routed. It routed with no DRC violation, but
+global routing took the trunk's wide rule off seven of its nets and put the
+root net on M5, so the routed clock misses its targets by more than at the
+tree stage (663.5 ps insertion and 263.8 ps skew in FUNC_HI at SS). The
+closing ECO's change list (5,076 hold buffers) could not be applied, because
+its incremental global route did not finish, so R08 was signed off straight
+from the detailed route, with its hold misses at FF. That run is a
+measurement, not a release, and release 1.0 has not been made. The open
+items stand in `signoff/pending`.
 
 All three modes are signed off on one layout: one database, one list of
 ECO changes, and sign-off's `slack` items `setup/MODE/CORNER` and
@@ -36,28 +37,28 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | `signoff --only bench`, `64d4ede` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | bench, `64d4ede` |
-| Bench on the synthesized and final netlists | every run, four starts | 24 of 24 items | sign-off gatesim, R05, `7593aac` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | `signoff --only mutants`, `64d4ede` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage`, `64d4ede` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, R05, `7593aac` |
-| Rate switch, netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | not run on a routed netlist; on R08's repaired placement with estimated wires 5.72 / 4.18 cycles at SS, 5.62 / 4.27 at FF, shortest phase 526 ps against 181.6, every tone and byte | `switch_sdf.py`, R08, `753cf32` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,304 flops | `make gate-scan`, R05, `7593aac` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R05, `7593aac` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, R08, `08e86ac` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, R08, `08e86ac` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | `signoff --only mutants`, `00c3b24` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage`, `00c3b24` |
+| Rate switch, routed netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, R08, `f78d627` |
+| Rate switch, netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.72 / 5.18 cycles at SS, 5.44 / 4.27 at FF, shortest leaf phase 500 ps, every tone and byte (routed, before the ECO) | `make gate-switch-sdf`, R08, `f78d627` |
+| Scan shift, routed netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, R08, `f78d627` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R08, `f78d627` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | plan about 50,000 cells, limit 150,000 | 112,544 synthesized at `RELIABILITY_DEPTH` 12 (specification, Size); 110,490 in sign-off's count | R02, `ccfe1b2`; R05, `7593aac` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.3%, 56.1% routed; 17.9%, 55.3% after repair with the trees | `make cell-check`, R05, `7593aac`; R08, `753cf32` |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,359 cells routed in R08 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; R08, `08e86ac` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 17.3%, 55.7% routed | `make cell-check`, R08, `08e86ac` |
 | Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack, R05, `7593aac` |
 | Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack, R05, `7593aac` |
 | Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack, R05, `7593aac` |
 | Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack, R05, `7593aac` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | pass | sign-off drc, lvs, antenna, R05, `7593aac` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC pass in R08; LVS see below; the flow's antenna check found no violation | sign-off drc, R08, `08e86ac` |
 | IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss); 1.70% / 1.61% with the new grid on R05's layout | sign-off ir, R05, `7593aac`; R08 grid, `753cf32` |
 | Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss); a tie cell per load since `b22d96a`, not yet measured | sign-off electrical, R05, `7593aac` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 586.6 / 169.9 ps routed (miss); 517.8 / 116.9 ps (R08) and 400.8 / 87.5 ps (R09) at the tree stage | `make clock-check`, R05, `7593aac`; R08, `753cf32`; R09 |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 629.7 / 407.6 ps routed (miss); 529.3 / 133.7 (R08) and 412.3 / 87.4 (R09) at the tree stage | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 584.1 / 378.0 ps routed (miss); 538.4 / 174.6 (R08) and 421.4 / 123.6 (R09) at the tree stage | as above |
-| Hold buffers | as few as the trees allow | 16,256 routed (R05); 8,239 (R08) and 4,977 (R09) after repair with the trees | R05, R08, R09 |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 663.5 / 263.8 ps routed (miss); 586.6 / 169.9 ps in R05; 400.8 / 87.5 ps for R09 at the tree stage | `make clock-check`, R08, `08e86ac`; R05, `7593aac`; R09 |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 674.5 / 271.9 ps routed (miss); 629.7 / 407.6 in R05; 412.3 / 87.4 for R09 at the tree stage | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 678.8 / 309.7 ps routed (miss); 584.1 / 378.0 in R05; 421.4 / 123.6 for R09 at the tree stage | as above |
+| Hold buffers | as few as the trees allow | 10,104 routed in R08 (8,239 after the trees, 1,865 at global route), and 5,076 more in the ECO's change list, not applied; 16,256 in R05 | R08, R05 |
 
 The figures come from the runs recorded in `runs/`. Tree-stage figures use
 placement estimates of the wires on M6 and M7. R09's tree script is
