@@ -440,6 +440,42 @@ by wider margins routed than at the tree stage, and more than R05 did
 (586.6 / 169.9 ps in FUNC_HI at SS), because the routed trunk is not the
 trunk that was built.
 
+Sign-off of the routed block
+============================
+
+``make -j3 THREADS=4 ECO_STAGE=0 signoff`` from a clean checkout of
+``08e86ac`` (stages up to the detailed route from the build cache),
+started at 06:26. By 08:10 sign-off had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - design, bench, size, structure, coverage, mutants, equiv, gatesim
+     - pass
+   * - rtl
+     - 7 of 8; 33 registers of the Chien-Forney stage undecided
+   * - drc, lvs, power, placement
+     - pass
+   * - ir, timing items, crossings and the rest
+     - still running
+
+Its timing reports give setup met in every mode and corner (FUNC_HI +16.2
+ps at SS) and the hold misses that the ECO had measured: 7 endpoints at SS,
+117 at TT and 1,462 to 1,473 at FF, worst -114.8 ps from ``scan_in[15]``
+in SHIFT at FF. In FUNC_HI at FF, 877 of them are scan SI pins and 435 D
+pins behind registers, 141 pins of three macros (two deinterleaver RAMs and
+one RS codeword buffer) and 9 paths from ports. 102 pins break the 0.32 ns
+slew limit at SS, 33 of them clock pins of gate copies on the tap net of
+band 5.
+
+The project's own checks on the routed netlist (rerun at ``f78d627`` after
+the model and SDF fixes): scan shift 16 of 16 chains (13,281 flops),
+four-state start pass, rate switch with zero delay pass (5.48 / 4.48
+cycles), rate switch with SDF pass (above), SLVT 17.3% and utilization
+55.7%, clock check fails (above).
+
 Not run
 =======
 

@@ -48,13 +48,12 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
 | Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,359 cells routed in R08 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; R08, `08e86ac` |
 | SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 17.3%, 55.7% routed | `make cell-check`, R08, `08e86ac` |
-| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +21.5 / +290.2 / +2,211 ps; met at TT and FF too | sign-off slack, R05, `7593aac` |
-| Hold, register to register, every mode | at least 0 | +30.9 ps at SS, +9.6 ps at FF | sign-off slack, R05, `7593aac` |
-| Hold, `scan_in` to the first scan flop | at least 0 | -40 to -68 ps, 10 to 13 endpoints (miss) | sign-off slack, R05, `7593aac` |
-| Output hold, `feq_ready` in SHIFT | at least 0 | -92 to -108 ps (miss) | sign-off slack, R05, `7593aac` |
+| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +16.2 / +509.6 ps; SHIFT's SS run had not finished when this table was written (+3,037.6 ps at TT); met at TT and FF in every mode | sign-off timing reports, R08, `08e86ac` |
+| Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,473 endpoints failing (SHIFT at SS not read), worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO) | sign-off timing reports, R08, `08e86ac` |
+| Hold at FF by kind, FUNC_HI | at least 0 | 877 scan SI and 435 D pins from registers, 141 pins of three macros, 9 from ports (miss) | sign-off timing reports, R08, `08e86ac` |
 | DRC, LVS (metal traced to cell pins), antenna | clean | DRC pass in R08; LVS see below; the flow's antenna check found no violation | sign-off drc, R08, `08e86ac` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss); 1.70% / 1.61% with the new grid on R05's layout | sign-off ir, R05, `7593aac`; R08 grid, `753cf32` |
-| Slew at the clock-control gates' SE pins | at most 0.32 ns | 0.61 ns (miss); a tie cell per load since `b22d96a`, not yet measured | sign-off electrical, R05, `7593aac` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss) in R05; 1.70% / 1.61% with the new grid on R05's layout; R08's check had not finished when this table was written | sign-off ir, R05, `7593aac`; R08 grid, `753cf32` |
+| Slew limit (0.32 ns) | every pin | 102 pins over at SS in FUNC_HI, up to 0.423 ns, 33 of them clock pins of gate copies on one tap net (0.415 ns); 0.61 ns at the clock-control gates' SE pins in R05 | sign-off timing reports, R08, `08e86ac` |
 | Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 663.5 / 263.8 ps routed (miss); 586.6 / 169.9 ps in R05; 400.8 / 87.5 ps for R09 at the tree stage | `make clock-check`, R08, `08e86ac`; R05, `7593aac`; R09 |
 | Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 674.5 / 271.9 ps routed (miss); 629.7 / 407.6 in R05; 412.3 / 87.4 for R09 at the tree stage | as above |
 | Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 678.8 / 309.7 ps routed (miss); 584.1 / 378.0 in R05; 421.4 / 123.6 for R09 at the tree stage | as above |
@@ -64,6 +63,18 @@ The figures come from the runs recorded in `runs/`. Tree-stage figures use
 placement estimates of the wires on M6 and M7. R09's tree script is
 `runs/r09_cts.tcl` on the flow of `753cf32`. Open items stand in
 `signoff/pending`.
+
+## Release
+
+Release 1.0 has not been made. It is to be the commit whose `make signoff`,
+run from a clean checkout, gives the figures above, and it needs the closing
+ECO applied to the routed block first. The R08 measurement was run from a
+clean checkout of `08e86ac` with the stages up to the detailed route taken
+from the build cache (their inputs unchanged), the final database built with
+`ECO_STAGE=0`, and the gate-level and SDF checks run again at `f78d627`
+after their two fixes. That checkout did not stand beside the
+specification's lock, so sign-off's `lock` item read N/A there; CI compares
+the lock.
 
 ## RTL freeze
 
@@ -87,6 +98,9 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch (zero delay, and with SDF at SS and FF), SLVT share and utilization |
 | `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF; the second shows that the check fails on a netlist with the gate enables swapped |
 | `make timing-report` | Placed timing of each mode at SS and FF |
+| `make capture-timing`, `make capture-timing-fails` | Scan capture timing of a database (`CAPTURE_DATABASE`) at SS and FF, the SHIFT SDC with the scan flops' select at 0; the second shows that it fails on bad inputs |
+| `make final ECO_STAGE=0` | Final database straight from the detailed route, to measure a routed run whose closing ECO has not run; never a release |
+| `openroad -python flow/clock_wires.py DATABASE` | Routed length of every trunk net by layer, with its wide rule, and of the other clock nets |
 | `python3 flow/routed_picture.py GDS PNG` | Picture of the routed layout (run with `$PYTHON_EXE`, which has KLayout) |
 | `make layout-picture` | Picture of a database (`DATABASE`, by default the final one): cell density, macros, clock cells by kind, the trunk, and the worst setup path of each mode at SS, also written to a text file beside the picture |
 | `python3 tests/cases/generate.py` | Regenerates the committed test cases from the reference model |
