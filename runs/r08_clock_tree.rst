@@ -445,7 +445,7 @@ Sign-off of the routed block
 
 ``make -j3 THREADS=4 ECO_STAGE=0 signoff`` from a clean checkout of
 ``08e86ac`` (stages up to the detailed route from the build cache),
-started at 06:26. By 08:10 sign-off had reported:
+started at 06:26. By 08:20 sign-off had reported:
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +458,15 @@ started at 06:26. By 08:10 sign-off had reported:
      - 7 of 8; 33 registers of the Chien-Forney stage undecided
    * - drc, lvs, power, placement
      - pass
-   * - ir, timing items, crossings and the rest
-     - still running
+   * - electrical
+     - 10 of 19; every slew item fails (102 pins at SS, 36 at TT, 39 at FF)
+   * - slack
+     - 50 of 60; every setup item passes, every hold item fails, and output
+       hold of ``dfr_data`` in SHIFT at FF (-4.0 ps, 7 ports)
+   * - parasitics, corners
+     - pass
+   * - ir, clocks, crossings and the rest
+     - still running at the end of the session, and stopped with it
 
 Its timing reports give setup met in every mode and corner (FUNC_HI +16.2
 ps at SS) and the hold misses that the ECO had measured: 7 endpoints at SS,
