@@ -455,7 +455,9 @@ started at 06:26. By 08:20 sign-off had reported:
    * - design, bench, size, structure, coverage, mutants, equiv, gatesim
      - pass
    * - rtl
-     - 7 of 8; 33 registers of the Chien-Forney stage undecided
+     - 7 of 8; the failing item was the open-items row itself, since
+       nothing failed under it; 33 registers of the Chien-Forney stage rest
+       on 20,000 random cycles, which sign-off gives as a note
    * - drc, lvs, power, placement
      - pass
    * - electrical
@@ -467,6 +469,16 @@ started at 06:26. By 08:20 sign-off had reported:
      - pass
    * - ir, clocks, crossings and the rest
      - still running at the end of the session, and stopped with it
+
+The one rtl item that failed was sign-off's reading of the open-items list,
+whose row for rtl covered no failure::
+
+   fail pending/*: nothing fails under the pending row hillerod_sdm:rtl: remove the row
+   note: not a full proof: 33 of 41729 compare points rest on 20000 random cycles
+
+The row has been removed, so rtl passes as it stands, with the note. The
+first version of this record and of the open-items list had read the item
+as a failure of the proof.
 
 Its timing reports give setup met in every mode and corner (FUNC_HI +16.2
 ps at SS) and the hold misses that the ECO had measured: 7 endpoints at SS,
