@@ -480,6 +480,27 @@ The row has been removed, so rtl passes as it stands, with the note. The
 first version of this record and of the open-items list had read the item
 as a failure of the proof.
 
+Three checks that the run had not finished were run again on the same
+database with ``signoff run --only`` (database copied to a checkout of its
+own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ir
+     - VDD 1.74% (11.0 mV, at the stage-1 survivor register file), VSS
+       1.67% (10.5 mV), against 2.5%; the failing item was again the
+       open-items row, which has been removed
+   * - crossings
+     - failed on two crossings of the clock control that the configuration
+       did not list: ``sys_enable`` (clk_sys) into the core clock's enable
+       synchronizer ``u_enable_sync`` and into the clk_hi chain's first
+       flop ``hi_chain``, both added with R08's clock structure. Both are
+       levels behind two flops; with a ``[[crossing]]`` entry each, all 17
+       items pass
+
 Its timing reports give setup met in every mode and corner (FUNC_HI +16.2
 ps at SS) and the hold misses that the ECO had measured: 7 endpoints at SS,
 117 at TT and 1,462 to 1,473 at FF, worst -114.8 ps from ``scan_in[15]``
