@@ -500,6 +500,16 @@ own):
        flop ``hi_chain``, both added with R08's clock structure. Both are
        levels behind two flops; with a ``[[crossing]]`` entry each, all 17
        items pass
+   * - clocks
+     - 17 of 24 items: clock slew at TT up to 117 ps against 60 on 27 of
+       13,355 clock pins in every mode (worst
+       ``u_core_reset_out.u_sync.first``); port skew of clk_hi 93 / 97 /
+       104 ps at SS / TT / FF against 59 ps on 7 of 16 port registers, and
+       of clk_sys in FUNC_LO at FF 103.8 against 100 ps. The latest port
+       register, ``u_backend.u_rs_decoder.u_output.queue_data[1][1]``, is
+       clocked about 95 ps after the mean, behind the tap net of band 5
+   * - grid
+     - 7 of 7 items pass
 
 Its timing reports give setup met in every mode and corner (FUNC_HI +16.2
 ps at SS) and the hold misses that the ECO had measured: 7 endpoints at SS,

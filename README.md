@@ -52,8 +52,10 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,466 endpoints failing, worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO) | sign-off timing reports, R08, `08e86ac` |
 | Hold at FF by kind, FUNC_HI; output hold | at least 0 | 877 scan SI and 435 D pins from registers, 141 pins of three macros, 9 from ports; `dfr_data` output hold in SHIFT at FF -4.0 ps on 7 ports (miss) | sign-off timing reports, R08, `08e86ac` |
 | DRC, LVS (metal traced to cell pins), antenna | clean | DRC pass in R08; LVS see below; the flow's antenna check found no violation | sign-off drc, R08, `08e86ac` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 5.18% / 3.81% (miss) in R05; 1.70% / 1.61% with the new grid on R05's layout; R08's check had not finished when this table was written | sign-off ir, R05, `7593aac`; R08 grid, `753cf32` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.67% on R08's routed block (pass); 5.18% / 3.81% in R05 with the old grid | `signoff --only ir`, R08 built at `08e86ac`, configuration of `e4c05bd`; R05, `7593aac` |
 | Slew limit (0.32 ns) | every pin | 102 pins over at SS, 36 at TT, 39 at FF, up to 0.470 ns at FF on clock pins of gate copies on one tap net (miss); the other 10 of 19 electrical items pass | sign-off electrical, R08, `08e86ac` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 117 ps on 27 of 13,355 clock pins; clk_hi 93 ps at SS, clk_sys in FUNC_LO 103.8 ps at FF (miss), led by a register behind the tap net of band 5 | `signoff --only clocks`, R08 built at `08e86ac`, configuration of `e4c05bd` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items pass once the two crossings of R08's clock control are listed | `signoff --only crossings`, R08, `c3fb57d` |
 | Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 663.5 / 263.8 ps routed (miss); 586.6 / 169.9 ps in R05; 400.8 / 87.5 ps for R09 at the tree stage | `make clock-check`, R08, `08e86ac`; R05, `7593aac`; R09 |
 | Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 674.5 / 271.9 ps routed (miss); 629.7 / 407.6 in R05; 412.3 / 87.4 for R09 at the tree stage | as above |
 | Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 678.8 / 309.7 ps routed (miss); 584.1 / 378.0 in R05; 421.4 / 123.6 for R09 at the tree stage | as above |
