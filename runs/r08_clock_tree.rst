@@ -326,29 +326,56 @@ registers behind ``region_5`` has 59.6 ps at SS, less than the hold buffers
 would cost there.
 
 The change list could not be applied. After legalization (5,086 cells
-moved, at most 22.4 um), ``global_route -end_incremental`` over the 9,727
-changed nets did not finish in any of five tries, which were stopped:
+moved, at most 22.4 um), the changed nets (9,932 with the moved cells' nets)
+go through ``global_route -end_incremental`` and then the detailed router.
+Six tries were made:
 
 .. list-table::
    :header-rows: 1
 
    * - Try
-     - Stopped after
+     - Threads
+     - How it ended
    * - Default congestion passes
-     - 26 min
+     - 12
+     - stopped after 26 min in the incremental global route
    * - 10 passes, congestion allowed, wide rule off the trunk nets
-     - 80 min
+     - 12
+     - the incremental global route ended with congestion left; stopped
+       after 80 min in the detailed router's first pass (21,927
+       violations at half of it)
    * - No passes, congestion allowed (probe)
-     - 7 min
+     - 12
+     - stopped after 7 min in the incremental global route
    * - The same with no layer adjustment (probe)
-     - 13 min
+     - 12
+     - stopped after 13 min
    * - The same with clock nets on M2 to M7 (probe)
-     - 6 min
+     - 12
+     - stopped after 6 min
+   * - As the second, whole stage
+     - 8
+     - incremental global route in about 50 min; the detailed route
+       stopped in its second pass on a pin without access point, and again
+       in its second pass after the net's wires had been removed and the
+       route restarted; stopped after 3 h 9 min to free memory for R09's
+       detailed route
 
-Each time the stack stood in ``FastRouteCore::mazeRouteMSMD``, and the
-router printed nothing after its net count. The cause was not found. With no
-``5_3_eco.odb``, the routed block was measured and signed off straight from
-the detailed route (``ECO_STAGE=0``), which is not a release.
+The probes were stopped too early to show that the incremental route ends:
+it runs about 50 minutes in ``FastRouteCore::mazeRouteMSMD`` and prints
+nothing meanwhile. The stops of the sixth try were::
+
+   [ERROR DRT-1231] Pin u_output_fifo.u_fifo.store\[7\]\[21\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_output_fifo.u_fifo.store\[4\]\[24\]$_DFF_P_/SI does not have access point
+
+Both are scan inputs of the output FIFO, whose paths from ``scan_in`` carry
+most of the change list's hold buffers. After such a stop the stage removes
+the net's wires and routes again, and the detailed router then routes every
+net again from its guides (37,255 violations after the first pass), about
+an hour a time at 8 threads. Pin access itself had found an access point on
+every pin (``#stdCellPinNoAp = 0``). With no ``5_3_eco.odb``, the routed
+block was measured and signed off straight from the detailed route
+(``ECO_STAGE=0``), which is not a release.
 
 Routed and extracted
 ====================

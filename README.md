@@ -21,8 +21,10 @@ first run of the new flow to be routed. It routed with no DRC violation, but
 global routing took the trunk's wide rule off seven of its nets and put the
 root net on M5, so the routed clock misses its targets by more than at the
 tree stage (663.5 ps insertion and 263.8 ps skew in FUNC_HI at SS). The
-closing ECO's change list (5,076 hold buffers) could not be applied, because
-its incremental global route did not finish, so R08 was signed off straight
+closing ECO's change list (5,076 hold buffers) could not be applied: its
+incremental global route ends in about 50 minutes, but the detailed route
+after it stopped twice on a scan input without an access point, and each
+restart routes the whole block again. R08 was therefore signed off straight
 from the detailed route, with its hold misses at FF. That run is a
 measurement, not a release, and release 1.0 has not been made. The open
 items stand in `signoff/pending`.
