@@ -598,31 +598,36 @@ Clock tree
 
 The core holds about 12,600 clock sinks (registers, clock gates and the
 macros' clock pins) on a column of 130 x 651 um, with its clock pins half way
-up the west edge. Its tree has four parts, each built by ``flow/cts.tcl``
-from queries of the placed netlist:
+up the west edge. Its tree is built by ``flow/cts.tcl`` from queries of the
+placed netlist, in five parts, so that every core sink passes the same cells
+after the OR:
 
 #. The pin stage: the port buffer, the source's gate and the OR, next to the
    clock pins.
-#. The trunk: a binary tree of ``BUFx24`` buffers in SLVT whose root sits at
-   the core's centre. Three levels halve the core along its height, so each
-   of the 8 taps serves a band of about 130 x 81 um, and every tap is four
-   buffers and the same wire length from the root. The trunk nets have a
-   non-default rule of wide, spaced wires (0.16 um wide, 0.096 um apart on M6
-   and M7), and global routing holds every clock net on M6 and M7. The
-   router takes one layer range for all clock nets, so the leaves run there
-   too.
-#. The region stage: each band's tap drives one ``BUFx16f`` for the
-   registers without a clock gate in each half of the band, and a copy of
-   each datapath clock gate for the gated registers of the band. A
-   step-enabled gate clocks up to 2,300 registers over most of the core's
-   height, so the script copies it once for each band that holds some of its
-   registers, with the same enable. Gated and free registers thus pass one
-   cell each below the tap.
-#. The leaves: the tree builder makes the trees below each region buffer and
-   each gate copy. Each macro clock pin gets a ``BUFx16f`` of its own, fed
-   from the input of the nearest last-level leaf buffer that no clock gate
-   drives, so it is clocked on the free clock at the level of that leaf's
-   registers.
+#. The trunk: two levels of an H-tree of ``BUFx24`` buffers in SLVT from the
+   core's centre (runs of 163 um, then 81 um), whose four nodes each serve
+   two bands of the core. The root and trunk nets have a non-default rule of
+   wide, spaced wires (0.16 um wide, 0.096 um apart on M6 and M7).
+#. The region buffers: at each node one ``BUFx24`` for each of the two
+   columns of each band (65 x 81 um), each driving at most 12 taps.
+#. The taps: ``BUFx16f`` buffers, each at the centroid of at most 8 leaf
+   drivers within 80 um.
+#. The leaf drivers: the sinks of each clock domain are split by location
+   into clusters of at most 64 sinks within a 50 um half-perimeter. A cluster
+   of free registers gets a ``BUFx12f`` at its centroid; a cluster of gated
+   registers gets its own ``ICGx8DC`` copy of the datapath clock gate on the
+   same enable, so that no gate drives registers across the core; each macro
+   clock pin gets a ``BUFx12f`` beside it, on the free clock. No tree
+   builder runs on the core.
+
+Global routing holds the clock nets that drive buffers on M6 and M7
+(``MIN_CLOCK_LAYER``); the nets into register clock pins take the signal
+layers. The router counts a wide-rule net as hundreds of tracks of demand
+beside its buffers, takes the rule off to clear that, and the net then
+leaves the clock layers (runs R08 and R09). The global route stage
+therefore routes with the rule off, at the default width whose RC the tree
+is built and repaired with, and puts the rule back for the detailed router,
+which draws the wide wires.
 
 The input and output side trees (about 800 and 60 sinks) are built by the
 tree builder below their muxes. A balancing stage (``flow/clock_balance.tcl``)
@@ -645,7 +650,7 @@ the sign-off derates. It leaves out the four mux chain flops, which are
 timed like any other register. The targets are 350 ps of insertion and 80 ps
 of skew at SS and FF.
 
-.. list-table:: Insertion of the latest register at SS, late derate 1.05 (run R08, balancing stage, M6 and M7 wire estimate)
+.. list-table:: Insertion of the latest register at SS, late derate 1.05 (run R09, balancing stage, M6 and M7 wire estimate)
    :header-rows: 1
 
    * - Part
@@ -654,44 +659,44 @@ of skew at SS and FF.
      - Budget for 350 ps (ps)
    * - Pin stage
      - port, port buffer, gate, OR
+     - 78
      - 77
-     - 77
-   * - Trunk
-     - root and two levels along the height
-     - 154
-     - 110
-   * - Tap
-     - tap buffer with up to 53 loads
-     - 38 to 41
+   * - Root
+     - ``BUFx24`` and its wire
+     - 44
      - 40
-   * - Region stage
-     - region buffer or gate copy
-     - 35 to 81
-     - 35
-   * - Leaves
-     - the tree builder's three levels
-     - 72 to 103
-     - 70
-   * - Leaf padding
-     - delay buffers of the leaf balancing
-     - up to 60
-     - 0
+   * - First level
+     - 163 um and ``BUFx24``
+     - 66
+     - 55
+   * - Region buffer
+     - 81 um and ``BUFx24``
+     - 58
+     - 55
+   * - Tap
+     - wire and ``BUFx16f`` with up to 8 loads
+     - 72
+     - 65
+   * - Leaf driver
+     - ``BUFx12f`` or gate copy with up to 64 sinks
+     - 53
+     - 58
    * - Total
      -
-     - 458
-     - 332
+     - 371
+     - 350
 
 Every buffer stage costs 34 to 42 ps at SS with its derate, and each long
-trunk hop adds 20 to 30 ps of wire. The pin stage is fixed by the four cells
-that every source must pass. The budget thus leaves about 250 ps below the
-OR for the trunk and the leaves, which is six buffer stages with short
-wires. The R08 structure spends eight to ten, because the heavily loaded taps
-slow the region buffers behind them, the tree builder adds three levels
-below each region, and leaf balancing pads every early leaf up to the
-slowest one. It misses the insertion target, and the Clock tree record of
-run R08 gives the figures. Note that the scan lock-up latches act on the
-falling edge, which passes the OR about 20 ps and the whole tree about 60 ps
-later than the rising edge, so they are the latest sinks in every mode.
+hop adds 20 to 30 ps of wire. The pin stage is fixed by the four cells that
+every source must pass, which leaves about 270 ps below the OR, and five
+stages with their wires take about 290. On a rough placement, tap fanouts of
+8 to 16, region fanouts of 3 to 12 and leaf spans of 40 to 80 um all gave
+374 to 388 ps, so the structure misses the insertion target by about 20 ps
+at the tree stage, and the routed figures are in the records of R09. The
+earlier structure of R08 (a three-level trunk, a region buffer or gate copy
+below each tap and the tree builder's leaves) spent 458 ps. Note that the
+scan lock-up latches act on the falling edge, which passes the OR about 20
+ps later than the rising edge, so they are the latest sinks in every mode.
 
 Scan
 ====

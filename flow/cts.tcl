@@ -1,4 +1,4 @@
-# Clock trees: an H-tree trunk over the core, clock gates cloned per band, leaf trees below
+# Clock trees: a branch-buffered H-tree over the core, sink clusters on drivers of their own, side trees by the tree builder
 source flow/load.tcl
 load_stage 3_4_placed.odb
 
@@ -28,7 +28,19 @@ proc place_cell {master name x y} {
   return $inst
 }
 
+proc buffer_cell {master name x y input_net} {
+  set buffer [place_cell $master $name $x $y]
+  [$buffer findITerm A] connect $input_net
+  set output_net [clock_net ${name}_clk]
+  [$buffer findITerm Y] connect $output_net
+  return $output_net
+}
+
 proc pin_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -42,170 +54,251 @@ proc is_gate_clock {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
 }
 
-# macros off the tree
-# The tree builder puts macros on a tree of their own that arrives well ahead of
-# the registers, so their clock pins are taken off here and hung on a register
-# leaf of their own region once the leaves are built.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-    lappend macro_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+proc is_macro_clock {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk wclk rclk}}]
+}
+
+# Each item is a list that begins with x and y.
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Items are halved at the median of the longer side of their bounding box
+# until each group holds at most limit items within a half perimeter of span.
+proc split_groups {items limit span} {
+  set x_values [lsort -real [lmap item $items {lindex $item 0}]]
+  set y_values [lsort -real [lmap item $items {lindex $item 1}]]
+  set width [expr {[lindex $x_values end] - [lindex $x_values 0]}]
+  set height [expr {[lindex $y_values end] - [lindex $y_values 0]}]
+  if {[llength $items] <= $limit && $width + $height <= $span || [llength $items] < 2} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+# core sinks
+# Registers on the core clock form the free domain, and the registers behind
+# each datapath clock gate form a domain of that gate.
+set core_clock [$block findNet clk]
+set free_sinks {}
+set macro_sinks {}
+set gates {}
+set others {}
+foreach iterm [$core_clock getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[is_register_clock $iterm]} {
+    lappend free_sinks $iterm
+  } elseif {[is_macro_clock $iterm]} {
+    lappend macro_sinks $iterm
+  } elseif {[is_gate_clock $iterm]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_pins]"
+if {[llength $others] > 0} {
+  error "core clock loads that are neither sinks nor gates: [join $others {, }]"
+}
+puts "core clock: [llength $free_sinks] free registers, [llength $macro_sinks] macro clock pins, [llength $gates] datapath clock gates"
+
+# sink clusters
+# Each domain is split by location into clusters of at most CTS_LEAF_SINKS
+# sinks. A free cluster gets a buffer at its centroid, and a gated one a copy
+# of its gate with the same enable, so gated and free sinks pass one cell below
+# their tap. The original gate drives its largest cluster.
+set sink_limit $::env(CTS_LEAF_SINKS)
+set sink_span [expr {$::env(CTS_LEAF_SPAN_UM) * $dbu}]
+set cluster_buffer [find_master $::env(CTS_LEAF_BUFFER)]
+set gate_master [find_master $::env(CTS_GATE_CELL)]
+set drivers {}
+
+proc sink_items {iterms} {
+  set items {}
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    lappend items [list $x $y $iterm]
+  }
+  return $items
+}
+
+set index 0
+foreach cluster [split_groups [sink_items $free_sinks] $sink_limit $sink_span] {
+  lassign [centroid $cluster] x y
+  set buffer [place_cell $cluster_buffer leaf_$index $x $y]
+  set net [clock_net leaf_${index}_clk]
+  [$buffer findITerm Y] connect $net
+  foreach item $cluster {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend drivers [list $x $y [$buffer findITerm A]]
+  incr index
+}
+set free_clusters $index
+
+# A macro clock pin loads as much as 50 registers, so each gets a leaf buffer
+# of its own beside it.
+set macro_buffer [find_master $::env(CTS_MACRO_BUFFER)]
+set index 0
+foreach iterm $macro_sinks {
+  lassign [pin_location $iterm] x y
+  set buffer [place_cell $macro_buffer leaf_macro_$index $x $y]
+  set net [clock_net leaf_macro_${index}_clk]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lappend drivers [list $x $y [$buffer findITerm A]]
+  incr index
+}
+
+set copies 0
+foreach gate $gates {
+  [$gate findITerm CLK] disconnect
+  set output_net [[$gate findITerm GCLK] getNet]
+  set gated_sinks {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend gated_sinks $iterm
+    }
+  }
+  set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+    [split_groups [sink_items $gated_sinks] $sink_limit $sink_span]]
+  $gate swapMaster $gate_master
+  set number 0
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    if {$number == 0} {
+      set copy $gate
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    } else {
+      set copy [place_cell $gate_master [$gate getName]_copy$number $x $y]
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+      set net [clock_net [$gate getName]_copy${number}_clk]
+      [$copy findITerm GCLK] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    lappend drivers [list $x $y [$copy findITerm CLK]]
+    incr number
+  }
+}
+puts "sink clusters: $free_clusters free, [expr {[llength $gates] + $copies}] gated ($copies gate copies added)"
 
 # regions
-# The trunk halves the core three times along its height, so each of its 8 taps
-# serves a band of about 130 x 81 um. Each band is split into a west and an
-# east region for the registers without a clock gate.
+# The trunk halves the core CTS_TRUNK_LEVELS times along its height, and each
+# of its last nodes serves two bands of CTS_REGION_COLUMNS regions each.
 set core_box [$block getCoreArea]
 set core_x0 [$core_box xMin]
 set core_y0 [$core_box yMin]
 set core_x1 [$core_box xMax]
 set core_y1 [$core_box yMax]
-set bands [expr {1 << $::env(CTS_TRUNK_LEVELS)}]
+set columns $::env(CTS_REGION_COLUMNS)
+set bands [expr {2 << $::env(CTS_TRUNK_LEVELS)}]
 set band_height [expr {double($core_y1 - $core_y0) / $bands}]
-set middle_x [expr {($core_x0 + $core_x1) / 2}]
-
-proc band_of {y} {
-  set band [expr {int(($y - $::core_y0) / $::band_height)}]
-  return [expr {max(0, min($::bands - 1, $band))}]
-}
+set column_width [expr {double($core_x1 - $core_x0) / $columns}]
 
 proc region_of {x y} {
-  return [expr {2 * [band_of $y] + ($x >= $::middle_x)}]
+  set band [expr {max(0, min($::bands - 1, int(($y - $::core_y0) / $::band_height)))}]
+  set column [expr {max(0, min($::columns - 1, int(($x - $::core_x0) / $::column_width)))}]
+  return [list $band $column]
+}
+
+foreach driver $drivers {
+  lappend region_drivers([region_of {*}[lrange $driver 0 1]]) $driver
 }
 
 # trunk
-# Every tap is the same number of buffers and the same wire length from the
-# root, which sits at the core's centre.
+# Every node has one buffer for each branch, so that no buffer drives more
+# than one long wire, and every region is the same number of buffers and the
+# same wire length from the root at the core's centre. The last nodes, each
+# between two bands, get their region buffers once the taps are known.
 set trunk_master [find_master $::env(CTS_TRUNK_BUFFER)]
 set trunk_nets {}
 
-proc trunk_node {input_net x0 y0 x1 y1 level name} {
-  set x [expr {($x0 + $x1) / 2.0}]
+proc trunk_node {input_net y0 y1 level name} {
+  set x [expr {($::core_x0 + $::core_x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
-  set buffer [place_cell $::trunk_master $name $x $y]
-  [$buffer findITerm A] connect $input_net
-  set output_net [clock_net ${name}_clk]
-  [$buffer findITerm Y] connect $output_net
-  lappend ::trunk_nets $output_net
   if {$level == $::env(CTS_TRUNK_LEVELS)} {
-    set ::tap_net([band_of $y]) $output_net
+    set band [expr {int(($y0 - $::core_y0) / $::band_height + 0.5)}]
+    foreach row {0 1} {
+      for {set column 0} {$column < $::columns} {incr column} {
+        set ::region_source([list [expr {$band + $row}] $column]) [list $input_net $x $y]
+      }
+    }
     return
   }
-  trunk_node $output_net $x0 $y0 $x1 $y [expr {$level + 1}] ${name}_0
-  trunk_node $output_net $x0 $y $x1 $y1 [expr {$level + 1}] ${name}_1
+  set south [buffer_cell $::trunk_master ${name}_0 $x $y $input_net]
+  set north [buffer_cell $::trunk_master ${name}_1 $x $y $input_net]
+  lappend ::trunk_nets $south $north
+  trunk_node $south $y0 $y [expr {$level + 1}] ${name}_0
+  trunk_node $north $y $y1 [expr {$level + 1}] ${name}_1
 }
 
-set core_clock [$block findNet clk]
-set root_sinks {}
-set root_gates {}
-foreach iterm [$core_clock getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  if {[is_register_clock $iterm]} {
-    lappend root_sinks $iterm
-  } elseif {[is_gate_clock $iterm]} {
-    lappend root_gates [$iterm getInst]
-  }
-}
-foreach iterm [concat $root_sinks] {
-  $iterm disconnect
-}
-foreach gate $root_gates {
-  [$gate findITerm CLK] disconnect
-}
-trunk_node $core_clock $core_x0 $core_y0 $core_x1 $core_y1 0 trunk
-puts "trunk: [llength $trunk_nets] nets, [array size tap_net] taps, [llength $root_sinks] registers and [llength $root_gates] clock gates below"
+trunk_node $core_clock $core_y0 $core_y1 0 trunk
 
-# registers of each region behind one buffer
-# A register leaf then passes one cell below its tap, as a gated one passes its gate.
+# regions and taps
+# The drivers of each region are split by location into groups of at most
+# CTS_TAP_FANOUT, each on a tap buffer at its centroid. The taps are grouped
+# again by CTS_REGION_FANOUT, and each group gets a region buffer at the trunk
+# node, so that no buffer drives a long wire to many loads.
 set region_master [find_master $::env(CTS_REGION_BUFFER)]
-foreach iterm $root_sinks {
-  lassign [pin_location $iterm] x y
-  lappend region_sinks([region_of $x $y]) $iterm
-}
-set leaf_roots {}
-foreach region [lsort -integer [array names region_sinks]] {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $region_sinks($region) {
-    lassign [pin_location $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+set tap_master [find_master $::env(CTS_TAP_BUFFER)]
+set tap_span [expr {$::env(CTS_TAP_SPAN_UM) * $dbu}]
+set region_nets {}
+set taps 0
+foreach region [lsort [array names region_source]] {
+  if {![info exists region_drivers($region)]} {
+    puts "region $region holds no sink"
+    continue
   }
-  set count [llength $region_sinks($region)]
-  set buffer [place_cell $region_master region_$region [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  [$buffer findITerm A] connect $tap_net([expr {$region / 2}])
-  set net [clock_net region_${region}_clk]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $region_sinks($region) {
-    $iterm connect $net
+  set tap_items {}
+  foreach group [split_groups $region_drivers($region) $::env(CTS_TAP_FANOUT) $tap_span] {
+    lappend tap_items [concat [centroid $group] [list $group]]
   }
-  lappend leaf_roots $net
-}
-
-# datapath clock gates, one copy per band
-# A step-enabled gate can clock two thousand registers over most of the core's
-# height. Each band that holds some of them gets its own copy of the gate, fed
-# by the band's tap, with the same enable, so no gate drives a tree longer than
-# a band. The original keeps the band with most of its registers.
-set gate_master [find_master $::env(CTS_GATE_CELL)]
-set clones 0
-foreach gate $root_gates {
-  set output_net [[$gate findITerm GCLK] getNet]
-  array unset band_sinks
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [pin_location $iterm] x y
-    lappend band_sinks([band_of $y]) $iterm
-  }
-  set main_band ""
-  foreach band [array names band_sinks] {
-    if {$main_band eq "" || [llength $band_sinks($band)] > [llength $band_sinks($main_band)]} {
-      set main_band $band
-    }
-  }
-  $gate swapMaster $gate_master
-  foreach band [lsort -integer [array names band_sinks]] {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $band_sinks($band) {
-      lassign [pin_location $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $band_sinks($band)]
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    if {$band == $main_band} {
-      set copy $gate
-      $copy setLocation $x $y
-    } else {
-      set copy [place_cell $gate_master [$gate getName]_band$band $x $y]
-      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-      [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
-      set net [clock_net [$gate getName]_band${band}_clk]
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $band_sinks($band) {
-        $iterm disconnect
-        $iterm connect $net
+  lassign $region_source($region) source_net source_x source_y
+  set number 0
+  foreach tap_group [split_groups $tap_items $::env(CTS_REGION_FANOUT) 1e12] {
+    set region_name region_[join $region _]_$number
+    set region_net [buffer_cell $region_master $region_name $source_x $source_y $source_net]
+    lappend region_nets $region_net
+    set tap_number 0
+    foreach tap $tap_group {
+      lassign $tap x y group
+      set net [buffer_cell $tap_master tap_[join $region _]_${number}_$tap_number $x $y $region_net]
+      foreach driver $group {
+        [lindex $driver 2] connect $net
       }
-      incr clones
+      incr tap_number
+      incr taps
     }
-    [$copy findITerm CLK] connect $tap_net($band)
-    lappend leaf_roots [[$copy findITerm GCLK] getNet]
+    incr number
   }
 }
-puts "datapath clock gates: [llength $root_gates], copies added: $clones"
+puts "trunk: [llength $trunk_nets] branch buffers, [llength $region_nets] region buffers, $taps taps, [llength $drivers] sink drivers"
 
 # trunk wires
 # Wide and spaced wires on M6 and M7, where global routing holds the clock
 # nets, so that the trunk's long runs add little delay. A malformed rule is
-# only a warning to create_ndr, so the rule is read back.
+# only a warning to create_ndr, so the rule is read back. The region nets keep
+# the default width: with the rule on them too, global routing overflowed on
+# 435 gcell edges, two of them without a wide-rule net among their sources
+# (R09), and the tree is built and repaired with the default width's RC.
 set width $::env(CTS_TRUNK_WIDTH)
 set spacing $::env(CTS_TRUNK_SPACING)
 create_ndr -name clock_trunk -width "M6 $width M7 $width" -spacing "M6 $spacing M7 $spacing"
@@ -220,99 +313,18 @@ foreach net [concat [list $core_clock] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# leaf trees
-set leaf_names {}
-foreach net $leaf_roots {
-  lappend leaf_names [$net getName]
-}
+# side trees
 detailed_placement
 estimate_parasitics -placement
 set_cts_config -apply_ndr none
 clock_tree_synthesis \
-  -clk_nets [concat $leaf_names clk_in clk_out] \
+  -clk_nets {clk_in clk_out} \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -dont_use_dummy_load
-
-# macros on a register leaf of their own region
-# Each macro clock pin gets a buffer of its own, fed from the input of the
-# nearest last-level leaf buffer of its tree and region that no clock gate
-# drives, so that it arrives with that leaf's registers on the free clock.
-proc last_level_buffers {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net eq "NULL"} continue
-    foreach iterm [$output_net getITerms] {
-      if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# The root net of a leaf, or nothing for a leaf below a clock gate: a macro must
-# run on the free clock.
-proc ungated_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match u_clock_control.* [$inst getName]]} {
-      return [$net getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
-set macro_master [find_master $::env(CTS_MACRO_BUFFER)]
-set leaf_buffers [last_level_buffers]
-foreach leaf $leaf_buffers {
-  lassign [pin_location [$leaf findITerm Y]] x y
-  set leaf_region($leaf) [region_of $x $y]
-  set leaf_tree($leaf) [ungated_root [[$leaf findITerm A] getNet]]
-  set leaf_xy($leaf) [list $x $y]
-}
-set index 0
-foreach pin $macro_pins {
-  lassign $pin iterm root
-  lassign [$iterm getAvgXY] found x y
-  set region [region_of $x $y]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaf_buffers {
-    if {$leaf_tree($leaf) ne $root} continue
-    lassign $leaf_xy($leaf) leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + ($leaf_region($leaf) == $region ? 0 : 1e9)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated register leaf of $root for [[$iterm getInst] getName]"
-  }
-  set buffer [place_cell $macro_master clkbuf_macro_$index $x $y]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [clock_net clknet_macro_$index]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "macro %s/%s on the input of %s, %.1f um away%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {min($best_distance, 1e8) / $dbu}] [expr {$leaf_region($best) == $region ? "" : ", outside its region"}]]
-  incr index
-}
 
 detailed_placement
 check_placement -verbose

@@ -91,12 +91,13 @@ core = microns(block.getCoreArea())
 PIN_STAGE = re.compile(r"u_clock_control\.(u_hi_gate|u_sys_gate|u_scan_gate|u_core_or|u_in_mux|u_out_mux)\.u_cell$")
 KIND_RULES = [
     ("trunk", lambda name, master: re.fullmatch(r"trunk(_[01])*", name)),
-    ("region", lambda name, master: re.fullmatch(r"region_\d+", name)),
-    ("gate copy", lambda name, master: master.startswith("ICG") and re.search(r"_band\d+$", name)),
+    ("region", lambda name, master: re.fullmatch(r"region(_\d+)+", name)),
+    ("tap buffer", lambda name, master: re.fullmatch(r"tap(_\d+)+", name)),
+    ("gate copy", lambda name, master: master.startswith("ICG") and re.search(r"_(band|copy)\d+$", name)),
     ("pin stage", lambda name, master: PIN_STAGE.match(name)),
     ("side delay", lambda name, master: re.match(r"(clk_out_delay|clk_in_scan_delay)_", name)),
     ("leaf delay", lambda name, master: name.startswith("leaf_delay_")),
-    ("leaf", lambda name, master: name.startswith("clkbuf")),
+    ("leaf", lambda name, master: name.startswith("clkbuf") or re.fullmatch(r"leaf(_macro)?(_\d+)+", name)),
     ("gate", lambda name, master: master.startswith("ICG")),
 ]
 
@@ -200,6 +201,7 @@ STYLES = {
     "gate": ("#f0c000", "#604800", 1, 4),
     "gate copy": ("#ff7f00", "#000000", 1, 5),
     "region": ("#984ea3", "#000000", 1, 5),
+    "tap buffer": ("#4daf4a", "#000000", 1, 4),
     "trunk": ("#000000", "#000000", 1, 6),
     "pin stage": ("#00c8e0", "#000000", 1, 6),
     "func_hi": ("#e41a1c", "#e41a1c", 2, 5),
@@ -252,7 +254,7 @@ for box in wire_boxes:
     add(drawing, "wire", kdb.DPath(ends, max(line, min(box.width(), box.height()))))
 for style, start, end in fly_lines:
     add(drawing, style, kdb.DPath([start, end], line if style == "wire" else mark))
-for kind in ["leaf", "leaf delay", "side delay", "gate", "gate copy", "region", "trunk", "pin stage"]:
+for kind in ["leaf", "leaf delay", "side delay", "gate", "gate copy", "tap buffer", "region", "trunk", "pin stage"]:
     for point in marks[kind]:
         marker(drawing, kind, point)
 
@@ -279,7 +281,8 @@ for number, (mode, record) in enumerate(worst.items()):
 text_height = 10 * pixel
 generator = kdb.TextGenerator.default_generator()
 legend = []
-for kind, label in [("trunk", "trunk buffer"), ("region", "region buffer"), ("gate copy", "clock gate copy"),
+for kind, label in [("trunk", "trunk buffer"), ("region", "region buffer"), ("tap buffer", "tap buffer"),
+                    ("gate copy", "clock gate copy"),
                     ("gate", "clock gate"), ("leaf", "leaf buffer"), ("leaf delay", "leaf delay"),
                     ("side delay", "side delay"),
                     ("pin stage", "pin stage"), ("macro", "macro"), ("density 3", "cells")]:

@@ -144,12 +144,12 @@ reach.
      - ``r08_clock_tree.rst``, ``r08_power_grid.rst``
    * - R09
      - b22d96a
-     - third clock structure on R08's placement, through repair
-     - n/r
-     - +12.6
+     - third clock structure on R08's placement, routed; no ECO, no sign-off
+     - 115,667 routed, taps and fillers aside
+     - +20.1 at global route
      - 0
-     - +4.8
-     - n/r
-     - n/r
-     - 46,546 with macros
-     - ``r09_clock_probe.rst``
+     - +10.0 at global route
+     - 0, with the wide rule off in global routing
+     - 0
+     - 46,646 with macros
+     - ``r09_clock_tree.rst``

@@ -1,0 +1,329 @@
+=======================================
+R09: third clock structure, routed
+=======================================
+
+R09 is a third clock structure for the core, built on R08's placement
+(``3_4_placed.odb``) in a build folder of its own. Its tree script was first
+run beside the flow as a probe through the ``cts``, ``balance`` and
+``cts_repair`` stages, and is now the flow's ``flow/cts.tcl``, with the wide
+rule on the root and trunk nets only (see Global routing). The pin stage,
+the side trees and the balancing stage are those of R08. Run again with the
+rule on the root and trunk only, the stages up to ``cts_repair`` gave the
+probe's figures (setup +12.6 ps, 4,977 hold buffers), since the wire
+estimates do not see the rule.
+
+Structure
+=========
+
+R08 spends about 185 ps below its trunk taps: a heavily loaded tap slows the
+region buffer behind it, and the tree builder adds three levels below each
+region. R09 replaces both with clusters that the script builds itself.
+
+#. Trunk: two levels of an H-tree from the core centre, one ``BUFx24`` per
+   branch (163 um runs, then 81 um runs to the nodes between two bands).
+#. Region buffers: a ``BUFx24`` at each node for each of the two columns
+   of a band (65 x 81 um), each driving at most 12 taps.
+#. Taps: 96 ``BUFx16f``, each at the centroid of at most 8 leaf drivers.
+#. Leaf drivers: the sinks of each clock domain are split by location into
+   clusters of at most 64 sinks within a 50 um half-perimeter. A free
+   cluster gets a ``BUFx12f`` at its centroid, a gated cluster its own
+   ``ICGx8DC`` copy of the gate on the same enable (85 gates swapped in
+   place, 317 copies), and each macro clock pin a ``BUFx12f`` beside it.
+   Gated and free sinks thus pass the same five cells after the OR, and no
+   tree builder runs on the core.
+
+Figures
+=======
+
+Measured on ``4_2_balance.odb`` with ``flow/clock_skew.tcl`` and clock wires
+estimated on M6 and M7, at SS and FF with the sign-off derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion / skew (ps)
+     - R08
+     - R09
+   * - FUNC_HI clk_hi, SS
+     - 517.8 / 116.9
+     - 400.8 / 87.5
+   * - FUNC_HI clk_hi, FF
+     - 369.3 / 95.0
+     - 291.6 / 70.9
+   * - FUNC_LO clk_sys, SS
+     - 529.3 / 133.7
+     - 412.3 / 87.4
+   * - FUNC_LO clk_sys, FF
+     - 377.0 / 110.8
+     - 299.3 / 75.4
+   * - SHIFT clk_scan, SS
+     - 538.4 / 174.6
+     - 421.4 / 123.6
+   * - SHIFT clk_scan, FF
+     - 381.0 / 144.7
+     - 303.3 / 109.3
+
+The latest sink in every mode is a scan lock-up latch, on the falling edge.
+Without the four latches the registers and macros of FUNC_HI at SS arrive
+between 313.2 and 371.0 ps in R09 (57.8 ps of skew), against 400.9 to
+457.8 ps in R08. The latest register's path in R09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, FUNC_HI at SS (ps)
+     - R09
+     - R08
+   * - Pin stage: port, port buffer, gate, OR
+     - 78.1
+     - 76.5
+   * - Root, wire and ``BUFx24``
+     - 44.0
+     - 44.6
+   * - First level, 163 um and ``BUFx24``
+     - 66.1
+     - 67.1
+   * - Region buffer, 81 um and ``BUFx24`` (R08: second level and tap)
+     - 58.4
+     - 83.4
+   * - Tap, wire and ``BUFx16f`` with 8 loads (R08: region buffer)
+     - 71.9
+     - 80.8
+   * - Leaf, gate copy with 49 sinks (R08: three levels and padding)
+     - 52.7
+     - 105.4
+   * - Latest register
+     - 371.0
+     - 457.8
+
+Every buffer stage costs 34 to 42 ps at SS, and each long hop another 20 to
+30 ps of wire, so five stages below the OR come to about 290 ps. On a rough
+placement, tap fanouts of 8 to 16, region fanouts of 3 to 12 and leaf spans
+of 40 to 80 um all gave 374 to 388 ps. The structure therefore misses the
+350 ps insertion target at SS by about 20 ps on registers and 50 ps on the
+latches, before routing. Skew in SHIFT and FUNC_LO stays above 80 ps because
+the output side, balanced for ``clk_sys``, arrives about 80 ps early in SHIFT,
+where ``clk_scan`` reaches its mux without passing the core's gate and OR.
+
+The structure has a cost: at the tree stage setup read -229 ps (TNS
+-23.2 ns) against R08's -85.5 ps, because the step enables now reach about
+400 gate copies over the whole core. One enable inverter drove 89 loads with
+1.7 ns of slew before repair. The SLVT share at ``4_2_balance.odb`` is 17.8%.
+
+Repair after the tree (``cts_repair``, flow SDC, SS and FF) closed setup and
+hold on both structures, with fewer hold buffers on R09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After ``cts_repair``
+     - R08
+     - R09
+   * - Setup WNS at SS before / after repair (ps)
+     - -91.2 / +26.6
+     - -251.3 / +12.6
+   * - Hold WNS at FF before / after repair (ps)
+     - -369.7 / +4.8
+     - -250.0 / +4.8
+   * - Hold buffers added
+     - 8,239 (4,042 endpoints)
+     - 4,977 (3,402 endpoints)
+   * - Area with macros (um2)
+     - 46,933
+     - 46,546
+
+Global routing
+==============
+
+The first global route of R09, with the wide rule on the root, trunk and
+region nets and the flow's 100 congestion passes, took the rule off two
+region nets of 12 loads each and was stopped after 71 minutes, still in its
+passes::
+
+   [INFO GRT-0019] Found 869 clock nets.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: region_2_1_1_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: region_3_0_0_clk
+
+Probes on a copy of R09's ``4_3_repair.odb`` then found the cause, which
+R08's global route (3 h 54 min of passes, seven trunk nets off the rule, the
+root net on M5) shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Result
+   * - Rule on root and trunk only, 1 pass, congestion allowed
+     - 18 s of routing. Every clock net's guides lie on M6 and M7. Overflow
+       only on 9 gcell edges, each beside a trunk buffer, each with a
+       wide-rule net among its sources, at a usage of about 300 tracks
+       against a capacity of 15 to 21
+   * - The same with 5 passes
+     - the rule taken off ``trunk_0_1``, ``trunk_0_0`` and ``trunk_0`` in
+       turn, one after each round of passes; those three nets then run 89
+       to 164 um on M5 and M4, below the clock layers, and the overflow is
+       gone (5 min 49 s)
+   * - Rule with all of M2 to M7 defined (default width below M6)
+     - overflow as before, rule taken off after the fourth pass
+   * - Rule on the region nets too, with all layers defined
+     - overflow, rule taken off two region nets after the fourth pass
+
+The usage of about 300 tracks is the router's count for a wide-rule net at
+the edges where the net meets its buffers, not a lack of tracks: M6 and M7
+are 5.5% and 1.1% used, and R08's detailed router drew the wide wires that
+kept their rule without a violation. Rules of 0.032, 0.064 and 0.16 um
+width with 0.032 to 0.096 um spacing all gave it. The router's passes
+therefore cannot remove it, and take the rule off one net after another,
+which also frees the net from the clock layers. That is how R08's root net
+came to run on M5. Allowing the overflow does not serve either: the
+incremental route inside the repairs that follow the global route stops on
+it::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The global route stage therefore takes the rule off its nets, routes with
+every clock net held on M6 and M7 at the default width (whose RC the tree
+was built and repaired with), repairs on those routes, prints each rule
+net's guides by layer, and puts the rule back for the detailed router,
+which draws the wide, spaced wires inside the guides. R09's global route
+without the rule ran its passes and ended with no overflow in 47 s.
+
+The rule now stands on the root and trunk nets only (seven nets), and the
+region nets keep the default width. It came off the region nets in a first
+form of this fix, which routed with the rule and one pass, and whose 435
+overflowing edges included two of ordinary nets next to the region nets.
+With the rule off in global routing that reason is gone, though the tree
+script's comment (``flow/cts.tcl``) still gives it; the stage was not run
+again for a comment, and the region nets' rule is left for a later run.
+
+Global route stage
+==================
+
+With the rule off for global routing (``flow/global_route.tcl``), the stage
+took 2,451 s at 4 threads, 47 s of it global routing, against R08's
+19,041 s. Repair on the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow SDC, FUNC_HI)
+     - Before repair
+     - After repair
+   * - Setup WNS / TNS at SS
+     - -90.0 ps / -3.56 ns
+     - +20.1 ps / 0
+   * - Hold WNS at FF
+     - -21.1 ps (981 endpoints)
+     - +10.0 ps
+   * - Cells added
+     - none
+     - 132 slew buffers on 69 nets, 12 setup buffers, 70 cells resized,
+       1,079 hold buffers
+   * - Area with macros
+     - 46,546 um2
+     - 46,646 um2 (55%)
+
+R09 thus carries 6,056 hold buffers (4,977 after the trees, 1,079 at global
+route), against R08's 10,104. The guides that the stage prints put five of
+the six trunk nets and the root net on M6 and M7, but ``trunk_0_0_clk``, a
+first-level branch of 83 um, on M5. A probe on the same database shows the
+router's passes against overflow moving it there::
+
+   iterations 0 guides trunk_0_0_clk: M1 2, M2 2, M3 2, M4 2, M5 2, M6 5, M7 83
+   iterations 100 guides trunk_0_0_clk: M1 2, M2 2, M3 2, M4 3, M5 83, M6 3, M7 1
+
+The first route, which holds every net that drives clock buffers on M6 and
+M7, left overflow on 783 gcell edges of the signal layers, most at the
+reorder buffer's write enables (``u_demapper.u_reorder.entry_write``), at
+x 80 to 90 um and y 180 to 220 um, and at x 50 to 60 um, y 20 to 110 um. The
+passes that clear it reroute the nets on those edges without the clock
+layers. The branch therefore runs at the default width on M5.
+
+Detailed routing
+================
+
+The detailed route took 3,559 s at 12 threads and 21.5 GB: 31,798
+violations after the first pass, then 3,807, 2,301, 75, 1, 1 and 0. No
+antenna violation. 680,635 um of wire and 1,225,718 vias (R08: 708,394 um,
+1,288,345 vias). ``flow/clock_wires.py`` on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routed (um)
+   * - ``trunk_0_clk``, ``trunk_1_clk`` (root to the first nodes)
+     - 161.6 and 162.8 on M7
+   * - ``trunk_0_1_clk``, ``trunk_1_0_clk``, ``trunk_1_1_clk``
+     - 76.9, 80.9 and 81.5 on M7
+   * - ``trunk_0_0_clk``
+     - 80.5 on M5
+   * - 863 other clock nets
+     - 10.0 mm on M2, 16.0 on M3, 5.2 on M4, 2.8 on M5, 2.7 on M6, 1.7 on M7
+
+Routed and extracted
+====================
+
+``make clock-check`` on the routed block (final database built with
+``ECO_STAGE=0``, SPEF per corner from the views), with the sign-off
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS insertion / skew (ps)
+     - FF insertion / skew (ps)
+     - SS registers and macros, earliest to latest (ps)
+     - R08 routed, SS (ps)
+   * - clk_hi, FUNC_HI
+     - 400.1 / 101.8
+     - 287.5 / 72.4
+     - 298.3 to 376.6, median 330.5
+     - 663.5 / 263.8
+   * - clk_sys, FUNC_LO
+     - 410.3 / 102.3
+     - 295.2 / 73.2
+     - 308.0 to 386.2, median 340.0
+     - 674.5 / 271.9
+   * - clk_scan, SHIFT
+     - 415.5 / 117.0
+     - 295.9 / 97.9
+     - 298.5 to 390.1, median 342.5
+     - 678.8 / 309.7
+   * - clk_sys, FUNC_HI (output side)
+     - 361.9 / 33.8
+     - 256.3 / 31.1
+     - 328.1 to 361.9
+     - 439.4 / 36.8
+   * - clk_fe
+     - 152.3 / 10.2
+     - 96.7 / 8.9
+     - 142.1 to 152.3
+     - 152.6 / 10.5
+
+``make cell-check`` on the routed block: 115,667 cells with taps and fillers
+aside (R08: 123,359), SLVT 16.9%, utilization 55.0%.
+
+The routed clock now matches the tree stage's estimate (400.8 / 87.5 ps in
+FUNC_HI at SS), where R08's routed clock was 146 ps later than its own.
+The targets are met at FF in FUNC_HI and FUNC_LO, and missed at SS. The
+latest sinks in every mode are the four scan lock-up latches (382 to
+415 ps at SS), which act on the falling edge; the latest register is
+``u_demapper.u_stage2.pair_gap_q[361]`` (376.6 ps in FUNC_HI). Without the
+latches the registers and macros of FUNC_HI at SS span 78.3 ps, within the
+80 ps target, and the insertion misses 350 ps by 27 ps. In SHIFT the output
+side's registers arrive earliest (``u_output_fifo.dfr_data[18]`` at 298.5
+ps), because the output side is balanced for ``clk_sys`` and ``clk_scan``
+passes neither the core's gate nor the OR. The output side's insertion in
+FUNC_HI (361.9 ps) follows the core's, to which its root is delayed.
+
+Not run
+=======
+
+R09 has not been through the closing ECO or sign-off, so it has no hold,
+slew, IR or timing figures of sign-off's own; the figures above are the
+flow's and ``make clock-check``'s. The lock-up latches' falling edge, the
+output side's early arrival in SHIFT and the branch on M5 are left as they
+are. The wide rule on the region nets was not tried again with the rule
+off in global routing.
