@@ -8,26 +8,32 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r08_routed.png" width="600" alt="Routed design, run R08">
+<img src="runs/r09_routed.png" width="600" alt="Routed design, run R09">
 
-Routed design (run R08, turned a quarter clockwise, north to the right):
-placed cells by density, the macros, the clock trunk from the core centre
-with its taps, and the worst setup path of each mode at SS. The tone tables
-stand in the north row, the deinterleaver in the south row, the survivor
-and window register files on the east side.
+Routed design (run R09, turned a quarter clockwise, north to the right):
+placed cells by density, the macros, the clock cells by kind, the trunk
+wires from the core centre, and the worst setup path of each mode at SS. The
+tone tables stand in the north row, the deinterleaver in the south row, the
+survivor and window register files on the east side.
 
-**The block is not signed off.** R08, the second clock structure, is the
-first run of the new flow to be routed. It routed with no DRC violation, but
-global routing took the trunk's wide rule off seven of its nets and put the
-root net on M5, so the routed clock misses its targets by more than at the
-tree stage (663.5 ps insertion and 263.8 ps skew in FUNC_HI at SS). The
-closing ECO's change list (5,076 hold buffers) could not be applied: its
-incremental global route ends in about 50 minutes, but the detailed route
-after it stopped twice on a scan input without an access point, and each
-restart routes the whole block again. R08 was therefore signed off straight
-from the detailed route, with its hold misses at FF. That run is a
-measurement, not a release, and release 1.0 has not been made. The open
-items stand in `signoff/pending`.
+**The block is not signed off.** Three clock structures have been routed.
+The third, R09 (a two-level H-tree, region buffers, taps and a driver or
+gate copy per cluster of at most 64 sinks), is now the flow's tree. Routed
+and extracted it gives 400.1 ps of insertion and 101.8 ps of skew in
+FUNC_HI at SS (registers within 78.3 ps, the four lock-up latches latest)
+and meets both targets at FF in FUNC_HI and FUNC_LO, but misses 350 / 80 ps
+at SS in every mode. R09 has not been through the closing ECO or sign-off.
+The last sign-off ran on R08, the second structure, straight from its
+detailed route, because R08's closing ECO (5,076 hold buffers) could not be
+applied: its detailed route stopped twice on a scan input without an access
+point, and each restart routes the whole block again. That run passed
+design, bench, size, structure, coverage, mutants, equiv, gatesim, drc,
+lvs, power, placement, parasitics and corners; its rtl item failed only on
+a stale open-items row, since removed. Run alone on the same database
+afterwards, ir, crossings (once two crossings were listed), grid, sdc,
+constrained, exceptions and macros pass. Hold at FF, slew, clock slew and
+port skew, and the clock targets stay open. It is a measurement, not a release, and release 1.0 has
+not been made. The open items stand in `signoff/pending`.
 
 All three modes are signed off on one layout: one database, one list of
 ECO changes, and sign-off's `slack` items `setup/MODE/CORNER` and
@@ -49,7 +55,7 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R08, `f78d627` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
 | Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,359 cells routed in R08 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; R08, `08e86ac` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 17.3%, 55.7% routed | `make cell-check`, R08, `08e86ac` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.9%, 55.0% routed in R09; 17.3%, 55.7% in R08 | `make cell-check`, R09, `a8e58ff`; R08, `08e86ac` |
 | Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +16.2 / +509.6 ps / met; met at TT and FF in every mode (sign-off's setup items all pass) | sign-off timing reports, R08, `08e86ac` |
 | Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,466 endpoints failing, worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO) | sign-off timing reports, R08, `08e86ac` |
 | Hold at FF by kind, FUNC_HI; output hold | at least 0 | 877 scan SI and 435 D pins from registers, 141 pins of three macros, 9 from ports; `dfr_data` output hold in SHIFT at FF -4.0 ps on 7 ports (miss) | sign-off timing reports, R08, `08e86ac` |
@@ -58,15 +64,14 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Slew limit (0.32 ns) | every pin | 102 pins over at SS, 36 at TT, 39 at FF, up to 0.470 ns at FF on clock pins of gate copies on one tap net (miss); the other 10 of 19 electrical items pass | sign-off electrical, R08, `08e86ac` |
 | Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 117 ps on 27 of 13,355 clock pins; clk_hi 93 ps at SS, clk_sys in FUNC_LO 103.8 ps at FF (miss), led by a register behind the tap net of band 5 | `signoff --only clocks`, R08 built at `08e86ac`, configuration of `e4c05bd` |
 | Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items pass once the two crossings of R08's clock control are listed | `signoff --only crossings`, R08, `c3fb57d` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 663.5 / 263.8 ps routed (miss); 586.6 / 169.9 ps in R05; 400.8 / 87.5 ps for R09 at the tree stage | `make clock-check`, R08, `08e86ac`; R05, `7593aac`; R09 |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 674.5 / 271.9 ps routed (miss); 629.7 / 407.6 in R05; 412.3 / 87.4 for R09 at the tree stage | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 678.8 / 309.7 ps routed (miss); 584.1 / 378.0 in R05; 421.4 / 123.6 for R09 at the tree stage | as above |
-| Hold buffers | as few as the trees allow | 10,104 routed in R08 (8,239 after the trees, 1,865 at global route), and 5,076 more in the ECO's change list, not applied; 16,256 in R05 | R08, R05 |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 400.1 / 101.8 ps routed in R09, registers alone 376.6 / 78.3 (miss); at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, R09, `a8e58ff`; R08, `08e86ac`; R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 410.3 / 102.3 ps routed in R09 (miss); at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 415.5 / 117.0 ps routed in R09 (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
+| Hold buffers | as few as the trees allow | 6,056 routed in R09 (4,977 after the trees, 1,079 at global route); 10,104 in R08, whose ECO change list of 5,076 more was not applied; 16,256 in R05 | R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. Tree-stage figures use
-placement estimates of the wires on M6 and M7. R09's tree script is
-`runs/r09_cts.tcl` on the flow of `753cf32`. Open items stand in
-`signoff/pending`.
+The figures come from the runs recorded in `runs/`. R09's routed figures
+come from the flow of `a8e58ff`, whose stages up to placement are those of
+R08. Open items stand in `signoff/pending`.
 
 ## Release
 
