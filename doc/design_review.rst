@@ -221,6 +221,16 @@ Findings of the design work
      - low
      - Checks start once the core reset has been seen.
      - Random-start builds of the bench (330 runs without a firing).
+   * - D5
+     - Sign-off's crossings check on R08's routed block found two crossings
+       of the clock control that the configuration did not list: the
+       clk_sys gate enable into the core clock's enable synchronizer and
+       into the clk_hi chain's first flop.
+     - medium
+     - Both are levels behind two flops of the receiving clock, as the
+       clock structure intends; each has a ``[[crossing]]`` entry with its
+       reason.
+     - ``signoff --only crossings`` on R08's routed block: 17 of 17 items.
 
 
 Clock structure review
@@ -260,8 +270,12 @@ to C16 follow.
      - The ``cts`` stage, and ``flow/clock_wires.py`` on the routed block.
        In run R08 global routing held every clock net on M6 and M7, ran
        extra iterations against overflow and dropped the rule on seven of
-       the trunk's 15 nets, and the routed root net runs 326 um on M5, so
-       the trunk needs its own layers (open).
+       the trunk's 15 nets, and the routed root net runs 326 um on M5. The
+       cause was the router's count of a wide-rule net (R09 record, Global
+       routing); since R09 the rule is off in global routing and back on
+       for the detailed router, and five of R09's six trunk nets and its
+       root net run on M6 and M7. One first-level branch still runs 80.5 um
+       on M5, moved there by the passes against overflow (open).
    * - C3
      - The insertion budget of 347 ps did not match the trial tree, which
        reached 569 ps at SS with 11 to 13 cells from pin to sink.
