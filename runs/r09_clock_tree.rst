@@ -318,12 +318,48 @@ ps), because the output side is balanced for ``clk_sys`` and ``clk_scan``
 passes neither the core's gate nor the OR. The output side's insertion in
 FUNC_HI (361.9 ps) follows the core's, to which its root is delayed.
 
+Closing ECO, change list only
+=============================
+
+The ECO stage's first part (``make build/hillerod_sdm/eco/changes.txt``:
+extraction, each mode's SDC resolved in its own session, then every mode
+and corner timed with the sign-off derates) ran on R09's detailed route
+(``5_3_eco_fixes`` log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps), endpoints failing
+     - Hold after the change list, changed nets estimated (ps)
+   * - FUNC_HI, SS / FF
+     - +29.4 / +375.1
+     - +5.0 / -1.1, 4 at FF
+     - +21.1 / +10.0
+   * - FUNC_LO, SS / FF
+     - +560.7 / +775.0
+     - +4.3 / -1.5, 4 at FF
+     - +17.9 / +10.0
+   * - SHIFT, SS / FF
+     - +2,535.5 / +3,386.2
+     - +2.6 / -2.9, 5 at FF
+     - +14.9 / +10.0
+
+R08's routed block had 1,462 to 1,485 hold misses at FF, up to -112 ps, and
+its change list held 5,076 hold buffers. R09's misses only 13 endpoints by
+at most 2.9 ps, and its change list adds 344 cells (hold buffers to the
+10 ps margin and 7 slew buffers on 11 nets). 82 pins are over their slew
+limit before the list and 52 after it; they were not broken down. The list
+has not been applied, which needs the ECO stage's incremental and detailed
+routes (see R08's record, Closing ECO).
+
 Not run
 =======
 
-R09 has not been through the closing ECO or sign-off, so it has no hold,
-slew, IR or timing figures of sign-off's own; the figures above are the
-flow's and ``make clock-check``'s. The lock-up latches' falling edge, the
+R09's closing ECO has not been applied, and R09 has not been through
+sign-off, so it has no figures of sign-off's own; those above are the
+flow's, the ECO stage's timing and ``make clock-check``'s. The lock-up latches' falling edge, the
 output side's early arrival in SHIFT and the branch on M5 are left as they
 are. The wide rule on the region nets was not tried again with the rule
 off in global routing.

@@ -146,9 +146,9 @@ reach.
      - b22d96a
      - third clock structure on R08's placement, routed; no ECO, no sign-off
      - 115,667 routed, taps and fillers aside
-     - +20.1 at global route
+     - +20.1 at global route; +29.4 extracted (sign-off SDC)
      - 0
-     - +10.0 at global route
+     - +10.0 at global route; -2.9 extracted at FF (sign-off SDC, 13 endpoints in three modes)
      - 0, with the wide rule off in global routing
      - 0
      - 46,646 with macros

@@ -56,8 +56,8 @@ at TT), with its `clocks` and `electrical` checks, all on that database.
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
 | Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,359 cells routed in R08 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; R08, `08e86ac` |
 | SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.9%, 55.0% routed in R09; 17.3%, 55.7% in R08 | `make cell-check`, R09, `a8e58ff`; R08, `08e86ac` |
-| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +16.2 / +509.6 ps / met; met at TT and FF in every mode (sign-off's setup items all pass) | sign-off timing reports, R08, `08e86ac` |
-| Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,466 endpoints failing, worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO) | sign-off timing reports, R08, `08e86ac` |
+| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +16.2 / +509.6 ps / met; met at TT and FF in every mode (sign-off's setup items all pass); R09 routed and extracted: +29.4 / +560.7 / +2,535.5 ps (ECO stage timing) | sign-off timing reports, R08, `08e86ac`; R09, `a8e58ff` |
+| Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,466 endpoints failing, worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO); R09 routed and extracted (ECO stage timing, SS / FF): 0 / 13 endpoints, worst -2.9 ps, and 0 after its change list of 344 cells by the stage's estimate (not applied) | sign-off timing reports, R08, `08e86ac`; R09, `a8e58ff` |
 | Hold at FF by kind, FUNC_HI; output hold | at least 0 | 877 scan SI and 435 D pins from registers, 141 pins of three macros, 9 from ports; `dfr_data` output hold in SHIFT at FF -4.0 ps on 7 ports (miss) | sign-off timing reports, R08, `08e86ac` |
 | DRC, LVS (metal traced to cell pins), antenna | clean | DRC pass in R08; LVS see below; the flow's antenna check found no violation | sign-off drc, R08, `08e86ac` |
 | IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.67% on R08's routed block (pass); 5.18% / 3.81% in R05 with the old grid | `signoff --only ir`, R08 built at `08e86ac`, configuration of `e4c05bd`; R05, `7593aac` |
