@@ -22,7 +22,10 @@ gate copy per cluster of at most 64 sinks), is now the flow's tree. Routed
 and extracted it gives 400.1 ps of insertion and 101.8 ps of skew in
 FUNC_HI at SS (registers within 78.3 ps, the four lock-up latches latest)
 and meets both targets at FF in FUNC_HI and FUNC_LO, but misses 350 / 80 ps
-at SS in every mode. R09 has not been through the closing ECO or sign-off.
+at SS in every mode. On R09's extracted routed block setup is met in every
+mode and hold misses on 13 endpoints at FF by at most 2.9 ps; its closing
+ECO's change list (344 cells) has not been applied yet, and R09 has not
+been through sign-off.
 The last sign-off ran on R08, the second structure, straight from its
 detailed route, because R08's closing ECO (5,076 hold buffers) could not be
 applied: its detailed route stopped twice on a scan input without an access
@@ -32,8 +35,8 @@ lvs, power, placement, parasitics and corners; its rtl item failed only on
 a stale open-items row, since removed. Run alone on the same database
 afterwards, ir, crossings (once two crossings were listed), grid, sdc,
 constrained, exceptions and macros pass. Hold at FF, slew, clock slew and
-port skew, and the clock targets stay open. It is a measurement, not a release, and release 1.0 has
-not been made. The open items stand in `signoff/pending`.
+port skew, and the clock targets stay open. It is a measurement, not a
+release, and release 1.0 has not been made. The open items stand in `signoff/pending`.
 
 All three modes are signed off on one layout: one database, one list of
 ECO changes, and sign-off's `slack` items `setup/MODE/CORNER` and
@@ -76,14 +79,13 @@ R08. Open items stand in `signoff/pending`.
 ## Release
 
 Release 1.0 has not been made. It is to be the commit whose `make signoff`,
-run from a clean checkout, gives the figures above, and it needs the closing
-ECO applied to the routed block first. The R08 measurement was run from a
-clean checkout of `08e86ac` with the stages up to the detailed route taken
-from the build cache (their inputs unchanged), the final database built with
-`ECO_STAGE=0`, and the gate-level and SDF checks run again at `f78d627`
-after their two fixes. That checkout did not stand beside the
-specification's lock, so sign-off's `lock` item read N/A there; CI compares
-the lock.
+run from a clean checkout beside the specification's lock, gives the
+figures above, on R09 with its closing ECO applied. The R08 measurement was
+run from a clean checkout of `08e86ac` with the stages up to the detailed
+route taken from the build cache (their inputs unchanged), the final
+database built with `ECO_STAGE=0`, and the gate-level and SDF checks run
+again at `f78d627` after their two fixes. That checkout did not stand beside
+the lock, so sign-off's `lock` item read N/A there; CI compares the lock.
 
 ## RTL freeze
 
