@@ -352,7 +352,12 @@ at most 2.9 ps, and its change list adds 344 cells (hold buffers to the
 10 ps margin and 7 slew buffers on 11 nets). 82 pins are over their slew
 limit before the list and 52 after it; they were not broken down. The list
 has not been applied, which needs the ECO stage's incremental and detailed
-routes (see R08's record, Closing ECO).
+routes (see R08's record, Closing ECO). A first application at 6 threads
+legalized the cells and finished its incremental global route within 10
+minutes; its detailed router began from the routed wires (500 violations
+after the first pass, about 14 minutes a pass over the whole die, 211 at
+70% of the second) and was still running, with no DRT-1231 stop, when the
+run was ended with this record.
 
 Not run
 =======
