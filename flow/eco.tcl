@@ -34,25 +34,8 @@ if {[llength $changes] == 0} {
   exit
 }
 
-# The router keeps its own copy of the routes from here on and notes every net
-# that the changes below touch.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-
-# The first global route took the trunk's wide rule off some of its nets to
-# clear overflow, but the rule is still on them in the database. The trunk
-# keeps its routed wires, so the rule is taken off for the incremental route
-# and put back after it. Note that R08's incremental route of 9,727 nets still
-# had not finished after 80 minutes with this and ten congestion passes.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-global_route -start_incremental
 
 check_antennas
 set antennas_routed [ant::antenna_violation_count]
@@ -200,30 +183,52 @@ foreach name [array names moved] {
   note_nets [$block findInst $name]
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted 0
+# The changed block is routed again in full, as in the global and detailed
+# route stages. Routing only the nets that the changes touch failed twice: in
+# R08 the detailed router stopped twice on a pin without an access point
+# (DRT-1231), and in R09 it left 78 violations, mostly shorts on M2 between
+# the new cells' nets and wires of nets that the changes did not touch, the
+# same after 60 passes, each pass of a few seconds. The global route takes the
+# trunk's wide rule off and the detailed route puts it back, as in the global
+# route stage.
+set touched_nets 0
 foreach name [array names touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    incr touched_nets
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  $net clearGuides
   incr rerouted
 }
-puts "changes: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
-# Ten passes, and the detailed router clears what overflow is left.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt
+puts "changes: $added cells added, $resized resized, $removed removed, $touched_nets nets touched, $rerouted nets routed again"
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt \
+  -verbose
 foreach {net rule} $rule_nets {
   $net setNonDefaultRule $rule
 }
-puts "wide rule off and on again for global routing: [expr {[llength $rule_nets] / 2}] nets"
+puts "wide rule off for global routing and on again: [expr {[llength $rule_nets] / 2}] nets"
 
 # detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, next to a moved cell. That net loses its wires too,
-# and the route is run again.
+# The router can stop on a pin without an access point (DRT-1231), next to a
+# new cell. That net loses its wires, and the route is run again.
 proc route_pass {name} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
@@ -294,7 +299,7 @@ eco_read_constraints $modes $eco_dir/eco.spef
 set after [eco_figures $modes]
 
 lappend report "after the ECO" [eco_table $after] "" \
-  "$added cells added, $resized resized, $removed removed; $rerouted nets routed again." \
+  "$added cells added, $resized resized, $removed removed; $touched_nets nets touched; all $rerouted nets routed again." \
   "Detailed route: $violations violations. Antenna violations: $antennas (routed database: $antennas_routed)."
 set worse {}
 set before_rows [dict create]
