@@ -147,10 +147,16 @@ $(B)/2_4_tapcell.odb: $(B)/2_3_pins.odb
 	$(call run_stage,2_4_tapcell,$(OPENROAD) flow/tapcell.tcl)
 
 # power grid
-pdn: $(B)/2_5_pdn.odb
+PDN_CHECKS := $(B)/2_5_pdn_check_VDD.txt $(B)/2_5_pdn_check_VSS.txt
+pdn: $(B)/2_5_pdn.odb $(PDN_CHECKS)
 $(B)/pdn.hash: HASH_FILES = flow/pdn.tcl
 $(B)/2_5_pdn.odb: $(B)/2_4_tapcell.odb $(B)/pdn.hash
 	$(call run_stage,2_5_pdn,$(OPENROAD) flow/pdn.tcl)
+# Each net is checked whole in a session of its own, about two minutes each,
+# beside scan swap and global placement. The stitched placement waits for
+# both checks but is not rebuilt when a check runs again.
+$(B)/2_5_pdn_check_%.txt: $(B)/2_5_pdn.odb flow/pdn_check.tcl
+	$(call run_stage,2_5_pdn_check_$*,env PDN_CHECK_NET=$* $(OPENROAD) flow/pdn_check.tcl)
 
 # scan flops
 $(B)/scan_swap.hash: HASH_FILES = flow/scan_swap.py
@@ -166,7 +172,7 @@ $(B)/3_1_global_place.odb: $(B)/2_6_scan.odb $(B)/global_place.hash
 	$(call run_stage,3_1_global_place,$(OPENROAD) flow/global_place.tcl)
 $(B)/scan_stitch.hash: HASH_FILES = flow/scan_stitch.py flow/check_constraints.tcl
 $(B)/scan_stitch.hash: HASH_SETTINGS = $(SCAN_CHAINS) $(SCAN_PORT_BUFFER)
-$(B)/3_2_stitch.odb: $(B)/3_1_global_place.odb $(B)/scan_stitch.hash
+$(B)/3_2_stitch.odb: $(B)/3_1_global_place.odb $(B)/scan_stitch.hash | $(PDN_CHECKS)
 	$(call run_stage,3_2_stitch,$(ORPYTHON) flow/scan_stitch.py $< $@ $(B)/scan_chains.txt)
 	$(call run_stage,3_2_constraints,env CHECK_DATABASE=3_2_stitch.odb $(OPENROAD) flow/check_constraints.tcl)
 
@@ -482,7 +488,7 @@ ci:
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 ci-flow:
-	$(MAKE) THREADS=8 place_global
+	$(MAKE) -j3 THREADS=8 place_global
 ci-early: ci-flow
 	$(MAKE) early
 ci-checks: ci-flow

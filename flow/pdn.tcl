@@ -34,9 +34,8 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# every supply pin on its net, and both nets whole
+# every supply pin on its net; flow/pdn_check.tcl checks that both nets are
+# whole, one net a session, beside the next stages
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 save_stage 2_5_pdn.odb
