@@ -351,13 +351,71 @@ its change list held 5,076 hold buffers. R09's misses only 13 endpoints by
 at most 2.9 ps, and its change list adds 344 cells (hold buffers to the
 10 ps margin and 7 slew buffers on 11 nets). 82 pins are over their slew
 limit before the list and 52 after it; they were not broken down. The list
-has not been applied, which needs the ECO stage's incremental and detailed
-routes (see R08's record, Closing ECO). A first application at 6 threads
-legalized the cells and finished its incremental global route within 10
-minutes; its detailed router began from the routed wires (500 violations
-after the first pass, about 14 minutes a pass over the whole die, 211 at
-70% of the second) and was still running, with no DRT-1231 stop, when the
-run was ended with this record.
+was then applied in three tries, below.
+
+Closing ECO, applied
+====================
+
+``make eco`` (``flow/eco.tcl``) applies the change list to the routed
+database, legalizes the new cells with every other cell locked, routes,
+extracts and times every mode and corner again.
+
+* First try, at 6 threads, routing only the 685 nets that the changes
+  touched: the incremental global route ended within 10 minutes, and the
+  detailed router began from the routed wires (500 violations after the
+  first pass, about 14 minutes a pass, 211 at 70% of the second). The
+  session ended during it.
+* Second try, the same at 12 threads: after the second pass the router
+  stopped on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_demapper.u_reorder.ring\[954\]$_DFF_P_/D does not have access point
+
+  The stage's retry took the wires off that net (``net1405``) and ran the
+  detailed route again, which went from 590 violations to 78 in one pass
+  and then stayed at 78 for 60 passes of a few seconds each, and the stage
+  stopped with ``detailed route left 78 violations``. Of the 78, 37 were
+  shorts and 21 end-of-line keep-outs on M2, 9 cut spacings on V5. 67 of them
+  lay between a net that the changes touched (of the 685) and one that
+  they did not touch, 8 between two untouched nets, 2 between a touched
+  net and a supply net and 1 between two touched nets. The router left the
+  untouched nets' wires in place and could not clear the touched nets
+  around them.
+* Third try: the stage now routes the whole changed block again, as the
+  global and detailed route stages do (wires and guides of every signal
+  net removed, the trunk's wide rule off for the global route and back on
+  for the detailed route). The stage took 55 minutes at 12 threads
+  (24.1 GB): global route without overflow, detailed route from 29,181
+  violations to 0 in seven passes, no antenna violation. Its timing of the
+  extracted result (``5_3_eco_report.txt``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner
+       - Setup WNS (ps), routed / after
+       - Hold WNS (ps), endpoints failing, routed / after
+     * - FUNC_HI, SS / FF
+       - +29.4 / +25.4; +375.1 / +372.4
+       - +5.0, 0 / +2.2, 0; -1.1, 4 / -11.6, 77
+     * - FUNC_LO, SS / FF
+       - +560.7 / +506.4; +775.0 / +735.3
+       - +4.3, 0 / +2.2, 0; -1.5, 4 / -11.6, 77
+     * - SHIFT, SS / FF
+       - +2,535.5 / +2,541.8; +3,386.2 / +3,387.2
+       - +2.6, 0 / +2.2, 0; -2.9, 5 / -11.6, 77
+
+  Pins over their slew limit went from 82 to 23. Hold at FF came out worse
+  than before the list, and the stage says so (``Worse than routed, below
+  zero``). The failing endpoints are mostly D and SI pins of the window
+  queue ``u_demapper.u_window.queue[*]`` (-4 to 0 ps) and pins of three
+  macros; the worst, -11.6 ps, is the scan path from
+  ``u_tone_table.request_macro[1]`` to ``u_tone_table.request_read``, whose
+  capture clock arrives 42 ps after the launch clock. The likely cause, not
+  yet measured pin by pin against the routed block, is the full route: it
+  routes the clock nets again too, which can move clock arrivals by more
+  than the list's 10 ps hold margin, while the list was made for the old
+  clock wires. The next step is to keep the clock nets' wires through
+  the ECO's route, or to time the routed result again and add a second list.
 
 Not run
 =======

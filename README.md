@@ -102,9 +102,9 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command (CI): sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
-| `make place` | Synthesis, floorplan, power grid, scan, placement and repair into `build/hillerod_sdm/` |
+| `make place` | Synthesis, floorplan, power grid (each supply net checked whole in a stage of its own), scan, placement and repair into `build/hillerod_sdm/` |
 | `make cts balance cts_repair` | Clock trees, their balancing (off by default, `CTS_BALANCE`), setup and hold repair with the trees |
-| `make global_route route eco final gds` | Global route with repair (the trunk's wide rule off while the router runs, back on for the detailed route), detailed route, the closing ECO stage (one change list for every mode and corner, report in `5_3_eco_report.txt`), fill, final database, netlist, DEF and GDS |
+| `make global_route route eco final gds` | Global route with repair (the trunk's wide rule off while the router runs, back on for the detailed route), detailed route, the closing ECO stage (one change list for every mode and corner, applied to the routed block, which is then routed again in full; report in `5_3_eco_report.txt`), fill, final database, netlist, DEF and GDS |
 | `make views` | LEF abstract, SPEF and a Liberty model per mode and corner (each corner in a session of its own), netlist and SDCs in `build/hillerod_sdm/views/` |
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch (zero delay, and with SDF at SS and FF), SLVT share and utilization |
 | `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF; the second shows that the check fails on a netlist with the gate enables swapped |
