@@ -613,12 +613,22 @@ after the OR:
 #. The taps: ``BUFx16f`` buffers, each at the centroid of at most 8 leaf
    drivers within 80 um.
 #. The leaf drivers: the sinks of each clock domain are split by location
-   into clusters of at most 64 sinks within a 50 um half-perimeter. A cluster
-   of free registers gets a ``BUFx12f`` at its centroid; a cluster of gated
-   registers gets its own ``ICGx8DC`` copy of the datapath clock gate on the
-   same enable, so that no gate drives registers across the core; each macro
-   clock pin gets a ``BUFx12f`` beside it, on the free clock. No tree
-   builder runs on the core.
+   into clusters within a 50 um half-perimeter, of at most 64 sinks for a
+   buffer and 40 for a gate. A cluster of free registers gets a ``BUFx12f``
+   at its centroid; a cluster of gated registers gets its own ``ICGx8DC``
+   copy of the datapath clock gate on the same enable, so that no gate
+   drives registers across the core; each macro clock pin gets a
+   ``BUFx12f`` beside it, on the free clock. No tree builder runs on the
+   core. The gate's limit is lower because the largest gate drives less
+   than the leaf buffer: in R09, gate copies with 45 to 49 sinks reached 61
+   to 68 ps of clock slew at TT, against the sign-off bar of 60 ps.
+
+Before the trees are built, each synchronizer's first flop is put beside its
+second flop. Placement pulls a first flop towards the logic that drives it
+in the other clock domain; in R09 two first flops on the output side's tree
+stood 100 um from their second flops and from their tree, at 95 and 108 ps
+of clock slew at TT. Beside its second flop the first flop is on its own
+tree's leaves, and the wire on which a metastable value settles is short.
 
 Global routing holds the clock nets that drive buffers on M6 and M7
 (``MIN_CLOCK_LAYER``); the nets into register clock pins take the signal
@@ -638,7 +648,10 @@ which also serves SHIFT. The input side's chain sits on the mux's
 ``clk_scan`` input only and is matched with ``clk_scan`` as in SHIFT,
 because ``clk_fe`` is asynchronous to the core and needs no delay. Last,
 within each tree, every leaf whose registers arrive more than 30 ps before
-the tree's latest leaf gets delay buffers between its net and its registers.
+the tree's latest leaf gets delay buffers between its net and its registers;
+the last buffer of such a chain, which drives the registers, is a
+``BUFx12f`` (in R09 a ``BUFx4`` there drove 36 registers at 117 ps of clock
+slew at TT).
 The four mux chain flops are clocked at the pins, ahead of every tree, so
 their paths into the core need hold delay of about the core's insertion,
 which repair adds in the data path.

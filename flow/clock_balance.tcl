@@ -185,12 +185,16 @@ proc clock_leaves {} {
 
 # The chain goes between a leaf net and its registers only, so that clock
 # gates and buffers on the same net, and the leaves below them, keep their time.
+# Its last cell drives the leaf's registers, so it is a leaf buffer: in R09 a
+# delay buffer there drove 36 registers at 117 ps of clock slew at TT.
 proc sink_chain {net sinks count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set last_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set cell [expr {$index == $count - 1 ? $last_master : $master}]
+    set buffer [odb::dbInst_create $block $cell ${name}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net

@@ -86,6 +86,40 @@ proc split_groups {items limit span} {
     [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
+# synchronizer pairs
+# Placement pulls a synchronizer's first flop towards the logic that drives
+# it, in the other clock domain: in R09 two first flops of the output side's
+# synchronizers stood 100 um from their second flops and their tree, at 95 and
+# 108 ps of clock slew. Each first flop is put beside its second flop, which
+# also keeps the wire between the two, where a metastable value settles,
+# short. Legalization follows with the trees.
+set synchronizers {}
+set source [open $::env(STAGE_DIR)/1_synth_no_scan.txt]
+foreach line [split [string trim [read $source]] "\n"] {
+  lappend synchronizers [string range $line [string length $::env(DESIGN)/] end]
+}
+close $source
+set pairs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach path $synchronizers {
+    if {[string first $path.first $name] != 0} continue
+    set suffix [string range $name [string length $path.first] end]
+    set second [$block findInst $path.q$suffix]
+    if {$second eq "NULL"} {
+      error "synchronizer flop $name has no second flop $path.q$suffix"
+    }
+    lassign [$second getLocation] x y
+    $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+    incr pairs
+  }
+}
+if {$pairs == 0} {
+  error "no synchronizer pair found"
+}
+puts "synchronizer first flops put beside their second flops: $pairs"
+detailed_placement
+
 # core sinks
 # Registers on the core clock form the free domain, and the registers behind
 # each datapath clock gate form a domain of that gate.
@@ -117,6 +151,9 @@ puts "core clock: [llength $free_sinks] free registers, [llength $macro_sinks] m
 # of its gate with the same enable, so gated and free sinks pass one cell below
 # their tap. The original gate drives its largest cluster.
 set sink_limit $::env(CTS_LEAF_SINKS)
+# The largest gate drives less than the leaf buffer: in R09, copies with 45 to
+# 49 sinks reached 61 to 68 ps of clock slew at TT, against 60.
+set gate_sink_limit $::env(CTS_GATE_SINKS)
 set sink_span [expr {$::env(CTS_LEAF_SPAN_UM) * $dbu}]
 set cluster_buffer [find_master $::env(CTS_LEAF_BUFFER)]
 set gate_master [find_master $::env(CTS_GATE_CELL)]
@@ -173,7 +210,7 @@ foreach gate $gates {
     }
   }
   set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
-    [split_groups [sink_items $gated_sinks] $sink_limit $sink_span]]
+    [split_groups [sink_items $gated_sinks] $gate_sink_limit $sink_span]]
   $gate swapMaster $gate_master
   set number 0
   foreach cluster $clusters {
