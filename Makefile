@@ -279,10 +279,12 @@ $(B)/eco/changes.txt: $(B)/5_2_route.odb $(B)/eco_fixes.hash
 	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
-$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_report.tcl $(FLOW_SDC) \
+  $(MODE_SDCS) $(RCX_RULES)
 $(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS)
 $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_3_eco_report,$(OPENROAD) flow/eco_report.tcl)
 
 # fill and final database
 # The placer fills each gap with fillers of its neighbours' Vt implant, so

@@ -1,35 +1,30 @@
-# Closing ECO: the change list applied to the routed block, legalized, routed and timed again
+# Closing ECO: the change list applied to the routed block, legalized and routed again
+# flow/eco_report.tcl times the result in every mode and corner, in a session
+# of its own.
 source flow/load.tcl
-source flow/eco_timing.tcl
 set ::clock_tree_built 1
 set eco_dir $::env(STAGE_DIR)/eco
-set report_file $::env(STAGE_DIR)/5_3_eco_report.txt
-file delete $report_file
+file delete $::env(STAGE_DIR)/5_3_eco_report.txt $eco_dir/applied.txt
 
-read_db $::env(STAGE_DIR)/5_2_route.odb
+# The flow's SDC names the clocks, so that the global route finds the clock
+# nets and holds them on the clock layers. Read without it, in R09's first
+# full route, the router found no clock net (GRT-0019), routed the clock nets
+# on the signal layers, and the routed clock changed.
+load_stage 5_2_route.odb
 set block [ord::get_db_block]
 set source [open $eco_dir/changes.txt]
 set changes [split [string trim [read $source]] "\n"]
 close $source
-set source [open $eco_dir/before.txt]
-set before_table [string trimright [read $source]]
-close $source
 
-set report [list "Closing ECO of $::env(DESIGN) on 5_2_route.odb, from flow/eco_fixes.tcl and flow/eco.tcl." \
-  "Sign-off modes at SS and FF on extracted parasitics, with the mode SDCs' derates; times in ps." \
-  "" "routed" $before_table ""]
-
-proc write_report {lines} {
-  set file [open $::report_file w]
+proc write_applied {lines} {
+  set file [open $::eco_dir/applied.txt w]
   puts $file [join $lines "\n"]
   close $file
-  puts [join $lines "\n"]
 }
 
 # pass-through
 if {[llength $changes] == 0} {
-  lappend report "No change: the routed database is passed on as it is."
-  write_report $report
+  write_applied [list "No change: the routed database is passed on as it is."]
   save_stage 5_3_eco.odb
   exit
 }
@@ -290,34 +285,7 @@ if {$antennas > $antennas_routed} {
   error "$antennas antenna violations, against $antennas_routed on the routed database"
 }
 
-# every mode and corner again, extracted
-set modes [eco_modes]
-eco_read_libraries
-eco_define_scenes $modes
-eco_extract $eco_dir/eco.spef
-eco_read_constraints $modes $eco_dir/eco.spef
-set after [eco_figures $modes]
-
-lappend report "after the ECO" [eco_table $after] "" \
+write_applied [list \
   "$added cells added, $resized resized, $removed removed; $touched_nets nets touched; all $rerouted nets routed again." \
-  "Detailed route: $violations violations. Antenna violations: $antennas (routed database: $antennas_routed)."
-set worse {}
-set before_rows [dict create]
-foreach line [split $before_table "\n"] {
-  if {[regexp {^(\S+)\s+(ss|ff)\s+(.*)$} $line -> mode corner row]} {
-    dict set before_rows ${mode}_$corner $row
-  }
-}
-dict for {scene row} $after {
-  if {$scene eq "electrical" || ![dict exists $before_rows $scene]} continue
-  lassign [dict get $before_rows $scene] setup_before - - hold_before
-  lassign $row setup_after - - hold_after
-  if {$setup_after < min(0, $setup_before) || $hold_after < min(0, $hold_before)} {
-    lappend worse $scene
-  }
-}
-if {[llength $worse]} {
-  lappend report "Worse than routed, below zero: [join $worse {, }]."
-}
-write_report $report
+  "Detailed route: $violations violations. Antenna violations: $antennas (routed database: $antennas_routed)."]
 save_stage 5_3_eco.odb
