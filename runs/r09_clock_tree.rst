@@ -410,12 +410,21 @@ extracts and times every mode and corner again.
   queue ``u_demapper.u_window.queue[*]`` (-4 to 0 ps) and pins of three
   macros; the worst, -11.6 ps, is the scan path from
   ``u_tone_table.request_macro[1]`` to ``u_tone_table.request_read``, whose
-  capture clock arrives 42 ps after the launch clock. The likely cause, not
-  yet measured pin by pin against the routed block, is the full route: it
-  routes the clock nets again too, which can move clock arrivals by more
-  than the list's 10 ps hold margin, while the list was made for the old
-  clock wires. The next step is to keep the clock nets' wires through
-  the ECO's route, or to time the routed result again and add a second list.
+  capture clock arrives 42 ps after the launch clock. The full route routed the
+  clock nets again too, and its log shows why they came out different:
+
+  .. code-block:: text
+
+     [INFO GRT-0019] Found 0 clock nets.
+
+  The stage read the database without the flow's SDC, so the global router
+  knew no clock, routed the 869 clock nets as signal nets instead of
+  holding them on M6 and M7 (the global route stage finds all 869), and the
+  clock arrivals moved by more than the list's 10 ps hold margin; they were
+  not measured pin by pin against the routed block. The stage now reads the
+  flow's SDC before its route and times the result in a session of its own
+  (``flow/eco_report.tcl``); a probe of it on R09 up to the detailed route
+  found the 869 clock nets. It has not been run through the detailed route.
 
 Not run
 =======
