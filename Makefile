@@ -291,8 +291,8 @@ $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 # every Vt in use needs its own.
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # ECO_STAGE = 0 builds the final database straight from the detailed route,
-# to measure a routed run whose closing ECO has not run. Such a database is
-# never a release.
+# for a routed run whose closing ECO has not run or is not kept. Release 1.0
+# was built this way, because its ECO's route broke DRC (R09 record).
 ECO_STAGE ?= 1
 export FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_2_route.odb,5_3_eco.odb)
 .PHONY: final gds views

@@ -292,7 +292,9 @@ def next_scan_inputs(net):
     return found, latches
 
 
-def scan_output(net, depth=4):
+# From a chain's last flop to its port: repair's wire buffers (three on
+# scan_out[0] in R09), the AND with test_mode and the port buffer.
+def scan_output(net, depth=8):
     frontier, seen = [net], set()
     for _ in range(depth):
         following = []

@@ -426,12 +426,95 @@ extracts and times every mode and corner again.
   (``flow/eco_report.tcl``); a probe of it on R09 up to the detailed route
   found the 869 clock nets. It has not been run through the detailed route.
 
+Sign-off of the ECO database, stopped
+====================================
+
+``make signoff`` ran from a clean checkout of ``39debe0`` beside the
+specification's lock, on the final database built from the ECO of the third
+try, and was stopped after 50 minutes, once these items had come in:
+
+* lock, design, bench, size, structure, coverage, mutants, equiv, gatesim
+  and rtl pass.
+* drc fails, 2 of 9 items. 18 wires, vias or pins of the database on M2 are
+  missing from the GDS, and the deck finds, in the 185 of 924 windows that
+  it ran, 50,041 ``V1.M2.EN.2`` (enclosure of V1 by M2 on one side, 5 nm),
+  2,910 ``M3.S.6`` and 459 ``M2.S.6`` (corner-to-corner spacing), 32
+  ``V1.S.3``, one ``V1.S.2`` and one ``M2.S.2``, spread over the die. The
+  same deck found no ``V1.M2.EN.2`` on R08, which was routed by the detailed
+  route stage. The ECO's detailed route reported no violation and ran with
+  the same vias and settings as the detailed route stage (their logs list
+  the same default vias and messages), so the cause lies between the
+  router and the GDS and has not been found.
+* ``make clock-check`` on the ECO database, against R09 before the ECO: at
+  SS 406.7 / 109.0 ps in FUNC_HI (400.1 / 101.8), 415.5 / 124.3 in FUNC_LO
+  (410.3 / 102.3), 421.4 / 119.9 in SHIFT (415.5 / 117.0); at FF 305.4 /
+  91.2, 310.9 / 118.3 and 313.8 / 113.1, where FUNC_HI and FUNC_LO had met
+  both targets. This follows from the clock nets routed off their layers.
+* The gate-level scan, four-state start and rate-switch checks stopped on
+  ``no model for ICGx8DC_ASAP7_75t_SL``, the gate copies' cell, which R08
+  did not use. With the model added (``d390e84``) they pass on the ECO
+  database's netlist: 16 of 16 chains shift, every control output is known
+  after reset in both starts, and the rate switch takes 5.48 ``clk_sys``
+  cycles to ``clk_hi`` and 4.48 back.
+
+With DRC broken, the clock worse and 77 hold misses at FF, the ECO database
+is not the best routed database of R09, so release 1.0 was made from R09's
+detailed route (``ECO_STAGE=0``), as recorded in the run table.
+
+Release 1.0: sign-off of the detailed route
+===========================================
+
+``make ECO_STAGE=0 signoff`` from a clean checkout of ``d390e84`` beside the
+specification's lock, with the stages up to the detailed route from the
+build cache, gave ``SIGNOFF FAIL hillerod_sdm (not signed off): 24 passed;
+failed: drc; open: slack, clocks, electrical`` (frozen, antenna, rebuilt,
+levels, faults and record not applicable). By item:
+
+* Pass: lock, design, bench (18 of 18), size, structure, coverage, mutants,
+  equiv, gatesim (24 of 24), rtl (7 of 7), placement, macros (19 of 19),
+  grid, power, ir (1.73% / 1.66%), crossings (17 of 17), lvs (7 of 7),
+  parasitics, corners, routing (6 of 6), sdc, constrained, exceptions and
+  goals.
+* slack, 57 of 60: setup is met in every mode and corner; hold misses at
+  FF only, by -1.1 ps on 2 endpoints in FUNC_HI and in FUNC_LO
+  (``u_tone_table.macro_write`` to ``we_in`` of tone table macro 2) and by
+  -2.3 ps on 4 in SHIFT (``scan_in[6]`` to the SI pin of
+  ``u_backend.u_deinterleaver.stage2_source[0][0]``). The ECO stage's own
+  timing of the same block had 4, 4 and 5 endpoints, up to -2.9 ps.
+* electrical, 10 of 19: slew over 0.32 ns on 82 pins at SS in every mode
+  (worst ``u_backend.u_rs_decoder.byte0[0]`` D, 0.393 ns), on 14 at TT (the
+  SE pins of datapath clock gates and their copies, 0.331 ns) and on 27 at
+  FF (0.341 ns).
+* drc, 3 of 4: one ``V1.S.2`` marker (corner-to-corner spacing of two V1
+  with M2 end-caps) at (105.73, 221.23) um in the 185 of 924 windows run.
+* clocks, 21 of 24: the port-register skew items pass (R08 had missed
+  them). Clock slew at TT is 117.2 ps against 60 on 146 of 13,355 clock
+  pins in every mode, worst ``u_backend.u_deinterleaver.gather[0][8]``. A
+  probe of the routed block (TT libraries, the ECO stage's extraction,
+  every register clock pin; not a project check) found the same 146 pins
+  and their drivers: 72 behind two balancing chains whose last cell, a
+  ``BUFx4``, drives 36 registers (up to 117 ps); 72 behind five gate copies
+  with 45 to 49 sinks (61 to 68 ps; the copies with at most 44 sinks stay
+  under 60); and two synchronizer first flops on the output side's tree,
+  placed about 100 um from their leaf and their second flops, near the core
+  logic that drives them (108 and 95 ps). The tree stages now end a chain
+  in a ``BUFx12f``, cap a gate copy at 40 sinks and put each synchronizer's
+  first flop beside its second (run R10). The tree-stage estimate cannot
+  show this: with every clock net estimated at the M6/M7 RC it gives at
+  most 35 ps on the same block, while the leaf nets are routed on the
+  signal layers.
+* The project's checks: ``make clock-check`` as in the table above
+  (400.1 / 101.8 ps in FUNC_HI at SS); scan shift 16 of 16 chains; both
+  four-state starts; the rate switch with zero delay (5.48 / 4.48 cycles)
+  and with SDF at SS (5.79 / 5.60 to ``clk_hi``, 4.24 back) and FF (5.26 /
+  5.66, 4.30), every tone in and every byte out; SLVT 16.8%, utilization
+  55.0%.
+
 Not run
 =======
 
-R09's closing ECO has not been applied, and R09 has not been through
-sign-off, so it has no figures of sign-off's own; those above are the
-flow's, the ECO stage's timing and ``make clock-check``'s. The lock-up latches' falling edge, the
-output side's early arrival in SHIFT and the branch on M5 are left as they
-are. The wide rule on the region nets was not tried again with the rule
-off in global routing.
+The closing ECO with the flow's SDC read before its route has not been run
+through the detailed route. The cause of the ECO database's DRC markers was
+not found. The lock-up latches' falling edge, the output side's early
+arrival in SHIFT and the branch on M5 are left as they are. The wide rule on
+the region nets was not tried again with the rule off in global routing.

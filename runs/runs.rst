@@ -144,12 +144,12 @@ reach.
      - ``r08_clock_tree.rst``, ``r08_power_grid.rst``
    * - R09
      - b22d96a
-     - third clock structure on R08's placement, routed; no ECO, no sign-off
+     - third clock structure on R08's placement, routed; closing ECO applied and not kept (DRC broken); signed off from the detailed route as release 1.0 at d390e84, not signed off
      - 115,667 routed, taps and fillers aside
-     - +20.1 at global route; +29.4 extracted (sign-off SDC)
+     - +20.1 at global route; +29.4 extracted (sign-off SDC); sign-off: met in every mode and corner
      - 0
-     - +10.0 at global route; -2.9 extracted at FF (sign-off SDC, 13 endpoints in three modes)
+     - +10.0 at global route; -2.9 extracted at FF (sign-off SDC, 13 endpoints in three modes); sign-off: -2.3 at FF, 8 endpoints in three modes
      - 0, with the wide rule off in global routing
-     - 0
+     - 0 by the router; sign-off: one V1.S.2 marker
      - 46,646 with macros
      - ``r09_clock_tree.rst``

@@ -16,76 +16,91 @@ wires from the core centre, and the worst setup path of each mode at SS. The
 tone tables stand in the north row, the deinterleaver in the south row, the
 survivor and window register files on the east side.
 
-**The block is not signed off.** Three clock structures have been routed.
-The third, R09 (a two-level H-tree, region buffers, taps and a driver or
-gate copy per cluster of at most 64 sinks), is now the flow's tree. Routed
-and extracted it gives 400.1 ps of insertion and 101.8 ps of skew in
-FUNC_HI at SS (registers within 78.3 ps, the four lock-up latches latest)
-and meets both targets at FF in FUNC_HI and FUNC_LO, but misses 350 / 80 ps
-at SS in every mode. On R09's extracted routed block setup is met in every
-mode and hold misses on 13 endpoints at FF by at most 2.9 ps; its closing
-ECO's change list (344 cells) has not been applied yet, and R09 has not
-been through sign-off.
-The last sign-off ran on R08, the second structure, straight from its
-detailed route, because R08's closing ECO (5,076 hold buffers) could not be
-applied: its detailed route stopped twice on a scan input without an access
-point, and each restart routes the whole block again. That run passed
-design, bench, size, structure, coverage, mutants, equiv, gatesim, drc,
-lvs, power, placement, parasitics and corners; its rtl item failed only on
-a stale open-items row, since removed. Run alone on the same database
-afterwards, ir, crossings (once two crossings were listed), grid, sdc,
-constrained, exceptions and macros pass. Hold at FF, slew, clock slew and
-port skew, and the clock targets stay open. It is a measurement, not a
-release, and release 1.0 has not been made. The open items stand in `signoff/pending`.
+**The block is not signed off.** Release 1.0 is run R09, the third clock
+structure (a two-level H-tree, region buffers, taps and a driver or gate
+copy per cluster of at most 64 sinks), taken from its detailed route.
+`make signoff` from a clean checkout of `d390e84` beside the
+specification's lock gave SIGNOFF FAIL: 24 items pass, drc fails, and
+slack, clocks and electrical are open. Lock, design, bench, size,
+structure, coverage, mutants, equiv, gatesim, rtl, placement, macros, grid,
+power, ir, crossings, lvs, parasitics, corners, routing, sdc, constrained,
+exceptions and goals pass, and so do the
+project's own checks of scan shift, four-state start, rate switch (zero
+delay, and with SDF at SS and FF), SLVT share and utilization. Open:
+setup is met everywhere, but hold misses at FF on 2, 2 and 4 endpoints by
+at most 1.1, 1.1 and 2.3 ps; 82 pins are over the slew limit at SS (14 SE
+pins of clock gates at TT); drc finds one V1 corner-spacing marker in the
+windows it ran; clock slew at TT is 117 ps on 146 of 13,355 clock pins against 60, while the port-register skew items pass; and the clock targets of 350 / 80 ps are
+missed at SS in every mode (400.1 / 101.8 ps in FUNC_HI) while FUNC_HI and
+FUNC_LO meet them at FF. Three clock structures have been routed, so those
+targets stay pending with their causes. The closing ECO was applied, but
+its database was not released: routing the changed block again broke DRC
+over the whole die and routed the clock nets off their layers, which made
+the clock and hold worse (R09 record). The open items stand in
+`signoff/pending`.
 
-All three modes are signed off on one layout: one database, one list of
-ECO changes, and sign-off's `slack` items `setup/MODE/CORNER` and
-`hold/MODE/CORNER` for FUNC_HI, FUNC_LO and SHIFT at SS and FF (setup also
-at TT), with its `clocks` and `electrical` checks, all on that database.
+All three modes are judged on one layout: one database, and sign-off's
+`slack` items `setup/MODE/CORNER` and `hold/MODE/CORNER` for FUNC_HI,
+FUNC_LO and SHIFT at SS and FF (setup also at TT), with its `clocks` and
+`electrical` checks, all on that database. The closing ECO stage makes one
+list of changes for every mode and corner, never one per mode; release 1.0
+carries none, for the reason above.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | `signoff --only bench`, `64d4ede` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, R08, `08e86ac` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, R08, `08e86ac` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | `signoff --only mutants`, `00c3b24` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9% | `signoff --only coverage`, `00c3b24` |
-| Rate switch, routed netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, R08, `f78d627` |
-| Rate switch, netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.72 / 5.18 cycles at SS, 5.44 / 4.27 at FF, shortest leaf phase 500 ps, every tone and byte (routed, before the ECO) | `make gate-switch-sdf`, R08, `f78d627` |
-| Scan shift, routed netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, R08, `f78d627` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, R08, `f78d627` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.0 (R09), `d390e84` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.0 (R09), `d390e84` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.0 (R09), `d390e84` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.0 (R09), `d390e84` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.0 (R09), `d390e84` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.0 (R09), `d390e84` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.79 / 5.60 cycles to clk_hi and 4.24 back at SS, 5.26 / 5.66 and 4.30 at FF; shortest leaf phase 537 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.0 (R09), `d390e84` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.0 (R09), `d390e84` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.0 (R09), `d390e84` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,359 cells routed in R08 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; R08, `08e86ac` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.9%, 55.0% routed in R09; 17.3%, 55.7% in R08 | `make cell-check`, R09, `a8e58ff`; R08, `08e86ac` |
-| Setup WNS at SS: FUNC_HI / FUNC_LO / SHIFT | at least 0 | +16.2 / +509.6 ps / met; met at TT and FF in every mode (sign-off's setup items all pass); R09 routed and extracted: +29.4 / +560.7 / +2,535.5 ps (ECO stage timing) | sign-off timing reports, R08, `08e86ac`; R09, `a8e58ff` |
-| Hold, every mode, SS / TT / FF | at least 0 | 7 / 117 / 1,462 to 1,466 endpoints failing, worst -74.4 / -88.9 / -114.8 ps, from `scan_in` (miss; routed without the ECO); R09 routed and extracted (ECO stage timing, SS / FF): 0 / 13 endpoints, worst -2.9 ps, and 0 after its change list of 344 cells by the stage's estimate (not applied) | sign-off timing reports, R08, `08e86ac`; R09, `a8e58ff` |
-| Hold at FF by kind, FUNC_HI; output hold | at least 0 | 877 scan SI and 435 D pins from registers, 141 pins of three macros, 9 from ports; `dfr_data` output hold in SHIFT at FF -4.0 ps on 7 ports (miss) | sign-off timing reports, R08, `08e86ac` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | DRC pass in R08; LVS see below; the flow's antenna check found no violation | sign-off drc, R08, `08e86ac` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.67% on R08's routed block (pass); 5.18% / 3.81% in R05 with the old grid | `signoff --only ir`, R08 built at `08e86ac`, configuration of `e4c05bd`; R05, `7593aac` |
-| Slew limit (0.32 ns) | every pin | 102 pins over at SS, 36 at TT, 39 at FF, up to 0.470 ns at FF on clock pins of gate copies on one tap net (miss); the other 10 of 19 electrical items pass | sign-off electrical, R08, `08e86ac` |
-| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 117 ps on 27 of 13,355 clock pins; clk_hi 93 ps at SS, clk_sys in FUNC_LO 103.8 ps at FF (miss), led by a register behind the tap net of band 5 | `signoff --only clocks`, R08 built at `08e86ac`, configuration of `e4c05bd` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items pass once the two crossings of R08's clock control are listed | `signoff --only crossings`, R08, `c3fb57d` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 400.1 / 101.8 ps routed in R09, registers alone 376.6 / 78.3 (miss); at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, R09, `a8e58ff`; R08, `08e86ac`; R05, `7593aac` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 410.3 / 102.3 ps routed in R09 (miss); at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 415.5 / 117.0 ps routed in R09 (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
-| Hold buffers | as few as the trees allow | 6,056 routed in R09 (4,977 after the trees, 1,079 at global route); 10,104 in R08, whose ECO change list of 5,076 more was not applied; 16,256 in R05 | R09, `a8e58ff`; R08; R05 |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 115,667 cells routed in R09 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; release 1.0 (R09), `d390e84` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.8%, 55.0% | `make cell-check`, release 1.0 (R09), `d390e84` |
+| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +29.4 / +563.9 / +2,535.2 ps at SS; met at SS, TT and FF in every mode | sign-off slack, release 1.0 (R09), `d390e84` |
+| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 2 endpoints in FUNC_HI and FUNC_LO, worst -1.1 ps, and 4 in SHIFT, worst -2.3 ps (miss) | sign-off slack, release 1.0 (R09), `d390e84` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: one V1.S.2 marker in the 185 of 924 windows run (miss), the other items pass; LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.0 (R09), `d390e84` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.73% / 1.66% (pass) | sign-off ir, release 1.0 (R09), `d390e84` |
+| Slew limit (0.32 ns) | every pin | 82 pins over at SS, 14 at TT, 27 at FF (miss); no capacitance or fanout miss | sign-off electrical, release 1.0 (R09), `d390e84` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 117.2 ps on 146 of 13,355 clock pins in every mode (miss), behind two balancing chains ending in a `BUFx4`, five gate copies with 45 to 49 sinks and two far synchronizer flops; port-register skew items pass | sign-off clocks, release 1.0 (R09), `d390e84` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.0 (R09), `d390e84` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss); at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 410.3 / 102.3 ps (miss); at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
+| Hold buffers | as few as the trees allow | 6,056 in R09 (4,977 after the trees, 1,079 at global route); 10,104 in R08; 16,256 in R05 | R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. R09's routed figures
-come from the flow of `a8e58ff`, whose stages up to placement are those of
-R08. Open items stand in `signoff/pending`.
+The figures come from the runs recorded in `runs/`. Release 1.0's come
+from `make signoff` at `d390e84`, whose flow is that of `a8e58ff` for every
+stage up to the detailed route; the stages were taken from the build cache,
+their inputs unchanged. Open items stand in `signoff/pending`.
 
 ## Release
 
-Release 1.0 has not been made. It is to be the commit whose `make signoff`,
-run from a clean checkout beside the specification's lock, gives the
-figures above, on R09 with its closing ECO applied. The R08 measurement was
-run from a clean checkout of `08e86ac` with the stages up to the detailed
-route taken from the build cache (their inputs unchanged), the final
-database built with `ECO_STAGE=0`, and the gate-level and SDF checks run
-again at `f78d627` after their two fixes. That checkout did not stand beside
-the lock, so sign-off's `lock` item read N/A there; CI compares the lock.
+**Release 1.0** is commit `d390e84`, run R09 taken from its detailed route
+(`ECO_STAGE=0`). Its `make signoff` ran from a clean checkout beside the
+specification's lock, with the stages up to the detailed route taken from
+the build cache (their inputs unchanged since `a8e58ff`), and gave
+SIGNOFF FAIL (24 items pass; drc fails; slack, clocks and electrical
+open): the block is not signed off. Its open items are those of
+`signoff/pending` as this commit states them: hold at FF (at most 2.3 ps
+on 8 endpoints in all), slew (82 pins at SS), one DRC marker, clock slew at TT (146 clock pins),
+and the clock insertion and skew targets, which three routed structures
+have missed. At `d390e84` drc had no row among the open items, so sign-off
+reported it as failed; the row has been added since. The views of `make
+views` and the tables of the integration notes come from this database.
+
+The closing ECO was applied to R09 in three tries and its database was not
+released: routing only the changed nets left 78 violations, and routing
+the whole changed block, which is what the stage now does, broke DRC over
+the die and routed the clock nets off their layers (R09 record). The stage
+now reads the flow's SDC before its route; it has not yet been run through
+the detailed route that way. Before `d390e84`, the gate-level checks had
+stopped on the gate copies' cell, which had no simulation model.
 
 ## RTL freeze
 
@@ -110,7 +125,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF; the second shows that the check fails on a netlist with the gate enables swapped |
 | `make timing-report` | Placed timing of each mode at SS and FF |
 | `make capture-timing`, `make capture-timing-fails` | Scan capture timing of a database (`CAPTURE_DATABASE`) at SS and FF, the SHIFT SDC with the scan flops' select at 0; the second shows that it fails on bad inputs |
-| `make final ECO_STAGE=0` | Final database straight from the detailed route, to measure a routed run whose closing ECO has not run; never a release |
+| `make final ECO_STAGE=0` | Final database straight from the detailed route, for a routed run whose closing ECO has not run or is not kept; release 1.0 was made this way (see Release) |
 | `openroad -python flow/clock_wires.py DATABASE` | Routed length of every trunk net by layer, with its wide rule, and of the other clock nets |
 | `python3 flow/routed_picture.py GDS PNG` | Picture of the routed layout (run with `$PYTHON_EXE`, which has KLayout) |
 | `make layout-picture` | Picture of a database (`DATABASE`, by default the final one): cell density, macros, clock cells by kind, the trunk, and the worst setup path of each mode at SS, also written to a text file beside the picture |
