@@ -153,3 +153,14 @@ reach.
      - 0 by the router; sign-off: one V1.S.2 marker
      - 46,646 with macros
      - ``r09_clock_tree.rst``
+   * - R10
+     - b22d96a
+     - R09's structure with the clock-slew fixes of the tree stages (gate copies of at most 40 sinks, balancing chains ending in a leaf buffer, synchronizer first flops beside their second); routed, not yet extracted
+     - n/r
+     - +11.9 at global route
+     - 0
+     - +10.0 at global route
+     - 0
+     - 0 by the router (3,702 s at 10 threads)
+     - 46,758 with macros
+     - R09 record, Release 1.0 (clocks item)
