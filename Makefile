@@ -155,7 +155,9 @@ $(B)/2_5_pdn.odb: $(B)/2_4_tapcell.odb $(B)/pdn.hash
 # Each net is checked whole in a session of its own, about two minutes each,
 # beside scan swap and global placement. The stitched placement waits for
 # both checks but is not rebuilt when a check runs again.
-$(B)/2_5_pdn_check_%.txt: $(B)/2_5_pdn.odb flow/pdn_check.tcl
+# Like every stage, a check reruns when its script's content changes, not its date.
+$(B)/pdn_check.hash: HASH_FILES = flow/pdn_check.tcl
+$(B)/2_5_pdn_check_%.txt: $(B)/2_5_pdn.odb $(B)/pdn_check.hash
 	$(call run_stage,2_5_pdn_check_$*,env PDN_CHECK_NET=$* $(OPENROAD) flow/pdn_check.tcl)
 
 # scan flops
