@@ -299,7 +299,7 @@ ECO_STAGE ?= 1
 export FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_2_route.odb,5_3_eco.odb)
 .PHONY: final gds views
 final: $(B)/6_final.odb
-$(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl $(FLOW_SDC)
+$(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl flow/patches.tcl $(FLOW_SDC)
 $(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS) $(FINAL_SOURCE)
 $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/$(FINAL_SOURCE) $(B)/final.hash
 	$(call run_stage,6_final,$(OPENROAD) flow/fill.tcl)
@@ -483,6 +483,11 @@ layout-picture:
 
 test-flow: $(B)/3_2_stitch.odb
 	bash tests/flow/check_placed_fails.sh $<
+
+# The final stage's check of the router's patch shapes, on a routed database
+.PHONY: test-patches
+test-patches: $(B)/5_2_route.odb
+	bash tests/flow/patches_fails.sh $<
 
 # continuous integration
 # Every step runs even when an earlier one fails, and ci fails if any did.

@@ -2,6 +2,12 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 load_stage $::env(FINAL_SOURCE)
+source flow/patches.tcl
+set patches [count_patches [ord::get_db_block]]
+puts "patch shapes of the detailed router: $patches"
+if {$patches == 0} {
+  error "$::env(FINAL_SOURCE) has no patch shapes of the detailed router (see flow/patches.tcl)"
+}
 
 # fill
 # Only the plain fillers are used. The decap cells carry M1 shapes, which can
