@@ -37,8 +37,12 @@ foreach {root cell} {clk u_core_or clk_in u_in_mux clk_out u_out_mux} {
 # side trees delayed to the core's insertion
 # clk_sys reaches the core and the output side in FUNC_LO, and clk_scan reaches
 # all three trees in SHIFT. The output side is delayed behind its mux, with
-# clk_sys as in FUNC_LO, which serves SHIFT as well. The input side is delayed
-# on the mux's clk_scan input only, with clk_scan as in SHIFT, because clk_fe is
+# clk_sys as in FUNC_LO, and then on the mux's clk_scan input, with clk_scan as
+# in SHIFT: the core's clk_scan passes the scan gate into the OR, while the
+# side's passes the mux alone, and with the first delay only the output side
+# arrived about 25 ps earlier than the core in SHIFT than in FUNC_LO (R10 at
+# SS: 291.5 ps against the core's 298 to 380). The input side is delayed on
+# the mux's clk_scan input only, with clk_scan as in SHIFT, because clk_fe is
 # asynchronous to the core and needs no delay.
 
 proc mean_arrival {pins} {
@@ -100,7 +104,10 @@ proc root_chain {inst_name count name} {
 
 set buffer_delay $::env(CTS_DELAY_STEP_PS)
 if {"sides" in $steps} {
-  foreach {root test_mode held} {clk_out 0 clk_hi clk_in 1 {}} {
+  # As in the modes' SDCs, the clocks that a mode stops are held low, so that
+  # every arrival is the mode's own clock.
+  set stopped {clk_hi clk_sys clk_fe}
+  foreach {root test_mode held chain} [list clk_out 0 clk_hi root clk_out 1 $stopped scan clk_in 1 $stopped scan] {
     set_case_analysis $test_mode [get_ports test_mode]
     if {$held ne ""} {
       set_case_analysis 0 [get_ports $held]
@@ -114,7 +121,7 @@ if {"sides" in $steps} {
     while {$core - $side > $buffer_delay} {
       set count [expr {max(1, int(0.8 * ($core - $side) / $buffer_delay))}]
       set before $side
-      if {$root eq "clk_out"} {
+      if {$chain eq "root"} {
         root_chain $root_cell($root) $count ${root}_delay_$added
       } else {
         pin_chain $root_cell($root) B1 $count ${root}_scan_delay_$added
@@ -245,6 +252,77 @@ if {"leaves" in $steps} {
     estimate_parasitics -placement
   }
   unset_case_analysis [get_ports test_mode]
+}
+
+# lock-up latches
+# A scan lock-up latch (DLL) is clocked by the falling edge, which reaches it
+# later than the rising edge reaches the registers beside it: at SS in R10,
+# 59 ps later at the same leaf (413.3 ps against 354.0), from the OR at the
+# tree's root (28 ps) and from every buffer after it. The four latches were
+# the core tree's latest sinks, by up to 47 ps. Each latch is therefore tried
+# on every net up its branch, with clk_hi alone on the core as in FUNC_HI,
+# and stays on the one whose falling-edge latency lies nearest the window of
+# the registers' rising-edge latencies. Moving up one buffer at a time and
+# stopping on the first net below the window's top failed: a latch far from
+# its branch's buffers takes a long wire on their nets, so two of four ended
+# on the trunk, 120 ps early. A latch never passes a clock gate, whose enable
+# it would lose, nor the tree's root cell.
+if {"latches" in $steps} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_pins -of_objects [get_cells u_clock_control.u_sys_gate.*] -filter "direction == input && name == ENA"]
+  estimate_parasitics -placement
+  set half_period [expr {[get_property [get_clocks clk_hi] period] / 2.0}]
+  set earliest_register 1e9
+  set latest_register 0.0
+  set latches {}
+  foreach pin $sinks(clk) {
+    set inst [$block findInst [file dirname $pin]]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend latches $inst
+    } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set earliest_register [expr {min($earliest_register, $arrival)}]
+      set latest_register [expr {max($latest_register, $arrival)}]
+    }
+  }
+  puts [format "lock-up latches: %d on the core tree, registers %.1f to %.1f ps" [llength $latches] $earliest_register $latest_register]
+  proc latch_latency {pin_name} {
+    return [expr {[get_property [get_pins $pin_name] arrival_max_fall] - $::half_period}]
+  }
+  proc window_distance {latency} {
+    return [expr {max(0.0, $latency - $::latest_register) + max(0.0, $::earliest_register - $latency)}]
+  }
+  foreach latch $latches {
+    set clock_pin [$latch findITerm CLK]
+    set pin_name "[$latch getName]/CLK"
+    set home [$clock_pin getNet]
+    set best_net $home
+    set best [latch_latency $pin_name]
+    set tried [list [format "%s %.1f" [$home getName] $best]]
+    set net $home
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match u_clock_control.* [$driver_inst getName]]} break
+      set net [[$driver_inst findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set latency [latch_latency $pin_name]
+      lappend tried [format "%s %.1f" [$net getName] $latency]
+      if {[window_distance $latency] < [window_distance $best]} {
+        set best $latency
+        set best_net $net
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    puts [format "lock-up latch %s: on %s at %.1f ps; tried %s" [$latch getName] [$best_net getName] $best [join $tried ", "]]
+  }
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_pins -of_objects [get_cells u_clock_control.u_sys_gate.*] -filter "direction == input && name == ENA"]
 }
 
 detailed_placement

@@ -444,7 +444,13 @@ try, and was stopped after 50 minutes, once these items had come in:
   route stage. The ECO's detailed route reported no violation and ran with
   the same vias and settings as the detailed route stage (their logs list
   the same default vias and messages), so the cause lies between the
-  router and the GDS and has not been found.
+  router and the GDS. It was found later (R10 record, "Cause of the ECO
+  database's DRC markers"): the stage then extracted and timed the block
+  in the session that had routed it and saved the database afterwards,
+  and ``extract_parasitics`` removes every patch shape of the detailed
+  router from the database it reads (197,259 on R09's detailed route
+  before it, 0 after). The ECO database held no patch shape, so the M2
+  extensions over V1 that the patches make were missing.
 * ``make clock-check`` on the ECO database, against R09 before the ECO: at
   SS 406.7 / 109.0 ps in FUNC_HI (400.1 / 101.8), 415.5 / 124.3 in FUNC_LO
   (410.3 / 102.3), 421.4 / 119.9 in SHIFT (415.5 / 117.0); at FF 305.4 /
@@ -515,6 +521,6 @@ Not run
 
 The closing ECO with the flow's SDC read before its route has not been run
 through the detailed route. The cause of the ECO database's DRC markers was
-not found. The lock-up latches' falling edge, the output side's early
+not found here; R10's record gives it. The lock-up latches' falling edge, the output side's early
 arrival in SHIFT and the branch on M5 are left as they are. The wide rule on
 the region nets was not tried again with the rule off in global routing.
