@@ -289,7 +289,9 @@ to C16 follow.
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
      - high
-     - Side and leaf balancing are on (``CTS_BALANCE = sides leaves``).
+     - Side, leaf and latch balancing are on (``CTS_BALANCE = sides leaves
+       latches``); from R11 the output side is also matched in SHIFT, on its
+       mux's ``clk_scan`` input.
      - ``make clock-check``; sign-off's clocks check (port skew).
    * - C5
      - Taps with 2 and with 50 loads, leaf trees of 2 to 4 levels, small gate
@@ -299,7 +301,11 @@ to C16 follow.
        (30 ps) earlier than the tree's latest leaf.
      - ``make clock-check`` at SS and FF: in R08 the registers and macros
        spread 57 ps in FUNC_HI at SS after balancing, the lock-up latches
-       up to 60 ps more.
+       up to 60 ps more. R10 routed: registers 68 ps, latches up to 47 ps
+       after the latest register, from their falling edge; R11 moves each
+       latch up its branch, and at the tree stage its latches lie 10 ps
+       above the registers' window at most (70.3 ps of skew in FUNC_HI at
+       SS), not yet routed.
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold

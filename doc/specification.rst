@@ -643,15 +643,24 @@ The input and output side trees (about 800 and 60 sinks) are built by the
 tree builder below their muxes. A balancing stage (``flow/clock_balance.tcl``)
 then delays each side to the core's mean arrival with chains of SLVT
 buffers, which scale from SS to FF as the core tree does. The output side's
-chain sits behind its mux and is matched with ``clk_sys`` as in FUNC_LO,
-which also serves SHIFT. The input side's chain sits on the mux's
-``clk_scan`` input only and is matched with ``clk_scan`` as in SHIFT,
-because ``clk_fe`` is asynchronous to the core and needs no delay. Last,
-within each tree, every leaf whose registers arrive more than 30 ps before
-the tree's latest leaf gets delay buffers between its net and its registers;
-the last buffer of such a chain, which drives the registers, is a
-``BUFx12f`` (in R09 a ``BUFx4`` there drove 36 registers at 117 ps of clock
-slew at TT).
+chain sits behind its mux and is matched with ``clk_sys`` as in FUNC_LO; a
+second chain on the mux's ``clk_scan`` input then matches it with
+``clk_scan`` as in SHIFT, where the side had arrived about 25 ps earlier
+against the core than in FUNC_LO (R10). The input side's chain sits on the
+mux's ``clk_scan`` input only and is matched with ``clk_scan`` as in SHIFT,
+because ``clk_fe`` is asynchronous to the core and needs no delay. Each match
+holds the clocks that its mode stops low, as the mode SDCs do. Then, within
+each tree, every leaf whose registers arrive more than 30 ps before the
+tree's latest leaf gets delay buffers between its net and its registers; the
+last buffer of such a chain, which drives the registers, is a ``BUFx12f`` (in
+R09 a ``BUFx4`` there drove 36 registers at 117 ps of clock slew at TT).
+Last, each scan lock-up latch, which acts on the falling edge, is tried on
+every net up its branch below the OR, short of any clock gate, and kept on
+the one whose falling-edge latency with ``clk_hi`` lies nearest the window
+of the registers' rising-edge latencies. On a leaf beside registers a latch
+arrives about 60 ps after them at SS (R10: the OR passes the falling edge
+28 ps later than the rising edge, and each buffer after it a few ps more);
+in R11 the four latches hang on tap nets.
 The four mux chain flops are clocked at the pins, ahead of every tree, so
 their paths into the core need hold delay of about the core's insertion,
 which repair adds in the data path.
@@ -705,11 +714,12 @@ every source must pass, which leaves about 270 ps below the OR, and five
 stages with their wires take about 290. On a rough placement, tap fanouts of
 8 to 16, region fanouts of 3 to 12 and leaf spans of 40 to 80 um all gave
 374 to 388 ps, so the structure misses the insertion target by about 20 ps
-at the tree stage, and the routed figures are in the records of R09. The
-earlier structure of R08 (a three-level trunk, a region buffer or gate copy
-below each tap and the tree builder's leaves) spent 458 ps. Note that the
-scan lock-up latches act on the falling edge, which passes the OR about 20
-ps later than the rising edge, so they are the latest sinks in every mode.
+at the tree stage, and the routed figures are in the records of R09 and
+R10. The earlier structure of R08 (a three-level trunk, a region buffer or
+gate copy below each tap and the tree builder's leaves) spent 458 ps. The
+scan lock-up latches act on the falling edge, which reaches a leaf about 60
+ps after the rising edge at SS; up to R10 they were the latest sinks in every
+mode, and from R11 the balancing stage moves them up their branches (above).
 
 Scan
 ====

@@ -155,12 +155,23 @@ reach.
      - ``r09_clock_tree.rst``
    * - R10
      - b22d96a
-     - R09's structure with the clock-slew fixes of the tree stages (gate copies of at most 40 sinks, balancing chains ending in a leaf buffer, synchronizer first flops beside their second); routed, not yet extracted
+     - R09's structure with the clock-slew fixes of the tree stages (gate copies of at most 40 sinks, balancing chains ending in a leaf buffer, synchronizer first flops beside their second); routed, closing ECO applied (351 cells added, 3 resized, full route clean) and signed off as release 1.1 at c6a9ae9, not signed off
+     - 116,931 with the ECO, taps and fillers aside
+     - +11.9 at global route; +26.4 extracted (sign-off SDC); +31.3 after the ECO; sign-off: met in every mode and corner
+     - 0
+     - +10.0 at global route; -20.9 extracted at FF (sign-off SDC, 10 endpoints); sign-off after the ECO: -6.9 at FF, 8 endpoints in each mode
+     - 0
+     - 0 by the router (3,702 s at 10 threads), 0 after the ECO (3,184 s); sign-off: clean
+     - 46,758 with macros
+     - ``r10_clock_slew.rst``
+   * - R11
+     - b22d96a
+     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; tree stage measured (375.5 / 70.3 ps in FUNC_HI at SS), routing started
      - n/r
-     - +11.9 at global route
+     - +20.3 at global route
      - 0
      - +10.0 at global route
      - 0
-     - 0 by the router (3,702 s at 10 threads)
-     - 46,758 with macros
-     - R09 record, Release 1.0 (clocks item)
+     - n/r
+     - n/r
+     - ``r10_clock_slew.rst`` (R11 section)

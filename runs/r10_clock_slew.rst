@@ -1,0 +1,250 @@
+R10: clock-slew fixes of the tree stages, routed, ECO and sign-off
+=================================================================
+
+R10 is R09's clock structure with three changes to the tree stages
+(``cf6dc1c``), against the clock slew that R09 showed at TT in sign-off (146
+clock pins over 60 ps; R09 record, "Release 1.0"):
+
+* a datapath clock gate copy drives at most 40 sinks (``CTS_GATE_SINKS``);
+  R09's copies with 45 to 49 sinks reached 61 to 68 ps;
+* a balancing chain ends in a leaf buffer (``CTS_LEAF_BUFFER``, a
+  ``BUFx12f``); in R09 a ``BUFx4`` at the end of a chain drove 36 registers
+  at 117 ps;
+* each synchronizer's first flop is placed beside its second before the
+  trees; two first flops had stood about 100 um from the output side's tree
+  (95 and 108 ps).
+
+Placement, synthesis and the floorplan are R09's.
+
+Route
+=====
+
+Global route 2,534 s, detailed route 3,702 s at 10 threads (20.9 GB), no
+violation and no antenna violation. The global route reported +11.9 ps of
+setup slack in FUNC_HI at SS and +10.0 ps of hold margin with the flow SDC.
+
+Routed and extracted
+====================
+
+The ECO stage's timing of the routed block (extraction with the kit's RCX
+rules, the sign-off modes' SDCs, times in ps; from
+``build/hillerod_sdm/5_3_eco_report.txt``):
+
+=======  ======  =========  ========
+mode     corner  setup WNS  hold WNS
+=======  ======  =========  ========
+FUNC_HI  SS      +26.4      -7.2 (3 endpoints)
+FUNC_HI  FF      +383.5     -17.5 (9)
+FUNC_LO  SS      +547.4     -8.1 (3)
+FUNC_LO  FF      +746.8     -18.2 (9)
+SHIFT    SS      +2523.9    -9.9 (4)
+SHIFT    FF      +3370.6    -20.9 (10)
+=======  ======  =========  ========
+
+89 pins over their slew limit. R09's routed block had hold misses only at
+FF, 13 endpoints within 2.9 ps; R10's are larger and reach SS.
+
+``make clock-check`` on the final database built from the detailed route
+(``ECO_STAGE=0``, extracted), against R09 routed:
+
+=========  ======  ===================  ===================
+mode       corner  R10 insertion/skew   R09 insertion/skew
+=========  ======  ===================  ===================
+FUNC_HI    SS      413.3 / 115.4        400.1 / 101.8
+FUNC_HI    FF      312.2 / 103.2        287.5 / 72.4
+FUNC_LO    SS      424.4 / 116.0        410.3 / 102.3
+FUNC_LO    FF      320.6 / 104.1        295.2 / 73.2
+SHIFT      SS      429.2 / 137.7        415.5 / 117.0
+SHIFT      FF      321.6 / 124.6        295.9 / 97.9
+=========  ======  ===================  ===================
+
+Every figure is worse than R09's. The registers alone are not: in FUNC_HI
+at SS they span 297.9 to 366.0 ps (68 ps; R09 298.3 to 376.6). The latest
+sinks in every mode are the four scan lock-up latches, 371.9 to 413.3 ps,
+and in SHIFT the output side's first registers are the earliest (291.5 ps
+at SS).
+
+The lock-up latches' falling edge
+---------------------------------
+
+A probe of the final database (SS libraries, the FUNC_HI SDC, the SS view's
+SPEF; arrival properties of OpenSTA, not a project check) read at the pins
+of ``scan_lockup_15_0`` and its branch:
+
+==========================================  =========  =========
+pin                                         rise late  fall late
+==========================================  =========  =========
+``u_clock_control.u_core_or.u_cell/Y``      72.9       101.1
+``trunk_0/Y``                               113.1      147.0
+``trunk_0_1/Y``                             172.3      212.5
+``region_2_1_1/Y``                          231.7      278.5
+``tap_2_1_1_7/Y``                           320.7      378.6
+``leaf_34/Y``                               350.4      409.8
+``scan_lockup_15_0/CLK``                    354.0      413.4
+==========================================  =========  =========
+
+(fall late less the half period of ``clk_hi``, 589.7 ps.) The latch is
+clocked by the falling edge, which the OR passes 28 ps later than the rising
+edge and every buffer after it a few ps later again: 59 ps at the latch,
+whose rising-edge neighbours on the same leaf arrive at 354.0 ps. Any latch
+that hangs on a leaf beside registers is therefore about 60 ps later than
+they are at SS.
+
+The region nets
+---------------
+
+The same probe measured the wire from each region buffer to its taps: 5 to
+51 ps at SS. The region buffers stand at the trunk's last node, on the
+core's vertical centre line, and drive up to eight taps spread over half a
+band (up to 120 um away); the slowest taps (``tap_2_1_1_7`` and its
+neighbours, 46 to 51 ps of wire) carry the latest registers. A probe of the
+tree stages with each region buffer moved to the centroid of its taps (not
+kept in the flow) made the core's mean arrival 10 ps later at the tree
+stage (359.9 against 349.8 ps) and its latest leaf 389.3 against 378.6 ps,
+because the trunk's nets then reach farther; the region buffers stay at the
+node.
+
+Closing ECO, applied
+====================
+
+The ECO stage read the flow's SDC before its route (``f690ee6``), and its
+global route found the 918 clock nets (GRT-0019). Change list: 351 cells
+added and 3 resized, from 1,817 lines; 708 nets touched and all 117,750
+routed again. The detailed route took 3,184 s at 10 threads (22.8 GB), 7
+passes to 0 violations, no antenna violation, and wrote 201,757 patch
+shapes. The ECO stage's timing after it:
+
+=======  ======  =========  ========
+mode     corner  setup WNS  hold WNS
+=======  ======  =========  ========
+FUNC_HI  SS      +31.3      +11.5
+FUNC_HI  FF      +386.4     -3.1 (8 endpoints)
+FUNC_LO  SS      +526.5     +11.5
+FUNC_LO  FF      +754.9     -3.1 (8)
+SHIFT    SS      +2507.0    +8.4
+SHIFT    FF      +3363.0    -9.6 (9)
+=======  ======  =========  ========
+
+20 pins over their slew limit (89 before). The change list had met hold
+with 10 ps of margin by its own estimate; the full route moved the clock
+and data wires again, and the misses at FF are on ``scan_in`` paths into
+the first scan flops (``scan_in[14]`` to
+``u_backend.u_rs_decoder.u_output.queue_data[1][1]``, -9.6 ps, whose clock
+comes through ``tap_2_1_1_7``) and on ``u_tone_table`` registers' SI pins.
+
+Cause of the ECO database's DRC markers
+---------------------------------------
+
+R09's ECO database broke ``V1.M2.EN.2`` over the whole die (50,041 markers;
+R09 record). Its DEF holds no ``RECT`` in any net, against 197,259 in R09's
+detailed route: the detailed router's patch shapes, which among others
+extend M2 over a V1, were missing. R10's ECO database has them (201,757),
+and so has R10's detailed route (198,249). The difference is the session:
+the stage of R09's third application extracted and timed the block in the
+session that routed it, and saved the database after that. A probe read
+R09's detailed route, counted 197,259 patch shapes, ran
+``extract_parasitics`` with the kit's rules, and counted 0. Since
+``f690ee6`` the ECO stage times in a session of its own and saves nothing
+after extraction; the final stage now counts the patch shapes and fails
+without any (``flow/patches.tcl``), and ``make test-patches`` shows that
+check passing on R10's route and failing on an extracted copy of it.
+
+Sign-off of the ECO database
+============================
+
+``make signoff`` ran from a clean checkout of ``c6a9ae9`` beside the
+specification's lock, on the final database built from the ECO (stages up
+to the ECO from the build cache, inputs unchanged), in 2 h 16 min of the
+sign-off command at ``-j3`` and 4 threads. It is release 1.1. Verdict:
+``SIGNOFF FAIL (not signed off): 24 passed; failed: drc, clocks; open:
+slack, electrical``.
+
+* drc, 3 of 4: no marker in the judged rules in the 185 of 924 windows
+  run; the item failed only because its open-items row stood over nothing
+  that fails ("nothing fails under the pending row"). The row has been
+  removed. R09's V1.S.2 marker is gone with the new route.
+* clocks, 24 of 25: clock slew at TT within 60 ps on every clock pin (R09:
+  117.2 ps on 146 pins) and the port-register skew items pass; the one
+  failure is the stale open-items row, now removed. The three tree-stage
+  changes did what they were for.
+* slack, 57 of 60: setup met in every mode and corner (+31.3 ps in
+  FUNC_HI at SS); hold misses at FF on 8 endpoints in each mode, -5.0,
+  -4.8 and -6.9 ps in FUNC_HI, FUNC_LO and SHIFT, the worst on
+  ``scan_in[14]`` into ``u_backend.u_rs_decoder.u_output.queue_data[1][1]``
+  (as the ECO stage's own timing had it).
+* electrical, 10 of 19: 20 pins over the slew limit at SS in every mode
+  (worst ``u_backend.u_rs_decoder.byte0[1]`` D, 0.409 ns); 11 at TT and 16
+  at FF, all SE pins of the datapath clock gates and their copies (0.341
+  ns at TT, 0.351 at FF). The SE pins share one net of 82 loads across
+  the die behind a single ``BUFx16f`` (``load_slew4202``) that repair left
+  there; the ECO stage's timing does not list them.
+* Every other item passes: lock, design, bench, size, structure, coverage,
+  mutants, equiv, gatesim, rtl, placement, macros, grid, power, ir (1.73% /
+  1.66%), crossings, lvs, parasitics, corners, routing, sdc, constrained,
+  exceptions and goals.
+* The project's checks: scan shift 16 of 16 chains (13,281 flops); both
+  four-state starts; the rate switch with zero delay (5.48 / 4.48 cycles)
+  and with SDF at SS (5.78 / 5.59 to ``clk_hi``, 4.24 back) and FF (5.25 /
+  5.66, 4.30), every tone in and every byte out, shortest leaf phase 533
+  ps at SS; SLVT 16.9%, utilization 55.2%. ``make clock-check`` fails:
+
+=========  ======  ===================
+mode       corner  insertion / skew
+=========  ======  ===================
+FUNC_HI    SS      410.3 / 113.3
+FUNC_HI    FF      309.2 / 96.8
+FUNC_LO    SS      420.1 / 113.8
+FUNC_LO    FF      316.6 / 97.6
+SHIFT      SS      426.0 / 135.9
+SHIFT      FF      318.5 / 122.7
+=========  ======  ===================
+
+The ECO moved the routed clock by a few ps against R10's detailed route
+(413.3 / 115.4 in FUNC_HI at SS); R09 (400.1 / 101.8) stays the best routed
+structure on these figures. The layout picture ``r10_routed.png`` and the
+worst setup paths ``r10_routed_paths.txt`` come from this database.
+
+Not run
+-------
+
+No second ECO round was run on the hold and slew misses above. The SE net
+was not rebuilt as a tree. The tables of the integration notes were
+generated from this database (``make integration-tables RUN=R10``).
+
+R11, at the tree stage
+======================
+
+R11 (``59febb7``) changes the balance stage twice:
+
+* each lock-up latch is tried on every net up its branch (never past a
+  clock gate or the root cell) and kept on the one whose falling-edge
+  latency, with ``clk_hi`` alone on the core, lies nearest the window of the
+  registers' rising-edge latencies. A first version that moved a latch up
+  one buffer at a time until it fell below the window's top took two of the
+  four onto the trunk, 120 ps early: a latch far from its branch's buffers
+  takes a long wire on their nets (the region net gave 383.2 ps for
+  ``scan_lockup_15_0``, the tap net 375.5). All four now hang on tap nets,
+  at 329.8 to 375.5 ps against registers of 306.3 to 365.4;
+* the output side is also delayed on its mux's ``clk_scan`` input with
+  ``clk_scan`` as in SHIFT (two buffers), and side balancing holds the
+  clocks that a mode stops low, as the modes' SDCs do.
+
+``make clock-check`` on ``4_2_balance.odb`` (tree-stage estimate, clock nets
+at the M6/M7 RC), R10 against R11:
+
+=========  ======  ===================  ===================
+mode       corner  R10 insertion/skew   R11 insertion/skew
+=========  ======  ===================  ===================
+FUNC_HI    SS      404.8 / 95.4         375.5 / 70.3
+FUNC_HI    FF      295.7 / 78.9         276.8 / 64.5
+FUNC_LO    SS      420.1 / 95.3         390.7 / 70.2
+FUNC_LO    FF      306.1 / 79.6         287.2 / 65.1
+SHIFT      SS      428.2 / 140.6        398.9 / 72.2
+SHIFT      FF      309.5 / 120.2        290.6 / 75.9
+=========  ======  ===================  ===================
+
+At the tree stage skew meets 80 ps in every mode and corner, and insertion
+misses 350 ps at SS (the latest sink is ``scan_lockup_15_0`` at 375.5 ps in
+FUNC_HI; the latest register 365.4). R10's routed figures came out 8.5 ps
+(insertion) and 20 ps (skew) above its tree-stage estimate in FUNC_HI at SS.
+R11's repair, route and ECO run next.

@@ -8,99 +8,100 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r09_routed.png" width="600" alt="Routed design, run R09">
+<img src="runs/r10_routed.png" width="600" alt="Routed design, run R10 with its closing ECO">
 
-Routed design (run R09, turned a quarter clockwise, north to the right):
+Routed design (run R10 with its closing ECO, release 1.1, turned a quarter
+clockwise, north to the right):
 placed cells by density, the macros, the clock cells by kind, the trunk
 wires from the core centre, and the worst setup path of each mode at SS. The
 tone tables stand in the north row, the deinterleaver in the south row, the
 survivor and window register files on the east side.
 
-**The block is not signed off.** Release 1.0 is run R09, the third clock
+**The block is not signed off.** Release 1.1 is run R10, the third clock
 structure (a two-level H-tree, region buffers, taps and a driver or gate
-copy per cluster of at most 64 sinks), taken from its detailed route.
-`make signoff` from a clean checkout of `d390e84` beside the
-specification's lock gave SIGNOFF FAIL: 24 items pass, drc fails, and
-slack, clocks and electrical are open. Lock, design, bench, size,
-structure, coverage, mutants, equiv, gatesim, rtl, placement, macros, grid,
-power, ir, crossings, lvs, parasitics, corners, routing, sdc, constrained,
-exceptions and goals pass, and so do the
-project's own checks of scan shift, four-state start, rate switch (zero
-delay, and with SDF at SS and FF), SLVT share and utilization. Open:
-setup is met everywhere, but hold misses at FF on 2, 2 and 4 endpoints by
-at most 1.1, 1.1 and 2.3 ps; 82 pins are over the slew limit at SS (14 SE
-pins of clock gates at TT); drc finds one V1 corner-spacing marker in the
-windows it ran; clock slew at TT is 117 ps on 146 of 13,355 clock pins against 60, while the port-register skew items pass; and the clock targets of 350 / 80 ps are
-missed at SS in every mode (400.1 / 101.8 ps in FUNC_HI) while FUNC_HI and
-FUNC_LO meet them at FF. Three clock structures have been routed, so those
-targets stay pending with their causes. The closing ECO was applied, but
-its database was not released: routing the changed block again broke DRC
-over the whole die and routed the clock nets off their layers, which made
-the clock and hold worse (R09 record). The open items stand in
-`signoff/pending`.
+copy per cluster of at most 64 sinks) with the tree stages' clock-slew
+fixes, with its closing ECO applied. `make signoff` from a clean checkout of
+`c6a9ae9` beside the specification's lock gave SIGNOFF FAIL: every item
+passes except slack and electrical, which are open, and drc and clocks,
+which failed only on their open-items rows, since nothing fails under them
+any more (the rows have been removed since). Open: setup is met everywhere,
+but hold misses at FF on 8 endpoints in each mode by at most 5.0, 4.8 and
+6.9 ps; 20 pins are over the slew limit at SS (data inputs of the RS
+decoder's byte register) and 11 at TT and 16 at FF (SE pins of clock gates,
+on one net that spans the die); and the clock targets of 350 / 80 ps are
+missed in every mode (410.3 / 113.3 ps in FUNC_HI at SS). Three clock
+structures have been routed, so those targets stay pending with their
+causes; the best routed figures are still R09's (400.1 / 101.8 ps). The
+project's checks of scan shift, four-state start, rate switch (zero delay,
+and with SDF at SS and FF), SLVT share and utilization pass. The open items
+stand in `signoff/pending`.
 
 All three modes are judged on one layout: one database, and sign-off's
 `slack` items `setup/MODE/CORNER` and `hold/MODE/CORNER` for FUNC_HI,
 FUNC_LO and SHIFT at SS and FF (setup also at TT), with its `clocks` and
 `electrical` checks, all on that database. The closing ECO stage makes one
-list of changes for every mode and corner, never one per mode; release 1.0
-carries none, for the reason above.
+list of changes for every mode and corner, never one per mode; release 1.1
+carries R10's (351 cells added and 3 resized).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.0 (R09), `d390e84` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.0 (R09), `d390e84` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.0 (R09), `d390e84` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.0 (R09), `d390e84` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.0 (R09), `d390e84` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.0 (R09), `d390e84` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.79 / 5.60 cycles to clk_hi and 4.24 back at SS, 5.26 / 5.66 and 4.30 at FF; shortest leaf phase 537 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.0 (R09), `d390e84` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.0 (R09), `d390e84` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.0 (R09), `d390e84` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.1 (R10), `c6a9ae9` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.1 (R10), `c6a9ae9` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.1 (R10), `c6a9ae9` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.1 (R10), `c6a9ae9` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.1 (R10), `c6a9ae9` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.1 (R10), `c6a9ae9` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 4.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.1 (R10), `c6a9ae9` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.1 (R10), `c6a9ae9` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.1 (R10), `c6a9ae9` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 115,667 cells routed in R09 with the trees, repair and hold buffers, taps and fillers aside; sign-off's size items pass | R02, `ccfe1b2`; release 1.0 (R09), `d390e84` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.8%, 55.0% | `make cell-check`, release 1.0 (R09), `d390e84` |
-| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +29.4 / +563.9 / +2,535.2 ps at SS; met at SS, TT and FF in every mode | sign-off slack, release 1.0 (R09), `d390e84` |
-| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 2 endpoints in FUNC_HI and FUNC_LO, worst -1.1 ps, and 4 in SHIFT, worst -2.3 ps (miss) | sign-off slack, release 1.0 (R09), `d390e84` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: one V1.S.2 marker in the 185 of 924 windows run (miss), the other items pass; LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.0 (R09), `d390e84` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.73% / 1.66% (pass) | sign-off ir, release 1.0 (R09), `d390e84` |
-| Slew limit (0.32 ns) | every pin | 82 pins over at SS, 14 at TT, 27 at FF (miss); no capacitance or fanout miss | sign-off electrical, release 1.0 (R09), `d390e84` |
-| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 117.2 ps on 146 of 13,355 clock pins in every mode (miss), behind two balancing chains ending in a `BUFx4`, five gate copies with 45 to 49 sinks and two far synchronizer flops; port-register skew items pass | sign-off clocks, release 1.0 (R09), `d390e84` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.0 (R09), `d390e84` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss); at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | 410.3 / 102.3 ps (miss); at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
-| Hold buffers | as few as the trees allow | 6,056 in R09 (4,977 after the trees, 1,079 at global route); 10,104 in R08; 16,256 in R05 | R09, `a8e58ff`; R08; R05 |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 116,931 cells in release 1.1 (R10 with its ECO) with the trees, repair and hold buffers, taps and fillers aside (R09 routed: 115,667); sign-off's size items pass | R02, `ccfe1b2`; release 1.1 (R10), `c6a9ae9` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.9%, 55.2% | `make cell-check`, release 1.1 (R10), `c6a9ae9` |
+| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +31.3 ps in FUNC_HI at SS; met at SS, TT and FF in every mode | sign-off slack, release 1.1 (R10), `c6a9ae9` |
+| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 8 endpoints in each mode, worst -5.0 / -4.8 / -6.9 ps in FUNC_HI / FUNC_LO / SHIFT (miss); release 1.0 (R09 without ECO): 8 endpoints in all, worst -2.3 ps | sign-off slack, release 1.1 (R10), `c6a9ae9` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no marker in the judged rules in the 185 of 924 windows run (the item failed only on its open-items row, since removed); LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.1 (R10), `c6a9ae9` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.73% / 1.66% (pass) | sign-off ir, release 1.1 (R10), `c6a9ae9` |
+| Slew limit (0.32 ns) | every pin | 20 pins over at SS, 11 at TT, 16 at FF (miss; at TT and FF the SE pins of clock gates on one net); no capacitance or fanout miss; release 1.0: 82 at SS | sign-off electrical, release 1.1 (R10), `c6a9ae9` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | within 60 ps on every clock pin, and the port-register skew items pass (the item failed only on its open-items row, since removed); release 1.0: 117.2 ps on 146 pins | sign-off clocks, release 1.1 (R10), `c6a9ae9` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.1 (R10), `c6a9ae9` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.1 (R10 with its ECO): 410.3 / 113.3 ps, at FF 309.2 / 96.8 (miss), the lock-up latches latest; best routed R09: 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss), at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9; R11 at the tree stage 375.5 / 70.3, not routed | `make clock-check`, release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac`; R11, `59febb7` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.1: 420.1 / 113.8 ps, at FF 316.6 / 97.6 (miss); R09: 410.3 / 102.3 ps (miss), at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6; R11 at the tree stage 390.7 / 70.2 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.1: 426.0 / 135.9 ps, at FF 318.5 / 122.7 (miss); R09: 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0; R11 at the tree stage 398.9 / 72.2 | as above |
+| Hold buffers | as few as the trees allow | 6,910 in release 1.1 (R10: 5,532 after the trees, 1,365 at global route, 13 in the closing ECO); 6,056 in R09; 10,104 in R08; 16,256 in R05 | R10, `cf6dc1c`, and its ECO, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. Release 1.0's come
-from `make signoff` at `d390e84`, whose flow is that of `a8e58ff` for every
-stage up to the detailed route; the stages were taken from the build cache,
-their inputs unchanged. Open items stand in `signoff/pending`.
+The figures come from the runs recorded in `runs/`. Release 1.1's come
+from `make signoff` at `c6a9ae9`, whose flow is that of `cf6dc1c` for every
+stage up to the detailed route and that of `f690ee6` for the closing ECO;
+the stages were taken from the build cache, their inputs unchanged. Open
+items stand in `signoff/pending`.
 
 ## Release
 
-**Release 1.0** is commit `d390e84`, run R09 taken from its detailed route
-(`ECO_STAGE=0`). Its `make signoff` ran from a clean checkout beside the
-specification's lock, with the stages up to the detailed route taken from
-the build cache (their inputs unchanged since `a8e58ff`), and gave
-SIGNOFF FAIL (24 items pass; drc fails; slack, clocks and electrical
-open): the block is not signed off. Its open items are those of
-`signoff/pending` as this commit states them: hold at FF (at most 2.3 ps
-on 8 endpoints in all), slew (82 pins at SS), one DRC marker, clock slew at TT (146 clock pins),
+**Release 1.1** is commit `c6a9ae9`, run R10 with its closing ECO applied.
+Its `make signoff` ran from a clean checkout beside the specification's
+lock, with the stages up to the ECO taken from the build cache, and gave
+SIGNOFF FAIL (24 items pass; slack and electrical open; drc and clocks
+failed only because their open-items rows stood over nothing that fails):
+the block is not signed off. Its open items are those of `signoff/pending`
+as it now stands: hold at FF (at most 6.9 ps, 8 endpoints in each mode),
+slew (20 pins at SS; at TT and FF the SE pins of clock gates on one net),
 and the clock insertion and skew targets, which three routed structures
-have missed. At `d390e84` drc had no row among the open items, so sign-off
-reported it as failed; the row has been added since. The views of `make
-views` and the tables of the integration notes come from this database.
+have missed. Against release 1.0, DRC and clock slew are now clean and the
+slew misses at SS fell from 82 pins to 20, while hold at FF is a few ps
+worse and the clock-check figures are 10 to 20 ps worse. The views of `make
+views` and the generated tables of the integration notes come from this
+database.
 
-The closing ECO was applied to R09 in three tries and its database was not
-released: routing only the changed nets left 78 violations, and routing
-the whole changed block, which is what the stage now does, broke DRC over
-the die and routed the clock nets off their layers (R09 record). The stage
-now reads the flow's SDC before its route; it has not yet been run through
-the detailed route that way. Before `d390e84`, the gate-level checks had
-stopped on the gate copies' cell, which had no simulation model.
+**Release 1.0** is commit `d390e84`, run R09 taken from its detailed route
+(`ECO_STAGE=0`), signed off the same way with SIGNOFF FAIL (24 items pass;
+drc failed on one V1.S.2 marker; slack, clocks and electrical open). R09's
+closing ECO was not released: its database had lost the detailed router's
+patch shapes, because the ECO stage extracted the block in the session that
+routed it and saved the database afterwards, which broke DRC over the die
+(R09 and R10 records). The final stage now fails on a database without
+patch shapes (`make test-patches`).
 
 ## RTL freeze
 
@@ -118,7 +119,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 |---|---|
 | `bash .ci/run` | The test command (CI): sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
 | `make place` | Synthesis, floorplan, power grid (each supply net checked whole in a stage of its own), scan, placement and repair into `build/hillerod_sdm/` |
-| `make cts balance cts_repair` | Clock trees, their balancing (off by default, `CTS_BALANCE`), setup and hold repair with the trees |
+| `make cts balance cts_repair` | Clock trees, their balancing (side trees, leaves and lock-up latches, `CTS_BALANCE`), setup and hold repair with the trees |
 | `make global_route route eco final gds` | Global route with repair (the trunk's wide rule off while the router runs, back on for the detailed route), detailed route, the closing ECO stage (one change list for every mode and corner, applied to the routed block, which is then routed again in full; report in `5_3_eco_report.txt`), fill, final database, netlist, DEF and GDS |
 | `make views` | LEF abstract, SPEF and a Liberty model per mode and corner (each corner in a session of its own), netlist and SDCs in `build/hillerod_sdm/views/` |
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch (zero delay, and with SDF at SS and FF), SLVT share and utilization |
@@ -126,6 +127,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make timing-report` | Placed timing of each mode at SS and FF |
 | `make capture-timing`, `make capture-timing-fails` | Scan capture timing of a database (`CAPTURE_DATABASE`) at SS and FF, the SHIFT SDC with the scan flops' select at 0; the second shows that it fails on bad inputs |
 | `make final ECO_STAGE=0` | Final database straight from the detailed route, for a routed run whose closing ECO has not run or is not kept; release 1.0 was made this way (see Release) |
+| `make test-patches` | The final stage's check of the detailed router's patch shapes, shown passing on the detailed route and failing on an extracted copy of it |
 | `openroad -python flow/clock_wires.py DATABASE` | Routed length of every trunk net by layer, with its wide rule, and of the other clock nets |
 | `python3 flow/routed_picture.py GDS PNG` | Picture of the routed layout (run with `$PYTHON_EXE`, which has KLayout) |
 | `make layout-picture` | Picture of a database (`DATABASE`, by default the final one): cell density, macros, clock cells by kind, the trunk, and the worst setup path of each mode at SS, also written to a text file beside the picture |
