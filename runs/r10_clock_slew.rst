@@ -172,10 +172,11 @@ slack, electrical``.
   -4.8 and -6.9 ps in FUNC_HI, FUNC_LO and SHIFT, the worst on
   ``scan_in[14]`` into ``u_backend.u_rs_decoder.u_output.queue_data[1][1]``
   (as the ECO stage's own timing had it).
-* electrical, 10 of 19: 20 pins over the slew limit at SS in every mode
-  (worst ``u_backend.u_rs_decoder.byte0[1]`` D, 0.409 ns); 11 at TT and 16
-  at FF, all SE pins of the datapath clock gates and their copies (0.341
-  ns at TT, 0.351 at FF). The SE pins share one net of 82 loads across
+* electrical, 10 of 19: 20 pins over the slew limit at SS in every mode:
+  16 SE pins of the datapath clock gates and their copies (up to 0.346
+  ns), two D pins of ``u_backend.u_rs_decoder.byte0`` (worst ``byte0[1]``,
+  0.409 ns) and their two drivers; 11 at TT and 16 at FF, all SE pins
+  (0.341 ns at TT, 0.351 at FF). The SE pins share one net of 82 loads across
   the die behind a single ``BUFx16f`` (``load_slew4202``) that repair left
   there; the ECO stage's timing does not list them.
 * Every other item passes: lock, design, bench, size, structure, coverage,

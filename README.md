@@ -26,9 +26,8 @@ passes except slack and electrical, which are open, and drc and clocks,
 which failed only on their open-items rows, since nothing fails under them
 any more (the rows have been removed since). Open: setup is met everywhere,
 but hold misses at FF on 8 endpoints in each mode by at most 5.0, 4.8 and
-6.9 ps; 20 pins are over the slew limit at SS (data inputs of the RS
-decoder's byte register) and 11 at TT and 16 at FF (SE pins of clock gates,
-on one net that spans the die); and the clock targets of 350 / 80 ps are
+6.9 ps; 20 pins are over the slew limit at SS, 11 at TT and 16 at FF,
+nearly all of them SE pins of clock gates on one net that spans the die; and the clock targets of 350 / 80 ps are
 missed in every mode (410.3 / 113.3 ps in FUNC_HI at SS). Three clock
 structures have been routed, so those targets stay pending with their
 causes; the best routed figures are still R09's (400.1 / 101.8 ps). The
@@ -63,7 +62,7 @@ carries R10's (351 cells added and 3 resized).
 | Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 8 endpoints in each mode, worst -5.0 / -4.8 / -6.9 ps in FUNC_HI / FUNC_LO / SHIFT (miss); release 1.0 (R09 without ECO): 8 endpoints in all, worst -2.3 ps | sign-off slack, release 1.1 (R10), `c6a9ae9` |
 | DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no marker in the judged rules in the 185 of 924 windows run (the item failed only on its open-items row, since removed); LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.1 (R10), `c6a9ae9` |
 | IR drop at SS, VDD / VSS | at most 2.5% | 1.73% / 1.66% (pass) | sign-off ir, release 1.1 (R10), `c6a9ae9` |
-| Slew limit (0.32 ns) | every pin | 20 pins over at SS, 11 at TT, 16 at FF (miss; at TT and FF the SE pins of clock gates on one net); no capacitance or fanout miss; release 1.0: 82 at SS | sign-off electrical, release 1.1 (R10), `c6a9ae9` |
+| Slew limit (0.32 ns) | every pin | 20 pins over at SS, 11 at TT, 16 at FF (miss): at SS 16 SE pins of clock gates on one net, two data inputs of the RS decoder's `byte0` and their two drivers, at TT and FF SE pins only; no capacitance or fanout miss; release 1.0: 82 at SS | sign-off electrical, release 1.1 (R10), `c6a9ae9` |
 | Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | within 60 ps on every clock pin, and the port-register skew items pass (the item failed only on its open-items row, since removed); release 1.0: 117.2 ps on 146 pins | sign-off clocks, release 1.1 (R10), `c6a9ae9` |
 | Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.1 (R10), `c6a9ae9` |
 | Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.1 (R10 with its ECO): 410.3 / 113.3 ps, at FF 309.2 / 96.8 (miss), the lock-up latches latest; best routed R09: 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss), at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9; R11 at the tree stage 375.5 / 70.3, not routed | `make clock-check`, release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac`; R11, `59febb7` |
@@ -86,7 +85,8 @@ SIGNOFF FAIL (24 items pass; slack and electrical open; drc and clocks
 failed only because their open-items rows stood over nothing that fails):
 the block is not signed off. Its open items are those of `signoff/pending`
 as it now stands: hold at FF (at most 6.9 ps, 8 endpoints in each mode),
-slew (20 pins at SS; at TT and FF the SE pins of clock gates on one net),
+slew (20 pins at SS, 16 of them SE pins of clock gates on one net, and
+the SE pins at TT and FF),
 and the clock insertion and skew targets, which three routed structures
 have missed. Against release 1.0, DRC and clock slew are now clean and the
 slew misses at SS fell from 82 pins to 20, while hold at FF is a few ps
