@@ -248,4 +248,11 @@ At the tree stage skew meets 80 ps in every mode and corner, and insertion
 misses 350 ps at SS (the latest sink is ``scan_lockup_15_0`` at 375.5 ps in
 FUNC_HI; the latest register 365.4). R10's routed figures came out 8.5 ps
 (insertion) and 20 ps (skew) above its tree-stage estimate in FUNC_HI at SS.
-R11's repair, route and ECO run next.
+
+R11's repair after the trees inserted 5,566 hold buffers (R10 5,532); its
+global route (1,751 s) found 913 clock nets, inserted 1,402 hold buffers and
+ended at +20.3 ps of setup slack with the flow SDC (R10 +11.9). Its first
+detailed route, at 8 threads, was ended in its second pass by the kernel's
+out-of-memory killer (20.4 GB resident), while release 1.1's sign-off and
+several probes of the release database ran beside it; it was started again
+at 14 threads with nothing else running.

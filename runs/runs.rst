@@ -166,7 +166,7 @@ reach.
      - ``r10_clock_slew.rst``
    * - R11
      - b22d96a
-     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; tree stage measured (375.5 / 70.3 ps in FUNC_HI at SS), routing started
+     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; tree stage measured (375.5 / 70.3 ps in FUNC_HI at SS); global route done; first detailed route ended by the out-of-memory killer, started again
      - n/r
      - +20.3 at global route
      - 0
