@@ -177,8 +177,12 @@ slack, electrical``.
   ns), two D pins of ``u_backend.u_rs_decoder.byte0`` (worst ``byte0[1]``,
   0.409 ns) and their two drivers; 11 at TT and 16 at FF, all SE pins
   (0.341 ns at TT, 0.351 at FF). The SE pins share one net of 82 loads across
-  the die behind a single ``BUFx16f`` (``load_slew4202``) that repair left
-  there; the ECO stage's timing does not list them.
+  the die behind a single ``BUFx16f`` (``load_slew4202``). A probe on the
+  release database (SS libraries, FUNC_HI SDC, the SS view's SPEF) listed
+  the same 20 pins with ``report_check_types``, but ``repair_design``
+  found only 2 slew violations there, the two ``byte0`` nets, and left the
+  SE net as it was; so does every repair stage of the flow, and the net
+  needs a buffer tree of its own.
 * Every other item passes: lock, design, bench, size, structure, coverage,
   mutants, equiv, gatesim, rtl, placement, macros, grid, power, ir (1.73% /
   1.66%), crossings, lvs, parasitics, corners, routing, sdc, constrained,
@@ -209,7 +213,7 @@ Not run
 -------
 
 No second ECO round was run on the hold and slew misses above. The SE net
-was not rebuilt as a tree. The tables of the integration notes were
+was not rebuilt as a tree; that is the next change to the flow. The tables of the integration notes were
 generated from this database (``make integration-tables RUN=R10``).
 
 R11, at the tree stage
