@@ -90,7 +90,7 @@ the SE pins at TT and FF),
 and the clock insertion and skew targets, which three routed structures
 have missed. Against release 1.0, DRC and clock slew are now clean and the
 slew misses at SS fell from 82 pins to 20, while hold at FF is a few ps
-worse and the clock-check figures are 10 to 20 ps worse. The views of `make
+worse and the clock-check figures are 10 to 25 ps worse. The views of `make
 views` and the generated tables of the integration notes come from this
 database.
 
