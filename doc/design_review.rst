@@ -305,7 +305,7 @@ to C16 follow.
        after the latest register, from their falling edge; R11 moves each
        latch up its branch, and at the tree stage its latches lie 10 ps
        above the registers' window at most (70.3 ps of skew in FUNC_HI at
-       SS), not yet routed.
+       SS); routed, 85.3 ps, the latest sink still a latch (open).
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold

@@ -259,4 +259,25 @@ ended at +20.3 ps of setup slack with the flow SDC (R10 +11.9). Its first
 detailed route, at 8 threads, was ended in its second pass by the kernel's
 out-of-memory killer (20.4 GB resident), while release 1.1's sign-off and
 several probes of the release database ran beside it; it was started again
-at 14 threads with nothing else running.
+at 14 threads with nothing else running and ended clean in 2,623 s (21.6 GB,
+0 violations, no antenna violation).
+
+``make clock-check`` on R11's final database built from the detailed route
+(``ECO_STAGE=0``, extracted, no ECO yet), against R10 and R09 routed:
+
+=========  ======  ===================  ===================  ===================
+mode       corner  R11 insertion/skew   R10 insertion/skew   R09 insertion/skew
+=========  ======  ===================  ===================  ===================
+FUNC_HI    SS      382.4 / 85.3         413.3 / 115.4        400.1 / 101.8
+FUNC_HI    FF      291.5 / 82.1         312.2 / 103.2        287.5 / 72.4
+FUNC_LO    SS      393.3 / 85.9         424.4 / 116.0        410.3 / 102.3
+FUNC_LO    FF      299.7 / 84.8         320.6 / 104.1        295.2 / 73.2
+SHIFT      SS      399.2 / 87.0         429.2 / 137.7        415.5 / 117.0
+SHIFT      FF      300.8 / 93.0         321.6 / 124.6        295.9 / 97.9
+=========  ======  ===================  ===================  ===================
+
+R11 is the best routed clock at SS so far, and still misses both targets.
+In FUNC_HI at SS the registers span 297.1 to 364.7 ps (67.6 ps) and the
+latest sink is again ``scan_lockup_15_0``, at 382.4 ps on its tap net: the
+routed wire to it adds what the tree-stage estimate (375.5) did not. Its
+timing, ECO and sign-off have not run.

@@ -166,12 +166,12 @@ reach.
      - ``r10_clock_slew.rst``
    * - R11
      - b22d96a
-     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; tree stage measured (375.5 / 70.3 ps in FUNC_HI at SS); global route done; first detailed route ended by the out-of-memory killer, started again
+     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; routed (first detailed route ended by the out-of-memory killer, the second clean in 2,623 s at 14 threads); routed clock 382.4 / 85.3 ps in FUNC_HI at SS; no ECO or sign-off yet
      - n/r
      - +20.3 at global route
      - 0
      - +10.0 at global route
      - 0
-     - n/r
+     - 0 by the router
      - n/r
      - ``r10_clock_slew.rst`` (R11 section)

@@ -65,9 +65,9 @@ carries R10's (351 cells added and 3 resized).
 | Slew limit (0.32 ns) | every pin | 20 pins over at SS, 11 at TT, 16 at FF (miss): at SS 16 SE pins of clock gates on one net, two data inputs of the RS decoder's `byte0` and their two drivers, at TT and FF SE pins only; no capacitance or fanout miss; release 1.0: 82 at SS | sign-off electrical, release 1.1 (R10), `c6a9ae9` |
 | Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | within 60 ps on every clock pin, and the port-register skew items pass (the item failed only on its open-items row, since removed); release 1.0: 117.2 ps on 146 pins | sign-off clocks, release 1.1 (R10), `c6a9ae9` |
 | Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.1 (R10), `c6a9ae9` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.1 (R10 with its ECO): 410.3 / 113.3 ps, at FF 309.2 / 96.8 (miss), the lock-up latches latest; best routed R09: 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss), at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9; R11 at the tree stage 375.5 / 70.3, not routed | `make clock-check`, release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac`; R11, `59febb7` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.1: 420.1 / 113.8 ps, at FF 316.6 / 97.6 (miss); R09: 410.3 / 102.3 ps (miss), at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6; R11 at the tree stage 390.7 / 70.2 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.1: 426.0 / 135.9 ps, at FF 318.5 / 122.7 (miss); R09: 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0; R11 at the tree stage 398.9 / 72.2 | as above |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.1 (R10 with its ECO): 410.3 / 113.3 ps, at FF 309.2 / 96.8 (miss), the lock-up latches latest; best routed R09: 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss), at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9; R11 routed (no ECO yet) 382.4 / 85.3, at FF 291.5 / 82.1 | `make clock-check`, release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac`; R11, `59febb7` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.1: 420.1 / 113.8 ps, at FF 316.6 / 97.6 (miss); R09: 410.3 / 102.3 ps (miss), at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6; R11 routed 393.3 / 85.9, at FF 299.7 / 84.8 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.1: 426.0 / 135.9 ps, at FF 318.5 / 122.7 (miss); R09: 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0; R11 routed 399.2 / 87.0, at FF 300.8 / 93.0 | as above |
 | Hold buffers | as few as the trees allow | 6,910 in release 1.1 (R10: 5,532 after the trees, 1,365 at global route, 13 in the closing ECO); 6,056 in R09; 10,104 in R08; 16,256 in R05 | R10, `cf6dc1c`, and its ECO, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
 
 The figures come from the runs recorded in `runs/`. Release 1.1's come
