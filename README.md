@@ -30,7 +30,8 @@ but hold misses at FF on 8 endpoints in each mode by at most 5.0, 4.8 and
 nearly all of them SE pins of clock gates on one net that spans the die; and the clock targets of 350 / 80 ps are
 missed in every mode (410.3 / 113.3 ps in FUNC_HI at SS). Three clock
 structures have been routed, so those targets stay pending with their
-causes; the best routed figures are still R09's (400.1 / 101.8 ps). The
+causes; the best routed figures so far are R11's, routed after the release
+and not yet through its ECO (382.4 / 85.3 ps). The
 project's checks of scan shift, four-state start, rate switch (zero delay,
 and with SDF at SS and FF), SLVT share and utilization pass. The open items
 stand in `signoff/pending`.
