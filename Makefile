@@ -266,9 +266,16 @@ $(B)/5_2_route.odb: $(B)/5_1_global_route.odb $(B)/detail_route.hash
 # block, legalizes and routes the changed cells and nets, and times every mode
 # and corner again. With nothing to fix the block passes through unchanged.
 export ECO_SDCS := $(MODE_SDCS)
-export ECO_HOLD_MARGIN_PS := 10
+# The ECO's full route moved hold at FF by up to 17 ps against the repair's
+# estimate (R10: -3.1 ps after its ECO, -6.9 in sign-off, from a 10 ps
+# margin), so hold is repaired to 20 ps.
+export ECO_HOLD_MARGIN_PS := 20
 export ECO_SETUP_MARGIN_PS := 10
-ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS)
+# Drivers of nets that stay over the slew limit after repair_design are sized
+# up, in at most this many rounds (flow/eco_fixes.tcl).
+export ECO_SLEW_ROUNDS := 4
+export ECO_SLEW_BUFFER := BUFx4f_ASAP7_75t_R
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_ROUNDS) $(ECO_SLEW_BUFFER)
 # The change list and its application are stages of their own, so that a
 # change to the second reuses the first.
 eco: $(B)/5_3_eco.odb

@@ -65,11 +65,164 @@ proc netlist {block} {
 }
 lassign [netlist $block] cells_before ports_before nets_before
 
+# slew misses that repair_design leaves
+# repair_design judges each net by its own estimate from placement, which
+# reads lower than the extracted route: on R10's route it found 10 nets to
+# repair where 89 pins were over the limit, and 20 pins stayed over in
+# sign-off; on R11's route the worst is a 100 um wire from an AO32x1 to a
+# register's D pin.
+# So the drivers of the nets that the timing still shows over the limit are
+# sized up one drive step a round, and a driver with no larger size gets a
+# buffer beside it. Every net so changed then gets one more step, since its
+# parasitics are now estimated from placement too.
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unread slew report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(FLOW_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# drive strength from a cell name: x1 is 1, x1p5 1.5, xp33 0.33, x12f 12
+proc drive_of {name} {
+  if {![regexp {x(p?)([0-9]+)(?:p([0-9]+))?f?_ASAP7} $name -> fraction whole tenths]} {
+    return ""
+  }
+  if {$fraction ne ""} {
+    return "0.$whole"
+  }
+  return [expr {$tenths eq "" ? double($whole) : double("$whole.$tenths")}]
+}
+
+# the next stronger drive of the same cell and Vt, with the same pins; the
+# area does not order them (XNOR2x1 is larger than XNOR2x2)
+proc larger_master {name} {
+  if {![regexp {^(.+?)(x[p0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $name -> base drive suffix]} {
+    return ""
+  }
+  set current [lindex [get_lib_cells */$name] 0]
+  set strength [drive_of $name]
+  set ports [lsort [lmap port [get_lib_pins -of_objects $current] {get_name $port}]]
+  set best ""
+  foreach cell [get_lib_cells */${base}x*_$suffix] {
+    set other [get_name $cell]
+    if {![regexp "^${base}x\[p0-9\]+f?_$suffix\$" $other] || [dont_use $other]} continue
+    if {[lsort [lmap port [get_lib_pins -of_objects $cell] {get_name $port}]] ne $ports} continue
+    set other_strength [drive_of $other]
+    if {$other_strength > $strength && ($best eq "" || $other_strength < $best_strength ||
+        ($other_strength == $best_strength && [get_property $cell area] < $best_area))} {
+      set best $other
+      set best_strength $other_strength
+      set best_area [get_property $cell area]
+    }
+  }
+  return $best
+}
+
+proc slew_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "slew report names $name, which is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [list [get_full_name [$driver instance]] [get_full_name $net]]
+}
+
+proc upsize_or_buffer {block instance net} {
+  set inst [$block findInst $instance]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts "slew: net $net is driven by the macro $instance, left as it is"
+    return 0
+  }
+  set larger [larger_master $master]
+  if {$larger ne ""} {
+    replace_cell $instance $larger
+    puts "slew: $instance $master -> $larger (net $net)"
+    return 1
+  }
+  incr ::slew_buffers
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # The buffer takes the driver's place on the net, and the driver a new net
+  # to the buffer; the tool appends a number to both names.
+  set buffer [insert_buffer -net $net -buffer_cell $::env(ECO_SLEW_BUFFER) -location \
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_buf_ \
+    -net_name eco_slew_net_]
+  puts "slew: $instance ($master, no larger size) buffered by [get_full_name $buffer] (net $net)"
+  return 1
+}
+
+proc repair_slew_misses {rounds} {
+  set block [ord::get_db_block]
+  set ::slew_buffers 0
+  set touched [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set driver [slew_driver $name]
+      if {$driver eq ""} {
+        puts "slew: $name has no single driver in the block, left as it is"
+        continue
+      }
+      dict set drivers {*}$driver
+    }
+    puts "slew round $round: [dict size $drivers] nets over the limit"
+    if {![dict size $drivers]} break
+    dict for {instance net} $drivers {
+      upsize_or_buffer $block $instance $net
+      dict set touched $instance $net
+    }
+  }
+  set left [llength [slew_violators]]
+  if {$left} {
+    puts "slew: $left pins still over the limit after $rounds rounds"
+  }
+  # one step of margin on every net that was changed
+  dict for {instance net} $touched {
+    if {[$block findInst $instance] ne "NULL"} {
+      set larger [larger_master [[[$block findInst $instance] getMaster] getName]]
+      if {$larger ne ""} {
+        replace_cell $instance $larger
+        puts "slew margin: $instance -> $larger"
+      }
+    }
+  }
+  puts "slew: [dict size $touched] drivers sized up or buffered, $::slew_buffers buffers"
+}
+
 # fixes
 # Every mode and corner is a scene of this session, so each repair weighs the
 # slack of all of them, and a hold buffer keeps the setup margin in every mode.
 if {"electrical" in $misses} {
   repair_design -verbose
+  repair_slew_misses $::env(ECO_SLEW_ROUNDS)
 }
 if {"setup" in $misses} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
