@@ -275,6 +275,11 @@ export ECO_SETUP_MARGIN_PS := 10
 # up, in at most this many rounds (flow/eco_fixes.tcl).
 export ECO_SLEW_ROUNDS := 4
 export ECO_SLEW_BUFFER := BUFx4f_ASAP7_75t_R
+# The clock nets that no change touches keep their wires and guides through
+# the ECO's route (flow/eco.tcl): marked special, the global route leaves them
+# alone. Routed again, as in R11's first ECO, their wires came out different,
+# and one region's clock arrived 25 ps later at FF, which ate the hold margin.
+export ECO_KEEP_CLOCK_ROUTES := 1
 ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_ROUNDS) $(ECO_SLEW_BUFFER)
 # The change list and its application are stages of their own, so that a
 # change to the second reuses the first.
@@ -290,7 +295,7 @@ $(B)/eco/changes.txt: $(B)/5_2_route.odb $(B)/eco_fixes.hash
 	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
 $(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_report.tcl $(FLOW_SDC) \
   $(MODE_SDCS) $(RCX_RULES)
-$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS)
+$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS) $(ECO_KEEP_CLOCK_ROUTES)
 $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_3_eco_report,$(OPENROAD) flow/eco_report.tcl)

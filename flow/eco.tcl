@@ -194,8 +194,13 @@ foreach name [array names touched] {
   }
 }
 set rerouted 0
+set kept_clock {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  if {$::env(ECO_KEEP_CLOCK_ROUTES) && [$net getSigType] eq "CLOCK" && ![info exists touched([$net getName])]} {
+    lappend kept_clock $net
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -212,10 +217,17 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+foreach net $kept_clock {
+  $net setSpecial
+}
 global_route \
   -congestion_iterations 100 \
   -congestion_report_file $::env(STAGE_DIR)/congestion_eco.rpt \
   -verbose
+foreach net $kept_clock {
+  $net clearSpecial
+}
+puts "clock nets kept with their wires and guides: [llength $kept_clock]"
 foreach {net rule} $rule_nets {
   $net setNonDefaultRule $rule
 }

@@ -281,3 +281,112 @@ In FUNC_HI at SS the registers span 297.1 to 364.7 ps (67.6 ps) and the
 latest sink is again ``scan_lockup_15_0``, at 382.4 ps on its tap net: the
 routed wire to it adds what the tree-stage estimate (375.5) did not. Its
 timing, ECO and sign-off have not run.
+
+R11's closing ECO (release 1.2)
+===============================
+
+Two changes to the change list (``e43cced``), both from R10's sign-off:
+
+* **Slew.** ``repair_design`` judges each net by its own estimate from
+  placement, which reads lower than the extracted route: on R10's route it
+  repaired 10 nets where 89 pins were over, and 20 pins stayed over in
+  sign-off. On R11's route 80 pins were over at SS (FUNC_HI), none of them
+  an SE pin of a clock gate: the placement-stage repair had buffered that
+  net into several nets of 15 to 121 loads, and no clock gate's SE pin is
+  over at SS, TT or FF on this route. The worst were two D pins of
+  ``u_backend.u_rs_decoder.byte0``, each at the end of a 100 um wire from an
+  ``AO32x1`` (400 and 388 ps). After ``repair_design``, the stage now sizes
+  up the driver of every net that the timing still shows over the limit, one
+  drive step a round (a buffer beside it where no larger size exists), and
+  gives every net so changed one more step. On R11: ``repair_design``
+  repaired 12 nets (2 resized, 9 buffers), the first round sized up 4
+  drivers, the second found none, and 3 of the 4 took the extra step
+  (``AO32x2`` has no larger size).
+* **Hold margin** 20 ps instead of 10, since R10's full ECO route moved hold
+  at FF by up to 17 ps against the repair's estimate. 7,616 endpoints were
+  under the margin, and the repair inserted 7,247 hold buffers (6,967 in the
+  routed block, 14,214 after).
+
+``5_3_eco_report.txt``, every mode and corner extracted, before and after:
+
+=========  ======  ===============  ===============  ===============  ===============
+mode       corner  setup, routed    hold, routed     setup, ECO       hold, ECO
+=========  ======  ===============  ===============  ===============  ===============
+FUNC_HI    SS      +13.1            -7.8 (3)         +3.1             +11.7
+FUNC_HI    FF      +387.7           -16.6 (9)        +379.8           -5.0 (3)
+FUNC_LO    SS      +560.6           -8.9 (3)         +570.5           +11.2
+FUNC_LO    FF      +765.6           -17.4 (9)        +775.0           -5.1 (3)
+SHIFT      SS      +2542.3          -9.4 (3)         +2488.7          +9.4
+SHIFT      FF      +3387.5          -19.0 (9)        +3346.9          -8.4 (3)
+=========  ======  ===============  ===============  ===============  ===============
+
+(ps; failing endpoints in brackets.) Slew: 80 pins over before, 0 in the
+repair's estimate, 29 after the route. The application added 7,256 cells
+and resized 6, moved only those in legalization, routed all 124,726 nets
+again (3,052 s at 12 threads, 23.3 GB) and ended with no DRC or antenna
+violation.
+
+**Why the margin did not hold.** The repair's estimate put every endpoint at
++20 ps or more, and three at FF ended 24 to 28 ps lower. A probe timed the
+three paths on the routed and on the ECO database (SHIFT, FF):
+
+* ``u_tone_table.request_macro[1]`` to ``request_read`` (SI), +23.5 ps
+  routed with its ECO buffer, -4.4 after: the capture clock arrives 25 ps
+  later. Its region net (``region_6_0_0`` to ``tap_6_0_0_0``) went from
+  11.9 to 17.2 fF in the new route, and the region and tap stages from
+  31.9 and 22.2 ps to 44.0 and 34.3 ps.
+* ``scan_in[1]`` to ``u_berlekamp.previous[11][2]`` (SI), -11.0 routed,
+  -8.4 after, with one ECO buffer of 12.4 ps: the input is referenced to a
+  register clocked at 206 ps and the capture register sits at 264 ps. The
+  new route moved the capture clock 5.4 ps later and the reference 1.7 ps
+  earlier; the rest of the 28 ps lies between the repair's estimate and the
+  routed path, which this probe did not separate.
+* ``scan_in[14]`` to ``u_output.queue_data[1][1]`` (SI), as in release 1.1.
+
+The full route after the ECO routes the clock nets again, and their wires
+come out different: on the worst path the margin went entirely to clock
+latency, which no data-path margin can foresee. The slew misses after the route are
+again ``byte0`` D pins (bits 1 and 2 now, 411 and 409 ps, whose drivers had
+been within the limit before), the enables of two clock gates and their
+copies (up to 352 ps), and data nets up to 332 ps: the long nets change with
+each full route.
+
+R11, ECO with the clock routes kept (probe)
+-------------------------------------------
+
+The same change list applied with the clock nets that no change touches
+kept with their wires and guides (``ECO_KEEP_CLOCK_ROUTES``, now the flow's
+setting): marked special for the global route, which leaves them alone, and
+given back to the detailed router as they were. Of 913 clock nets, 911 were
+kept, and 891 came out of the detailed route with wires of the same
+encoded length as before the ECO; 22 differ: the six trunk nets, which carry
+the wide rule, nine gate-copy nets, one leaf net and six others. The route took 5,377 s at 6 threads beside release 1.2's sign-off
+(22.6 GB) and ended with no DRC or antenna violation. ``5_3_eco_report.txt``:
+
+=========  ======  ===============  ===============
+mode       corner  setup            hold
+=========  ======  ===============  ===============
+FUNC_HI    SS      +9.8             +17.1
+FUNC_HI    FF      +400.2           -3.4 (1)
+FUNC_LO    SS      +555.2           +16.3
+FUNC_LO    FF      +768.8           -4.1 (2)
+SHIFT      SS      +2562.4          +15.1
+SHIFT      FF      +3419.8          -6.2 (2)
+=========  ======  ===============  ===============
+
+Slew: 21 pins over at SS in the stage's count. Against the first ECO, every
+figure is better (hold at FF -6.2 against -8.4 ps, 2 endpoints against 3,
+setup +9.8 against +3.1 ps, slew 21 against 29 pins). A probe (SHIFT, FF;
+FUNC_HI, SS) found what is left: hold misses only on the two ``scan_in``
+paths (``scan_in[14]`` to ``u_output.queue_data[1][1]``, -6.2 ps, and
+``scan_in[1]`` to ``u_berlekamp.previous[11][2]``, -2.1 ps), whose port
+buffer drives a wire of about 100 um to the chain's first register, and
+slew over the limit on the ``byte0[2]`` net (404 ps at the D pin, 368 at
+its ``AO32x1`` driver) and 19 pins within 0.7 ps of it. Of the ``byte0``
+nets, the two measured (bits 4 and 7) run about 100 um from ``AO32x1``
+cells at y = 66 um, by the deinterleaver, to the RS decoder's input
+register at y = 162 and 165 um, and the other bits' slews (277 to 327 ps on
+R11's route, at the D pins) suggest the same; on R11's route before the ECO bit 2 was at
+278 ps and after the first ECO's route at 411 ps, so these nets need a
+buffer at their middle, whatever their slew on one route. This database
+has not been signed off.
