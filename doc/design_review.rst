@@ -93,7 +93,8 @@ First review
      - ``flow/clock_skew.tcl`` (``make clock-check``), runs R04, R05 and R07.
        The case holds: clk_hi insertion is 586.6 ps at SS on the routed
        design (R05), with the tone-table macros among the latest sinks. It
-       stands as an open item.
+       stands as an open item; release 1.2 (R11) reaches 382.3 ps, with a
+       lock-up latch the latest sink.
    * - R10
      - The clk_hi mux flops, clocked at the pin, make a skew figure over all
        clk_hi registers read 240 ps.
@@ -108,8 +109,8 @@ First review
      - medium
      - The limits set the power corner to SS.
      - Sign-off's ir check at SS, fed where the chip's M8 straps cross the
-       block's M7 straps (run R05). It runs at SS and misses the 2.5% bar
-       (VDD 5.18%), an open item.
+       block's M7 straps. It runs at SS; R05 missed the 2.5% bar (VDD
+       5.18%), and release 1.2 passes it (VDD 1.74%, VSS 1.66%).
    * - R12
      - The cell limit of 100,000 lets synthesis reach 150,000 cells, and no
        limit bounds insertion or skew.
@@ -284,7 +285,8 @@ to C16 follow.
        the budget was redone from the measured parts.
      - ``make clock-check`` and the path of the latest sink: 457.8 ps for
        registers at the tree stage in R08 and 587.5 ps routed, 371.0 ps in
-       R09 at the tree stage (open).
+       R09 at the tree stage, 367.9 ps in release 1.2 (R11, routed, with its
+       ECO) (open).
    * - C4
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
@@ -305,7 +307,9 @@ to C16 follow.
        after the latest register, from their falling edge; R11 moves each
        latch up its branch, and at the tree stage its latches lie 10 ps
        above the registers' window at most (70.3 ps of skew in FUNC_HI at
-       SS); routed, 85.3 ps, the latest sink still a latch (open).
+       SS); routed, 85.3 ps, the latest sink still a latch; release 1.2
+       (R11 with its ECO), 87.5 ps, registers 294.8 to 367.9 ps and
+       ``scan_lockup_15_0`` at 382.3 ps (open).
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold

@@ -280,7 +280,7 @@ R11 is the best routed clock at SS so far, and still misses both targets.
 In FUNC_HI at SS the registers span 297.1 to 364.7 ps (67.6 ps) and the
 latest sink is again ``scan_lockup_15_0``, at 382.4 ps on its tap net: the
 routed wire to it adds what the tree-stage estimate (375.5) did not. Its
-timing, ECO and sign-off have not run.
+ECO and sign-off follow.
 
 R11's closing ECO (release 1.2)
 ===============================
@@ -350,6 +350,36 @@ again ``byte0`` D pins (bits 1 and 2 now, 411 and 409 ps, whose drivers had
 been within the limit before), the enables of two clock gates and their
 copies (up to 352 ps), and data nets up to 332 ps: the long nets change with
 each full route.
+
+Release 1.2: sign-off of R11 with its first ECO
+-----------------------------------------------
+
+``make -j3 THREADS=4 signoff`` from a clean checkout of ``e43cced`` beside
+the specification's lock, with the stages up to the ECO taken from the
+build cache, gave ``SIGNOFF FAIL (not signed off): 25 passed; failed:
+clocks; open: slack, electrical`` (its last item ended 8,124 s into the run).
+
+* slack: setup met in every mode and corner (+3.1 ps in FUNC_HI at SS);
+  hold misses at FF on 3 endpoints in each mode, -4.4, -4.4 and -7.5 ps in
+  FUNC_HI, FUNC_LO and SHIFT, on the three paths above.
+* electrical: 29 slew pins over at SS in every mode, none at TT or FF,
+  worst ``byte0[2]`` D at 0.411 ns. The clock gates' SE pins, 16 of release
+  1.1's 20 pins at SS and all of its misses at TT and FF, are within the
+  limit on this route.
+* clocks: clock slew at TT over 60 ps on 4 pins, 65.1 ps at
+  ``u_demapper.u_reorder.ring[699]`` (release 1.1: none), which is also the
+  latest register in FUNC_HI at SS (367.9 ps). Port-register skew passes.
+* drc (185 of 924 windows), lvs, ir (1.74% / 1.66%) and the other items
+  pass.
+* ``make clock-check``: FUNC_HI 382.3 / 87.5 ps at SS and 291.3 / 83.1 at
+  FF, FUNC_LO 392.4 / 88.0 and 298.9 / 83.9, SHIFT 398.9 / 89.0 and 300.9 /
+  89.0; registers 294.8 to 367.9 ps and ``scan_lockup_15_0`` latest at
+  382.3 ps in FUNC_HI at SS. Against R11's route before the ECO, insertion
+  moved by -0.9 to -0.1 ps and skew by +2.0 to +2.2 ps at SS.
+* The project's other checks pass: scan shift 16 of 16 chains, four-state
+  start, rate switch with zero delay (5.48 / 4.48 cycles) and with SDF at
+  SS and FF (shortest leaf phase 533 ps at SS), SLVT 15.8%, utilization
+  55.8%, 123,891 cells with taps and fillers aside.
 
 R11, ECO with the clock routes kept (probe)
 -------------------------------------------

@@ -8,92 +8,107 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r10_routed.png" width="600" alt="Routed design, run R10 with its closing ECO">
+<img src="runs/r11_routed.png" width="600" alt="Routed design, run R11 with its closing ECO">
 
-Routed design (run R10 with its closing ECO, release 1.1, turned a quarter
+Routed design (run R11 with its closing ECO, release 1.2, turned a quarter
 clockwise, north to the right):
 placed cells by density, the macros, the clock cells by kind, the trunk
 wires from the core centre, and the worst setup path of each mode at SS. The
 tone tables stand in the north row, the deinterleaver in the south row, the
 survivor and window register files on the east side.
 
-**The block is not signed off.** Release 1.1 is run R10, the third clock
+**The block is not signed off.** Release 1.2 is run R11, the third clock
 structure (a two-level H-tree, region buffers, taps and a driver or gate
-copy per cluster of at most 64 sinks) with the tree stages' clock-slew
-fixes, with its closing ECO applied. `make signoff` from a clean checkout of
-`c6a9ae9` beside the specification's lock gave SIGNOFF FAIL: every item
-passes except slack and electrical, which are open, and drc and clocks,
-which failed only on their open-items rows, since nothing fails under them
-any more (the rows have been removed since). Open: setup is met everywhere,
-but hold misses at FF on 8 endpoints in each mode by at most 5.0, 4.8 and
-6.9 ps; 20 pins are over the slew limit at SS, 11 at TT and 16 at FF,
-nearly all of them SE pins of clock gates on one net that spans the die; and the clock targets of 350 / 80 ps are
-missed in every mode (410.3 / 113.3 ps in FUNC_HI at SS). Three clock
-structures have been routed, so those targets stay pending with their
-causes; the best routed figures so far are R11's, routed after the release
-and not yet through its ECO (382.4 / 85.3 ps). The
-project's checks of scan shift, four-state start, rate switch (zero delay,
-and with SDF at SS and FF), SLVT share and utilization pass. The open items
-stand in `signoff/pending`.
+copy per cluster of sinks) with the tree stages' clock-slew fixes and the
+scan lock-up latches moved up their branches, with its closing ECO applied.
+`make signoff` from a clean checkout of `e43cced` beside the
+specification's lock gave SIGNOFF FAIL: 25 items pass, slack and
+electrical are open, and clocks failed on clock slew at TT (65.1 ps on 4
+clock pins, against 60), which release 1.1 had met. Open: setup is met
+everywhere (+3.1 ps in FUNC_HI at SS), but hold misses at FF on 3
+endpoints in each mode by at most 4.4, 4.4 and 7.5 ps; 29 pins are over
+the slew limit at SS, none at TT or FF; and the clock targets of 350 / 80
+ps are missed in every mode (382.3 / 87.5 ps in FUNC_HI at SS, the best
+released so far). Three clock structures have been routed, so those
+targets stay pending with their causes. The closing ECO now keeps the
+routes of the clock nets that it does not touch; on R11's change list that
+leaves hold at -6.2 ps on two scan_in paths and 21 slew pins by the ECO's
+own timing, which has not been signed off. The project's checks of scan
+shift, four-state start, rate switch (zero delay, and with SDF at SS and
+FF), SLVT share and utilization pass. The open items stand in
+`signoff/pending`.
 
 All three modes are judged on one layout: one database, and sign-off's
 `slack` items `setup/MODE/CORNER` and `hold/MODE/CORNER` for FUNC_HI,
 FUNC_LO and SHIFT at SS and FF (setup also at TT), with its `clocks` and
 `electrical` checks, all on that database. The closing ECO stage makes one
-list of changes for every mode and corner, never one per mode; release 1.1
-carries R10's (351 cells added and 3 resized).
+list of changes for every mode and corner, never one per mode; release 1.2
+carries R11's (7,256 cells added and 6 resized).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.1 (R10), `c6a9ae9` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.1 (R10), `c6a9ae9` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.1 (R10), `c6a9ae9` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.1 (R10), `c6a9ae9` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.1 (R10), `c6a9ae9` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.1 (R10), `c6a9ae9` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 4.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.1 (R10), `c6a9ae9` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.1 (R10), `c6a9ae9` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.1 (R10), `c6a9ae9` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.2 (R11), `e43cced` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.2 (R11), `e43cced` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.2 (R11), `e43cced` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.2 (R11), `e43cced` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.2 (R11), `e43cced` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.2 (R11), `e43cced` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 4.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.2 (R11), `e43cced` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.2 (R11), `e43cced` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.2 (R11), `e43cced` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 116,931 cells in release 1.1 (R10 with its ECO) with the trees, repair and hold buffers, taps and fillers aside (R09 routed: 115,667); sign-off's size items pass | R02, `ccfe1b2`; release 1.1 (R10), `c6a9ae9` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 16.9%, 55.2% | `make cell-check`, release 1.1 (R10), `c6a9ae9` |
-| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +31.3 ps in FUNC_HI at SS; met at SS, TT and FF in every mode | sign-off slack, release 1.1 (R10), `c6a9ae9` |
-| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 8 endpoints in each mode, worst -5.0 / -4.8 / -6.9 ps in FUNC_HI / FUNC_LO / SHIFT (miss); release 1.0 (R09 without ECO): 8 endpoints in all, worst -2.3 ps | sign-off slack, release 1.1 (R10), `c6a9ae9` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no marker in the judged rules in the 185 of 924 windows run (the item failed only on its open-items row, since removed); LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.1 (R10), `c6a9ae9` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.73% / 1.66% (pass) | sign-off ir, release 1.1 (R10), `c6a9ae9` |
-| Slew limit (0.32 ns) | every pin | 20 pins over at SS, 11 at TT, 16 at FF (miss): at SS 16 SE pins of clock gates on one net, two data inputs of the RS decoder's `byte0` and their two drivers, at TT and FF SE pins only; no capacitance or fanout miss; release 1.0: 82 at SS | sign-off electrical, release 1.1 (R10), `c6a9ae9` |
-| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | within 60 ps on every clock pin, and the port-register skew items pass (the item failed only on its open-items row, since removed); release 1.0: 117.2 ps on 146 pins | sign-off clocks, release 1.1 (R10), `c6a9ae9` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.1 (R10), `c6a9ae9` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.1 (R10 with its ECO): 410.3 / 113.3 ps, at FF 309.2 / 96.8 (miss), the lock-up latches latest; best routed R09: 400.1 / 101.8 ps, registers alone 376.6 / 78.3 (miss), at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9; R11 routed (no ECO yet) 382.4 / 85.3, at FF 291.5 / 82.1 | `make clock-check`, release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac`; R11, `59febb7` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.1: 420.1 / 113.8 ps, at FF 316.6 / 97.6 (miss); R09: 410.3 / 102.3 ps (miss), at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6; R11 routed 393.3 / 85.9, at FF 299.7 / 84.8 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.1: 426.0 / 135.9 ps, at FF 318.5 / 122.7 (miss); R09: 415.5 / 117.0 ps (miss), at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0; R11 routed 399.2 / 87.0, at FF 300.8 / 93.0 | as above |
-| Hold buffers | as few as the trees allow | 6,910 in release 1.1 (R10: 5,532 after the trees, 1,365 at global route, 13 in the closing ECO); 6,056 in R09; 10,104 in R08; 16,256 in R05 | R10, `cf6dc1c`, and its ECO, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,891 cells in release 1.2 (R11 with its ECO) with the trees, repair and hold buffers, taps and fillers aside (release 1.1: 116,931); sign-off's size items pass | R02, `ccfe1b2`; release 1.2 (R11), `e43cced` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | `make cell-check`, release 1.2 (R11), `e43cced` |
+| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +3.1 ps in FUNC_HI at SS; met at SS, TT and FF in every mode; release 1.1: +31.3 ps | sign-off slack, release 1.2 (R11), `e43cced` |
+| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 3 endpoints in each mode, worst -4.4 / -4.4 / -7.5 ps in FUNC_HI / FUNC_LO / SHIFT (miss); release 1.1: 8 endpoints in each mode, worst -6.9 ps | sign-off slack, release 1.2 (R11), `e43cced` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no marker in the judged rules in the 185 of 924 windows run; LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.2 (R11), `e43cced` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% (pass) | sign-off ir, release 1.2 (R11), `e43cced` |
+| Slew limit (0.32 ns) | every pin | 29 pins over at SS, none at TT or FF (miss): two D pins of the RS decoder's `byte0` and their drivers (0.411 ns), the enables of two clock gates and their copies, and data pins up to 0.332 ns; no capacitance or fanout miss; release 1.1: 20 at SS, 11 at TT, 16 at FF | sign-off electrical, release 1.2 (R11), `e43cced` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 65.1 ps on 4 clock pins (miss; release 1.1 within 60 ps on every pin); the port-register skew items pass (30.3 ps for clk_hi at SS) | sign-off clocks, release 1.2 (R11), `e43cced` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.2 (R11), `e43cced` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.2 (R11 with its ECO): 382.3 / 87.5 ps, at FF 291.3 / 83.1 (miss), registers 294.8 to 367.9 ps and `scan_lockup_15_0` latest; R11 routed before its ECO 382.4 / 85.3; release 1.1 (R10) 410.3 / 113.3; R09 routed 400.1 / 101.8, at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.2 (R11), `e43cced`; R11, `59febb7`; release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.2: 392.4 / 88.0 ps, at FF 298.9 / 83.9 (miss); release 1.1: 420.1 / 113.8; R09: 410.3 / 102.3, at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.2: 398.9 / 89.0 ps, at FF 300.9 / 89.0 (miss); release 1.1: 426.0 / 135.9; R09: 415.5 / 117.0, at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
+| Hold buffers | as few as the trees allow | 14,214 in release 1.2 (R11: 6,967 in the routed block, of which 5,566 were inserted after the trees and 1,402 at global route, and 7,247 added by the closing ECO, which repaired hold to 20 ps); 6,910 in release 1.1; 6,056 in R09; 10,104 in R08; 16,256 in R05 | R11, `59febb7`, and its ECO, release 1.2 (R11), `e43cced`; release 1.1, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. Release 1.1's come
-from `make signoff` at `c6a9ae9`, whose flow is that of `cf6dc1c` for every
-stage up to the detailed route and that of `f690ee6` for the closing ECO;
-the stages were taken from the build cache, their inputs unchanged. Open
-items stand in `signoff/pending`.
+The figures come from the runs recorded in `runs/`. Release 1.2's come
+from `make signoff` at `e43cced`, whose flow is that of `59febb7` for every
+stage up to the detailed route; the stages up to the closing ECO were taken
+from the build cache, their inputs unchanged. Open items stand in
+`signoff/pending`.
 
 ## Release
+
+**Release 1.2** is commit `e43cced`, run R11 with its closing ECO applied
+(7,256 cells added, 6 resized, every net routed again). Its `make signoff`
+ran from a clean checkout beside the specification's lock, with the stages
+up to the ECO taken from the build cache, and gave SIGNOFF FAIL (25 items
+pass; slack and electrical open; clocks failed on clock slew at TT, 65.1
+ps on 4 pins): the block is not signed off. Its open items are those of
+`signoff/pending`: hold at FF (at most 7.5 ps, 3 endpoints in each mode),
+slew (29 pins at SS), clock slew at TT, and the clock insertion and skew
+targets, which three routed structures have missed. Against release 1.1,
+the clock-check figures are 27 to 28 ps better in insertion and 26 to 47 ps
+better in skew at SS, slew is clean at TT and FF, and hold misses fall from
+8 to 3 endpoints a mode, but the worst hold miss is 0.6 ps larger, setup
+slack fell from +31.3 to +3.1 ps, slew misses at SS rose from 20 to 29
+pins, clock slew at TT now misses on 4 pins, and the ECO doubled the hold
+buffers. The views of `make views` and the generated tables of the
+integration notes come from this database.
 
 **Release 1.1** is commit `c6a9ae9`, run R10 with its closing ECO applied.
 Its `make signoff` ran from a clean checkout beside the specification's
 lock, with the stages up to the ECO taken from the build cache, and gave
 SIGNOFF FAIL (24 items pass; slack and electrical open; drc and clocks
 failed only because their open-items rows stood over nothing that fails):
-the block is not signed off. Its open items are those of `signoff/pending`
-as it now stands: hold at FF (at most 6.9 ps, 8 endpoints in each mode),
-slew (20 pins at SS, 16 of them SE pins of clock gates on one net, and
-the SE pins at TT and FF),
-and the clock insertion and skew targets, which three routed structures
-have missed. Against release 1.0, DRC and clock slew are now clean and the
-slew misses at SS fell from 82 pins to 20, while hold at FF is a few ps
-worse and the clock-check figures are 10 to 25 ps worse. The views of `make
-views` and the generated tables of the integration notes come from this
-database.
+the block is not signed off. Its open items were hold at FF (at most 6.9
+ps, 8 endpoints in each mode), slew (20 pins at SS, 16 of them SE pins of
+clock gates on one net, and the SE pins at TT and FF), and the clock
+insertion and skew targets. Against release 1.0, DRC and clock slew were
+clean and the slew misses at SS fell from 82 pins to 20, while hold at FF
+was a few ps worse and the clock-check figures 10 to 25 ps worse.
 
 **Release 1.0** is commit `d390e84`, run R09 taken from its detailed route
 (`ECO_STAGE=0`), signed off the same way with SIGNOFF FAIL (24 items pass;
@@ -121,7 +136,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `bash .ci/run` | The test command (CI): sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan checker and its failure test |
 | `make place` | Synthesis, floorplan, power grid (each supply net checked whole in a stage of its own), scan, placement and repair into `build/hillerod_sdm/` |
 | `make cts balance cts_repair` | Clock trees, their balancing (side trees, leaves and lock-up latches, `CTS_BALANCE`), setup and hold repair with the trees |
-| `make global_route route eco final gds` | Global route with repair (the trunk's wide rule off while the router runs, back on for the detailed route), detailed route, the closing ECO stage (one change list for every mode and corner, applied to the routed block, which is then routed again in full; report in `5_3_eco_report.txt`), fill, final database, netlist, DEF and GDS |
+| `make global_route route eco final gds` | Global route with repair (the trunk's wide rule off while the router runs, back on for the detailed route), detailed route, the closing ECO stage (one change list for every mode and corner, applied to the routed block, which is then routed again in full but for the clock nets that no change touches, which keep their routes; report in `5_3_eco_report.txt`), fill, final database, netlist, DEF and GDS |
 | `make views` | LEF abstract, SPEF and a Liberty model per mode and corner (each corner in a session of its own), netlist and SDCs in `build/hillerod_sdm/views/` |
 | `make signoff` | Everything above, then `signoff run` and the project's own checks: clock insertion and skew, scan shift, four-state start, rate switch (zero delay, and with SDF at SS and FF), SLVT share and utilization |
 | `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF; the second shows that the check fails on a netlist with the gate enables swapped |
