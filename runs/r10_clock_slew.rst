@@ -406,10 +406,12 @@ SHIFT      FF      +3419.8          -6.2 (2)
 
 Slew: 21 pins over at SS in the stage's count. Against the first ECO, every
 figure is better (hold at FF -6.2 against -8.4 ps, 2 endpoints against 3,
-setup +9.8 against +3.1 ps, slew 21 against 29 pins). A probe (SHIFT, FF;
-FUNC_HI, SS) found what is left: hold misses only on the two ``scan_in``
-paths (``scan_in[14]`` to ``u_output.queue_data[1][1]``, -6.2 ps, and
-``scan_in[1]`` to ``u_berlekamp.previous[11][2]``, -2.1 ps), whose port
+setup +9.8 against +3.1 ps, slew 21 against 29 pins). Probes (SHIFT and
+FUNC_HI at FF, FUNC_HI at SS; FUNC_LO was not probed) found what is left:
+hold misses only on ``scan_in`` paths (in SHIFT ``scan_in[14]`` to
+``u_output.queue_data[1][1]``, -6.2 ps, and ``scan_in[1]`` to
+``u_berlekamp.previous[11][2]``, -2.1 ps; in FUNC_HI ``scan_in[14]``, -3.4
+ps), whose port
 buffer drives a wire of about 100 um to the chain's first register, and
 slew over the limit on the ``byte0[2]`` net (404 ps at the D pin, 368 at
 its ``AO32x1`` driver) and 19 pins within 0.7 ps of it. Of the ``byte0``
