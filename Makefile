@@ -275,12 +275,32 @@ export ECO_SETUP_MARGIN_PS := 10
 # up, in at most this many rounds (flow/eco_fixes.tcl).
 export ECO_SLEW_ROUNDS := 4
 export ECO_SLEW_BUFFER := BUFx4f_ASAP7_75t_R
+# Slew is repaired to 5% under the limit: R11's full ECO route took 19 pins
+# that no change touched from within the limit to 320.0 to 320.6 ps. A net
+# over 60 um with at most 4 loads and a driver weaker than the buffer, whose
+# slew is over 65% of the limit, gets a buffer at its middle: a 102 um net
+# read 278 ps before that route and 404 ps after it.
+export ECO_SLEW_MARGIN_PCT := 5
+export ECO_LONG_NET_UM := 60
+export ECO_LONG_NET_SLEW_PCT := 65
+export ECO_LONG_NET_LOADS := 4
+# The scan_in ports' paths to their chains' first registers are repaired to
+# 40 ps of hold, one buffer a round, where setup keeps the margin and 30 ps
+# more: their routed hold came out 23 to 26 ps under the repair's estimate in
+# R10 and R11.
+export ECO_PORT_HOLD_PORTS := scan_in[*]
+export ECO_PORT_HOLD_MARGIN_PS := 40
+export ECO_PORT_HOLD_ROUNDS := 4
+export ECO_PORT_HOLD_SETUP_PS := 30
+export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # The clock nets that no change touches keep their wires and guides through
 # the ECO's route (flow/eco.tcl): marked special, the global route leaves them
 # alone. Routed again, as in R11's first ECO, their wires came out different,
 # and one region's clock arrived 25 ps later at FF, which ate the hold margin.
 export ECO_KEEP_CLOCK_ROUTES := 1
-ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_ROUNDS) $(ECO_SLEW_BUFFER)
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_ROUNDS) $(ECO_SLEW_BUFFER) \
+  $(ECO_SLEW_MARGIN_PCT) $(ECO_LONG_NET_UM) $(ECO_LONG_NET_SLEW_PCT) $(ECO_LONG_NET_LOADS) $(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN_PS) \
+  $(ECO_PORT_HOLD_ROUNDS) $(ECO_PORT_HOLD_SETUP_PS) $(ECO_HOLD_BUFFER)
 # The change list and its application are stages of their own, so that a
 # change to the second reuses the first.
 eco: $(B)/5_3_eco.odb

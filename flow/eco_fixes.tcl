@@ -75,6 +75,38 @@ lassign [netlist $block] cells_before ports_before nets_before
 # sized up one drive step a round, and a driver with no larger size gets a
 # buffer beside it. Every net so changed then gets one more step, since its
 # parasitics are now estimated from placement too.
+# The slew limit of the worst pin, as the timing reads it (the kit's 320 ps).
+proc slew_limit {} {
+  with_output_to_variable report {
+    report_check_types -max_slew
+  }
+  foreach line [split $report "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+[-0-9.e]+\s+[-0-9.e]+ \((VIOLATED|MET)\)} $line -> limit]} {
+      return $limit
+    }
+  }
+  error "no slew limit in the report:\n$report"
+}
+
+# A tighter limit in every mode, for finding pins within a margin of the real
+# one; the real limit is set again afterwards.
+proc set_design_slew_limit {limit} {
+  set saved [sta::cmd_scene]
+  foreach {mode sdc} $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_ss]
+    set_max_transition $limit [current_design]
+  }
+  sta::set_cmd_scene $saved
+}
+
+# pins over a share of the limit
+proc slew_violators_over {limit share} {
+  set_design_slew_limit [expr {$limit * $share}]
+  set pins [slew_violators]
+  set_design_slew_limit $limit
+  return $pins
+}
+
 proc slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -154,8 +186,20 @@ proc slew_driver {name} {
   return [list [get_full_name [$driver instance]] [get_full_name $net]]
 }
 
+# the database cell of a timing name, whose brackets the database escapes
+proc db_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
 proc upsize_or_buffer {block instance net} {
-  set inst [$block findInst $instance]
+  set inst [db_inst $instance]
+  if {$inst eq "NULL"} {
+    error "slew: no cell $instance in the database"
+  }
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     puts "slew: net $net is driven by the macro $instance, left as it is"
@@ -179,13 +223,14 @@ proc upsize_or_buffer {block instance net} {
   return 1
 }
 
-proc repair_slew_misses {rounds} {
+proc repair_slew_misses {rounds share} {
   set block [ord::get_db_block]
+  set limit [slew_limit]
   set ::slew_buffers 0
   set touched [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers [dict create]
-    foreach name [slew_violators] {
+    foreach name [slew_violators_over $limit $share] {
       set driver [slew_driver $name]
       if {$driver eq ""} {
         puts "slew: $name has no single driver in the block, left as it is"
@@ -193,21 +238,21 @@ proc repair_slew_misses {rounds} {
       }
       dict set drivers {*}$driver
     }
-    puts "slew round $round: [dict size $drivers] nets over the limit"
+    puts "slew round $round: [dict size $drivers] nets over [format %.0f [expr {$share * 100}]]% of the limit"
     if {![dict size $drivers]} break
     dict for {instance net} $drivers {
       upsize_or_buffer $block $instance $net
       dict set touched $instance $net
     }
   }
-  set left [llength [slew_violators]]
+  set left [llength [slew_violators_over $limit $share]]
   if {$left} {
-    puts "slew: $left pins still over the limit after $rounds rounds"
+    puts "slew: $left pins still over [format %.0f [expr {$share * 100}]]% of the limit after $rounds rounds"
   }
   # one step of margin on every net that was changed
   dict for {instance net} $touched {
-    if {[$block findInst $instance] ne "NULL"} {
-      set larger [larger_master [[[$block findInst $instance] getMaster] getName]]
+    if {[db_inst $instance] ne "NULL"} {
+      set larger [larger_master [[[db_inst $instance] getMaster] getName]]
       if {$larger ne ""} {
         replace_cell $instance $larger
         puts "slew margin: $instance -> $larger"
@@ -217,12 +262,152 @@ proc repair_slew_misses {rounds} {
   puts "slew: [dict size $touched] drivers sized up or buffered, $::slew_buffers buffers"
 }
 
+# long nets
+# A long net's routed slew changes with each full route: in R11 a 102 um net
+# from an AO32x1 to a byte0 register of the RS decoder read 278 ps before the
+# ECO and 404 ps after it, 48% more. A net that spans more than
+# ECO_LONG_NET_UM between its pins and whose slew is over ECO_LONG_NET_SLEW_PCT
+# of the limit, which leaves room for that change, gets a buffer halfway
+# between its driver and the centre of its loads, where it has at most
+# ECO_LONG_NET_LOADS loads and a driver weaker than the buffer. A buffer
+# tree's net of 25 loads behind a BUFx16f, so buffered, took FUNC_HI at SS
+# from +13.1 to -29.8 ps in the estimate.
+proc db_iterm {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "no database pin for [get_full_name $pin]"
+  }
+  return $iterm
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc buffer_long_nets {span_um share max_loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [slew_limit]
+  set buffer_drive [drive_of $::env(ECO_SLEW_BUFFER)]
+  set nets [dict create]
+  foreach name [slew_violators_over $limit $share] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads] || [llength $loads] > $max_loads} continue
+    set driver_iterm [db_iterm $driver]
+    set driver_drive [drive_of [[[$driver_iterm getInst] getMaster] getName]]
+    if {$driver_drive ne "" && $driver_drive >= $buffer_drive} continue
+    set db_net [$driver_iterm getNet]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+    set box [$db_net getTermBBox]
+    set span [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    if {$span < $span_um} continue
+    lassign [pin_centre $driver_iterm] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [pin_centre [db_iterm $load]] x y
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+    }
+    set n [llength $loads]
+    set x [expr {($dx + $lx / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly / $n) / 2.0 / $dbu}]
+    set buffer [insert_buffer -net $name -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
+      -buffer_name eco_long_buf_ -net_name eco_long_net_]
+    incr buffered
+    puts [format "long net: %s, %.1f um, %d loads, buffered by %s at (%.1f, %.1f)" $name $span $n \
+      [get_full_name $buffer] $x $y]
+  }
+  puts "long nets: $buffered buffered"
+}
+
+# hold margin of the ports' paths
+# The scan_in ports each feed the first register of a chain, up to 160 um
+# away. The routed hold of these paths came out 23 to 26 ps under the
+# repair's estimate in R10 and R11, whose wire from the port buffer to the
+# register is estimated from placement once a hold buffer changes it. Paths
+# from the ports in ECO_PORT_HOLD_PORTS get hold buffers in front of their
+# endpoints up to ECO_PORT_HOLD_MARGIN_PS, one a round, while the endpoint
+# keeps its setup margin and the delay of a buffer more.
+proc repair_port_hold {ports margin rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scenes [eco_scenes $::modes]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [dict create]
+    foreach path [find_timing_paths -scenes $scenes -path_delay min -from [get_ports $ports] \
+        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
+        dict set ends $name [list $pin $slack]
+      }
+    }
+    puts "port hold round $round: [dict size $ends] endpoints under $margin ps"
+    if {![dict size $ends]} break
+    set inserted 0
+    dict for {name end} $ends {
+      lassign $end pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup < $::env(ECO_SETUP_MARGIN_PS) + $::env(ECO_PORT_HOLD_SETUP_PS)} {
+        puts [format "port hold: %s at %.1f ps hold, left as it is: setup %.1f ps" $name $slack $setup]
+        continue
+      }
+      lassign [pin_centre [db_iterm $pin]] x y
+      set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_port_hold_ \
+        -net_name eco_port_hold_net_]
+      puts [format "port hold: %s at %.1f ps hold, %.1f ps setup, buffered by %s" $name $slack $setup \
+        [get_full_name $buffer]]
+      incr inserted
+    }
+    incr added $inserted
+    if {!$inserted} break
+  }
+  puts "port hold: $added buffers"
+}
+
 # fixes
 # Every mode and corner is a scene of this session, so each repair weighs the
 # slack of all of them, and a hold buffer keeps the setup margin in every mode.
-if {"electrical" in $misses} {
+# Slew is repaired to ECO_SLEW_MARGIN_PCT under the limit, since a full route
+# moved the slew of nets that no change touched: in R11, 19 pins that were
+# within the limit read 320.0 to 320.6 ps after the ECO.
+set slew_share [expr {1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0}]
+if {"electrical" in $misses || [llength [slew_violators_over [slew_limit] $slew_share]]} {
   repair_design -verbose
-  repair_slew_misses $::env(ECO_SLEW_ROUNDS)
+  buffer_long_nets $::env(ECO_LONG_NET_UM) [expr {$::env(ECO_LONG_NET_SLEW_PCT) / 100.0}] \
+    $::env(ECO_LONG_NET_LOADS)
+  repair_slew_misses $::env(ECO_SLEW_ROUNDS) $slew_share
+  set misses [lsort -unique [concat $misses electrical]]
+}
+# The slew fixes can cost setup: on R11's route they took FUNC_HI at SS from
+# +13.1 to -29.8 ps in the estimate (39 endpoints), when a buffer tree's net
+# took a long-net buffer. So setup is judged again after them, with the worst
+# paths in the log.
+set electrical_figures [eco_figures $modes]
+puts "== after the slew fixes, changed nets estimated\n[eco_table $electrical_figures]"
+if {"setup" in [eco_misses $electrical_figures]} {
+  foreach scene [eco_scenes $modes] {
+    if {[sta::worst_slack_scene $scene max] < 0} {
+      report_checks -scenes $scene -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1
+    }
+  }
+  lappend misses setup
 }
 if {"setup" in $misses} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
@@ -230,9 +415,8 @@ if {"setup" in $misses} {
 if {"hold" in $misses} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
 }
-if {[llength $misses]} {
-  puts "== repaired, changed nets estimated\n[eco_table [eco_figures $modes]]"
-}
+repair_port_hold $::env(ECO_PORT_HOLD_PORTS) $::env(ECO_PORT_HOLD_MARGIN_PS) $::env(ECO_PORT_HOLD_ROUNDS)
+puts "== repaired, changed nets estimated\n[eco_table [eco_figures $modes]]"
 
 # change list
 # One line a change, as a Tcl list: new nets and cells first, then new
