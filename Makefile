@@ -298,6 +298,13 @@ export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # alone. Routed again, as in R11's first ECO, their wires came out different,
 # and one region's clock arrived 25 ps later at FF, which ate the hold margin.
 export ECO_KEEP_CLOCK_ROUTES := 1
+# except those whose routed slew at SS is over this at some sink
+# (flow/eco_clock_slew.tcl): the clock slew limit is 60 ps at TT, which reads
+# 8 to 11 ps under SS on R11's route; its slowest clock net read 90.8 ps at
+# SS and 88.4 at TT, the next two 63.5 and 61.4 at SS and 52.4 and 53.1 at
+# TT. A clock net routed again moves its sinks' latency, so only nets well
+# over are.
+export ECO_CLOCK_REROUTE_SLEW_PS := 65
 ECO_SETTINGS := $(ROUTE_SETTINGS) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_ROUNDS) $(ECO_SLEW_BUFFER) \
   $(ECO_SLEW_MARGIN_PCT) $(ECO_LONG_NET_UM) $(ECO_LONG_NET_SLEW_PCT) $(ECO_LONG_NET_LOADS) $(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN_PS) \
   $(ECO_PORT_HOLD_ROUNDS) $(ECO_PORT_HOLD_SETUP_PS) $(ECO_HOLD_BUFFER)
@@ -313,9 +320,9 @@ $(B)/eco/changes.txt: $(B)/5_2_route.odb $(B)/eco_fixes.hash
 	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(OPENROAD) flow/eco_sdc.tcl)
 	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
-$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_report.tcl $(FLOW_SDC) \
+$(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_report.tcl $(FLOW_SDC) \
   $(MODE_SDCS) $(RCX_RULES)
-$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS) $(ECO_KEEP_CLOCK_ROUTES)
+$(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS) $(ECO_KEEP_CLOCK_ROUTES) $(ECO_CLOCK_REROUTE_SLEW_PS)
 $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_3_eco_report,$(OPENROAD) flow/eco_report.tcl)

@@ -12,6 +12,8 @@ file delete $::env(STAGE_DIR)/5_3_eco_report.txt $eco_dir/applied.txt
 # on the signal layers, and the routed clock changed.
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
+source flow/eco_clock_slew.tcl
+set clock_reroute [clock_nets_over_slew $eco_dir/routed.spef $::env(ECO_CLOCK_REROUTE_SLEW_PS)]
 set source [open $eco_dir/changes.txt]
 set changes [split [string trim [read $source]] "\n"]
 close $source
@@ -192,6 +194,11 @@ foreach name [array names touched] {
   if {$net ne "NULL" && ![$net isSpecial]} {
     incr touched_nets
   }
+}
+# Clock nets whose routed slew at SS is over ECO_CLOCK_REROUTE_SLEW_PS at some
+# sink are routed again rather than kept (flow/eco_clock_slew.tcl).
+foreach name $clock_reroute {
+  set touched($name) 1
 }
 set rerouted 0
 set kept_clock {}
