@@ -422,3 +422,82 @@ R11's route, at the D pins) suggest the same; on R11's route before the ECO bit 
 278 ps and after the first ECO's route at 411 ps, so these nets need a
 buffer at their middle, whatever their slew on one route. This database
 has not been signed off.
+
+R11's second closing ECO (release 1.3)
+======================================
+
+Three changes to the change list (``68b2383``) and one to its application
+(``051f9a3``), each from a miss of release 1.2 or of the probe above. All
+run on R11's route, ``5_2_route.odb``, as before.
+
+* **Slew margin.** The stage repairs slew to 5% under the limit (304 ps),
+  since the full route moved nets that no change touched: after the probe's
+  route, 19 pins read 320.0 to 320.6 ps. On R11's route 55 nets were over
+  95% of the limit after ``repair_design`` and the long-net buffers; the
+  first round sized up their 55 drivers (registers ``SDFHx1`` to ``SDFHx3`` among them), the
+  second found none, and the margin step followed.
+* **Long nets.** A net that spans more than 60 um, has at most 4 loads and a
+  driver weaker than a ``BUFx4f``, and whose slew is over 65% of the limit
+  gets a ``BUFx4f`` halfway between its driver and the centre of its loads:
+  ``byte0[2]`` read 278 ps before R11's first ECO and 404 to 411 ps after
+  its two routes, 48% more. 21 nets were buffered: nine single-load nets of
+  72 to 105 um that run up the column at x = 43 um, ``byte0[2]``'s among
+  them; five scan-in nets of 158 to 173 um from their port buffers; two
+  write-data nets of the window's register files; and five others of 63 to
+  94 um. A first version, without
+  the bounds on loads and driver, buffered 62 nets, among them a buffer
+  tree's net of 25 loads behind a ``BUFx16f`` on the step enable, and took
+  FUNC_HI at SS from +13.1 to -29.8 ps in the estimate (39 endpoints:
+  ``u_step_control.step`` through the new ``BUFx4f``, 102 ps, to a
+  deinterleaver macro's address); that run was stopped before its route,
+  and the stage now judges setup again after the slew fixes.
+* **Hold margin of the scan_in ports.** After the hold repair (20 ps, 7,619
+  endpoints), the paths from ``scan_in[*]`` get a ``BUFx2`` in front of
+  their endpoint, one a round, until they reach 40 ps, where the endpoint
+  keeps its setup margin and 30 ps more: 12 endpoints in the first round, 3
+  in the second, none in the third (15 buffers).
+* **Slow clock nets routed again.** The ECO keeps the routes of the clock
+  nets that no change touches, so a clock net that R11's route left slow
+  would stay slow. A probe of R11's route at TT (``5_2_route.odb`` with the
+  flow's extraction; on release 1.2's database the same probe gives
+  ``ring[699]`` 65.08 ps, as sign-off does) found ``leaf_8_clk`` at up to
+  88.4 ps at the deinterleaver's ``gather[0]`` and ``pending_data[0]``
+  registers (90.8 at SS, 23 to 29 ps of wire from its buffer) and every
+  other clock net under 55 ps; release 1.2's full route had given
+  ``gather[0][8]`` 34.6 ps. The application now
+  routes again every clock net over 65 ps at SS at some sink
+  (``flow/eco_clock_slew.tcl``): on R11's route only ``leaf_8_clk``.
+
+The estimate after the fixes: setup +13.4 ps at SS, hold +20.0 ps at FF in
+every mode, no slew pin over 95% of the limit; 7,292 cells added, 57
+resized. The application moved only the new and resized cells in
+legalization, kept 893 of 913 clock nets with their wires (19 others
+carry resized registers, and ``leaf_8_clk``), routed all 123,869 nets
+again in 3,110 s at 12 threads (24.5 GB) and ended with no DRC or antenna
+violation. ``5_3_eco_report.txt``:
+
+=========  ======  ===============  ===============  ===============  ===============
+mode       corner  setup, routed    hold, routed     setup, ECO       hold, ECO
+=========  ======  ===============  ===============  ===============  ===============
+FUNC_HI    SS      +13.1            -7.8 (3)         +14.5            +16.2
+FUNC_HI    FF      +387.7           -16.6 (9)        +399.5           -0.2 (1)
+FUNC_LO    SS      +560.6           -8.9 (3)         +551.5           +15.6
+FUNC_LO    FF      +765.6           -17.4 (9)        +767.3           -0.5 (1)
+SHIFT      SS      +2542.3          -9.4 (3)         +2519.3          +15.0
+SHIFT      FF      +3387.5          -19.0 (9)        +3375.4          -2.2 (1)
+=========  ======  ===============  ===============  ===============  ===============
+
+(ps; failing endpoints in brackets.) Slew: 80 pins over before, none
+after. The same TT probe on the ECO database finds no clock pin over 55 ps
+(``gather[0][8]`` 44.8 ps, ``ring[699]`` 34.0 ps).
+
+**What is left.** A probe of SHIFT at FF finds the one hold miss on
+``scan_in[1]`` to ``u_berlekamp.previous[11][2]`` (SI), -2.2 ps: the port,
+a hold buffer of the repair (12.4 ps), the port buffer, and 27.0 ps of
+wire to the register (93.6 ps of slew at its SI pin), against a capture
+clock 52 ps after the input's reference register. The path was -11.0 ps on
+R11's route. The port step did not see it: after the hold repair its
+estimate put the path at 40 ps or more, while the routed path gained only
+the hold buffer's delay. Which part of the estimate reads high was not
+found here; the reference register's gate copy has no resized register on
+its net.
