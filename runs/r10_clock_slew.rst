@@ -496,8 +496,19 @@ after. The same TT probe on the ECO database finds no clock pin over 55 ps
 a hold buffer of the repair (12.4 ps), the port buffer, and 27.0 ps of
 wire to the register (93.6 ps of slew at its SI pin), against a capture
 clock 52 ps after the input's reference register. The path was -11.0 ps on
-R11's route. The port step did not see it: after the hold repair its
-estimate put the path at 40 ps or more, while the routed path gained only
-the hold buffer's delay. Which part of the estimate reads high was not
-found here; the reference register's gate copy has no resized register on
-its net.
+R11's route. The port step did not see it. A probe ran the stage's
+repairs again on the same route (``flow/eco_fixes.tcl`` up to the change
+list, with this path reported after each repair, SHIFT at FF): the path
+stays at -11.0 ps through ``repair_design``, the long-net buffers and the
+slew sizing; after the hold repair, which put one ``BUFx2`` between the
+port and its port buffer, the estimate gives +51.9 ps. The hold buffer
+itself reads 12.8 ps, as routed (12.4), but the 100 um net from the port
+buffer to the register, which no change touches, is then estimated from
+placement: 30.8 fF, 226.2 ps of slew and 65.7 ps of wire at the SI pin,
+against 12.9 fF, 99.5 ps and 28.8 ps extracted. The hold repair thus
+left that unchanged net estimated from placement, where a long net reads
+slow, which hides a hold miss on it; the probe does not show which of the
+repair's moves did so. The one buffer alone, inserted by hand into the
+routed timing, keeps the net's extracted parasitics and gives +0.7 ps. The fix belongs in the stage: time the unchanged nets with their
+extracted parasitics after the repairs, or judge the port paths by the
+routed wire. It has not been made.
