@@ -93,7 +93,7 @@ First review
      - ``flow/clock_skew.tcl`` (``make clock-check``), runs R04, R05 and R07.
        The case holds: clk_hi insertion is 586.6 ps at SS on the routed
        design (R05), with the tone-table macros among the latest sinks. It
-       stands as an open item; release 1.2 (R11) reaches 382.3 ps, with a
+       stands as an open item; release 1.3 (R11) reaches 381.9 ps, with a
        lock-up latch the latest sink.
    * - R10
      - The clk_hi mux flops, clocked at the pin, make a skew figure over all
@@ -110,7 +110,7 @@ First review
      - The limits set the power corner to SS.
      - Sign-off's ir check at SS, fed where the chip's M8 straps cross the
        block's M7 straps. It runs at SS; R05 missed the 2.5% bar (VDD
-       5.18%), and release 1.2 passes it (VDD 1.74%, VSS 1.66%).
+       5.18%), and releases 1.2 and 1.3 pass it (VDD 1.74%, VSS 1.66%).
    * - R12
      - The cell limit of 100,000 lets synthesis reach 150,000 cells, and no
        limit bounds insertion or skew.
@@ -286,7 +286,7 @@ to C16 follow.
      - ``make clock-check`` and the path of the latest sink: 457.8 ps for
        registers at the tree stage in R08 and 587.5 ps routed, 371.0 ps in
        R09 at the tree stage, 367.9 ps in release 1.2 (R11, routed, with its
-       ECO) (open).
+       ECO), 365.0 ps in release 1.3 (R11 with its second ECO) (open).
    * - C4
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
@@ -309,7 +309,9 @@ to C16 follow.
        above the registers' window at most (70.3 ps of skew in FUNC_HI at
        SS); routed, 85.3 ps, the latest sink still a latch; release 1.2
        (R11 with its ECO), 87.5 ps, registers 294.8 to 367.9 ps and
-       ``scan_lockup_15_0`` at 382.3 ps (open).
+       ``scan_lockup_15_0`` at 382.3 ps; release 1.3 (its second ECO),
+       85.9 ps, registers 296.0 to 365.0 ps and ``scan_lockup_15_0`` at
+       381.9 ps (open).
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold

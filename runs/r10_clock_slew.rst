@@ -512,3 +512,48 @@ repair's moves did so. The one buffer alone, inserted by hand into the
 routed timing, keeps the net's extracted parasitics and gives +0.7 ps. The fix belongs in the stage: time the unchanged nets with their
 extracted parasitics after the repairs, or judge the port paths by the
 routed wire. It has not been made.
+
+Release 1.3: sign-off of R11 with its second ECO
+-----------------------------------------------
+
+``make -j3 THREADS=4 signoff`` from a clean checkout of ``051f9a3`` beside
+the specification's lock, with the stages up to the ECO taken from the
+build cache, gave ``SIGNOFF FAIL hillerod_sdm (not signed off): 23 passed;
+failed: routing, drc, clocks, electrical; open: slack`` (its last item
+ended 9,525 s into the run).
+
+* slack, 59 of 60: setup met in every mode and corner (+14.5 ps in FUNC_HI
+  at SS, ``u_demapper.step_count[0]`` to ``u_metrics2.error_q1[18]``); hold
+  met everywhere but SHIFT at FF, where one endpoint of 28,724 misses by
+  1.9 ps: ``scan_in[1]`` to ``u_berlekamp.previous[11][2]`` (SI), the path
+  above. FUNC_HI and FUNC_LO at FF, -0.2 and -0.5 ps by the ECO report,
+  pass in sign-off.
+* electrical, 19 of 20, and clocks, 24 of 25: both failed only on their
+  open-items rows ("nothing fails under the pending row"), now removed. No
+  pin is over the slew limit at SS, TT or FF; clock slew at TT is at most
+  54.4 ps (``u_stage1.uncoded_bit_q[1]``) on 13,355 pins; port-register
+  skew for clk_hi at SS 28.1 ps.
+* routing, 5 of 6: three M6 spacing violations between signal nets
+  (``net3411``, ``net3423``, ``net3449``) and the trunk net
+  ``trunk_1_1_clk`` at x = 69.2 to 69.4 um, y = 535.6 to 560.0 um, judged
+  at the LEF's spacing. The ECO kept the trunk's wires and routed every
+  signal net again beside them; its detailed route reported no violation.
+  In release 1.2 the ECO routed the trunk again, and routing passed.
+  Opens, shorts and layers pass.
+* drc, 3 of 4: one ``V1.S.2`` marker (corner-to-corner spacing of two V1
+  with M2 end-caps) at (77.33, 197.47) um in the 185 of 924 windows run.
+* ir (1.74% / 1.66%), lvs, power and the other items pass.
+* ``make clock-check``: FUNC_HI 381.9 / 85.9 ps at SS and 291.1 / 82.6 at
+  FF, FUNC_LO 392.8 / 86.5 and 299.4 / 83.8, SHIFT 399.1 / 87.5 and 301.2 /
+  91.3; registers 296.0 to 365.0 ps and ``scan_lockup_15_0`` latest at
+  381.9 ps in FUNC_HI at SS.
+* The project's other checks pass: scan shift 16 of 16 chains (13,281
+  flops), four-state start, rate switch with zero delay (5.48 / 4.48
+  cycles) and with SDF at SS (5.78 / 5.59 to clk_hi, 5.24 back) and FF
+  (5.25 / 5.66, 4.30), shortest leaf phase 533 ps at SS, SLVT 15.8%,
+  utilization 55.8%, 123,943 cells with taps and fillers aside.
+
+Left for the next ECO, on this routed database: the one hold endpoint
+(with the unchanged nets timed from their extraction), the three spacing
+violations beside the kept trunk and the V1.S.2 marker, each by routing
+the nets concerned again.

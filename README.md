@@ -8,78 +8,100 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 `clk_sys`. It is one flat level, `hillerod_sdm`, in ASAP7 at 847.872 MHz, with
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT.
 
-<img src="runs/r11_routed.png" width="600" alt="Routed design, run R11 with its closing ECO">
+<img src="runs/r11_eco2_routed.png" width="600" alt="Routed design, run R11 with its second closing ECO">
 
-Routed design (run R11 with its closing ECO, release 1.2, turned a quarter
+Routed design (run R11 with its second closing ECO, release 1.3, turned a quarter
 clockwise, north to the right):
 placed cells by density, the macros, the clock cells by kind, the trunk
 wires from the core centre, and the worst setup path of each mode at SS. The
 tone tables stand in the north row, the deinterleaver in the south row, the
 survivor and window register files on the east side.
 
-**The block is not signed off.** Release 1.2 is run R11, the third clock
+**The block is not signed off.** Release 1.3 is run R11, the third clock
 structure (a two-level H-tree, region buffers, taps and a driver or gate
 copy per cluster of sinks) with the tree stages' clock-slew fixes and the
-scan lock-up latches moved up their branches, with its closing ECO applied.
-`make signoff` from a clean checkout of `e43cced` beside the
-specification's lock gave SIGNOFF FAIL: 25 items pass, slack and
-electrical are open, and clocks failed on clock slew at TT (65.1 ps on 4
-clock pins, against 60), which release 1.1 had met. Open: setup is met
-everywhere (+3.1 ps in FUNC_HI at SS), but hold misses at FF on 3
-endpoints in each mode by at most 4.4, 4.4 and 7.5 ps; 29 pins are over
-the slew limit at SS, none at TT or FF; and the clock targets of 350 / 80
-ps are missed in every mode (382.3 / 87.5 ps in FUNC_HI at SS, the best
-released so far). Three clock structures have been routed, so those
-targets stay pending with their causes. The closing ECO now keeps the
-routes of the clock nets that it does not touch; on R11's change list that
-leaves hold at -6.2 ps on two scan_in paths and 21 slew pins by the ECO's
-own timing, which has not been signed off. The project's checks of scan
-shift, four-state start, rate switch (zero delay, and with SDF at SS and
-FF), SLVT share and utilization pass. The open items stand in
+scan lock-up latches moved up their branches, with its second closing ECO
+applied (slew margin, long-net buffers, a hold margin on the scan_in
+paths, the untouched clock routes kept and the one slow clock net routed
+again). `make signoff` from a clean checkout of `051f9a3` beside the
+specification's lock gave SIGNOFF FAIL: 23 items pass, slack is open,
+and routing, drc, clocks and electrical failed. What is left is one hold
+endpoint of 28,724 in SHIFT at FF, 1.9 ps short (`scan_in[1]` to the first
+register of its chain); three M6 spacing violations between signal wires
+and a clock trunk wire that the ECO kept; one DRC marker (V1.S.2) in the
+windows run; and the clock targets of 350 / 80 ps, which every mode misses (381.9 /
+85.9 ps in FUNC_HI at SS, the best released so far). Setup and hold are met
+in every other mode and corner, no pin is over the slew limit at any
+corner, and clock slew at TT is within 60 ps on every clock pin;
+electrical and clocks failed only on their open-items rows, which no
+longer stood over a miss and are removed. Three clock structures have been
+routed, so the clock targets stay pending with their causes. The project's
+checks of scan shift, four-state start, rate switch (zero delay, and with
+SDF at SS and FF), SLVT share and utilization pass. The open items stand in
 `signoff/pending`.
 
 All three modes are judged on one layout: one database, and sign-off's
 `slack` items `setup/MODE/CORNER` and `hold/MODE/CORNER` for FUNC_HI,
 FUNC_LO and SHIFT at SS and FF (setup also at TT), with its `clocks` and
 `electrical` checks, all on that database. The closing ECO stage makes one
-list of changes for every mode and corner, never one per mode; release 1.2
-carries R11's (7,256 cells added and 6 resized).
+list of changes for every mode and corner, never one per mode; release 1.3
+carries R11's second (7,292 cells added and 57 resized).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.2 (R11), `e43cced` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.2 (R11), `e43cced` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.2 (R11), `e43cced` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.2 (R11), `e43cced` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.2 (R11), `e43cced` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.2 (R11), `e43cced` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 4.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.2 (R11), `e43cced` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.2 (R11), `e43cced` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.2 (R11), `e43cced` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.3 (R11), `051f9a3` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.3 (R11), `051f9a3` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.3 (R11), `051f9a3` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.3 (R11), `051f9a3` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.3 (R11), `051f9a3` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.3 (R11), `051f9a3` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.3 (R11), `051f9a3` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.3 (R11), `051f9a3` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.3 (R11), `051f9a3` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,891 cells in release 1.2 (R11 with its ECO) with the trees, repair and hold buffers, taps and fillers aside (release 1.1: 116,931); sign-off's size items pass | R02, `ccfe1b2`; release 1.2 (R11), `e43cced` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | `make cell-check`, release 1.2 (R11), `e43cced` |
-| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +3.1 ps in FUNC_HI at SS; met at SS, TT and FF in every mode; release 1.1: +31.3 ps | sign-off slack, release 1.2 (R11), `e43cced` |
-| Hold, every mode, SS / TT / FF | at least 0 | met at SS and TT; at FF 3 endpoints in each mode, worst -4.4 / -4.4 / -7.5 ps in FUNC_HI / FUNC_LO / SHIFT (miss); release 1.1: 8 endpoints in each mode, worst -6.9 ps | sign-off slack, release 1.2 (R11), `e43cced` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no marker in the judged rules in the 185 of 924 windows run; LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.2 (R11), `e43cced` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% (pass) | sign-off ir, release 1.2 (R11), `e43cced` |
-| Slew limit (0.32 ns) | every pin | 29 pins over at SS, none at TT or FF (miss): two D pins of the RS decoder's `byte0` and their drivers (0.411 ns), the enables of two clock gates and their copies, and data pins up to 0.332 ns; no capacitance or fanout miss; release 1.1: 20 at SS, 11 at TT, 16 at FF | sign-off electrical, release 1.2 (R11), `e43cced` |
-| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 65.1 ps on 4 clock pins (miss; release 1.1 within 60 ps on every pin); the port-register skew items pass (30.3 ps for clk_hi at SS) | sign-off clocks, release 1.2 (R11), `e43cced` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.2 (R11), `e43cced` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.2 (R11 with its ECO): 382.3 / 87.5 ps, at FF 291.3 / 83.1 (miss), registers 294.8 to 367.9 ps and `scan_lockup_15_0` latest; R11 routed before its ECO 382.4 / 85.3; release 1.1 (R10) 410.3 / 113.3; R09 routed 400.1 / 101.8, at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.2 (R11), `e43cced`; R11, `59febb7`; release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.2: 392.4 / 88.0 ps, at FF 298.9 / 83.9 (miss); release 1.1: 420.1 / 113.8; R09: 410.3 / 102.3, at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.2: 398.9 / 89.0 ps, at FF 300.9 / 89.0 (miss); release 1.1: 426.0 / 135.9; R09: 415.5 / 117.0, at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
-| Hold buffers | as few as the trees allow | 14,214 in release 1.2 (R11: 6,967 in the routed block, of which 5,566 were inserted after the trees and 1,402 at global route, and 7,247 added by the closing ECO, which repaired hold to 20 ps); 6,910 in release 1.1; 6,056 in R09; 10,104 in R08; 16,256 in R05 | R11, `59febb7`, and its ECO, release 1.2 (R11), `e43cced`; release 1.1, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,943 cells in release 1.3 (R11 with its second ECO) with the trees, repair and hold buffers, taps and fillers aside (release 1.2: 123,891; release 1.1: 116,931); sign-off's size items pass | R02, `ccfe1b2`; release 1.3 (R11), `051f9a3` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | `make cell-check`, release 1.3 (R11), `051f9a3` |
+| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +14.5 ps in FUNC_HI at SS; met at SS, TT and FF in every mode; release 1.2: +3.1 ps; release 1.1: +31.3 ps | sign-off slack, release 1.3 (R11), `051f9a3` |
+| Hold, every mode, SS / TT / FF | at least 0 | met in every mode and corner except SHIFT at FF: one endpoint of 28,724 at -1.9 ps, `scan_in[1]` to its chain's first register (miss); release 1.2: 3 endpoints in each mode at FF, worst -7.5 ps | sign-off slack, release 1.3 (R11), `051f9a3` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: one V1.S.2 marker at (77.33, 197.47) um in the 185 of 924 windows run (miss; release 1.2 clean); routing: 3 M6 spacing violations beside the kept clock trunk wire `trunk_1_1_clk` (miss; release 1.2 clean), no open or short; LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.3 (R11), `051f9a3` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% (pass) | sign-off ir, release 1.3 (R11), `051f9a3` |
+| Slew limit (0.32 ns) | every pin | no pin over at SS, TT or FF; no capacitance or fanout miss; release 1.2: 29 pins at SS; release 1.1: 20 at SS, 11 at TT, 16 at FF | sign-off electrical, release 1.3 (R11), `051f9a3` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 54.4 ps at worst, no clock pin over (release 1.2: 65.1 ps on 4 pins); the port-register skew items pass (28.1 ps for clk_hi at SS) | sign-off clocks, release 1.3 (R11), `051f9a3` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.3 (R11), `051f9a3` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.3 (R11 with its second ECO): 381.9 / 85.9 ps, at FF 291.1 / 82.6 (miss), registers 296.0 to 365.0 ps and `scan_lockup_15_0` latest; release 1.2 382.3 / 87.5; R11 routed before its ECO 382.4 / 85.3; release 1.1 (R10) 410.3 / 113.3; R09 routed 400.1 / 101.8, at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.3 (R11), `051f9a3`; release 1.2, `e43cced`; R11, `59febb7`; release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | release 1.3: 392.8 / 86.5 ps, at FF 299.4 / 83.8 (miss); release 1.2: 392.4 / 88.0; release 1.1: 420.1 / 113.8; R09: 410.3 / 102.3, at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | release 1.3: 399.1 / 87.5 ps, at FF 301.2 / 91.3 (miss); release 1.2: 398.9 / 89.0; release 1.1: 426.0 / 135.9; R09: 415.5 / 117.0, at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
+| Hold buffers | as few as the trees allow | 14,229 in release 1.3 (R11: 6,967 in the routed block, of which 5,566 were inserted after the trees and 1,402 at global route; 7,247 added by the second closing ECO's hold repair to 20 ps and 15 by its step for the scan_in paths); 14,214 in release 1.2; 6,910 in release 1.1; 6,056 in R09; 10,104 in R08; 16,256 in R05 | R11, `59febb7`, and its second ECO, release 1.3 (R11), `051f9a3`; release 1.2, `e43cced`; release 1.1, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. Release 1.2's come
-from `make signoff` at `e43cced`, whose flow is that of `59febb7` for every
+The figures come from the runs recorded in `runs/`. Release 1.3's come
+from `make signoff` at `051f9a3`, whose flow is that of `59febb7` for every
 stage up to the detailed route; the stages up to the closing ECO were taken
 from the build cache, their inputs unchanged. Open items stand in
 `signoff/pending`.
 
 ## Release
+
+**Release 1.3** is commit `051f9a3`, run R11 with its second closing ECO
+applied (7,292 cells added, 57 resized, every net routed again but 893 of
+913 clock nets, whose routes were kept). Its `make signoff` ran from a clean
+checkout beside the specification's lock, with the stages up to the
+detailed route taken from the build cache, and gave SIGNOFF FAIL (23 items
+pass; slack open; routing, drc, clocks and electrical failed): the block is
+not signed off. Clocks and electrical failed only on their open-items rows,
+which stood over nothing that fails and are removed: clock slew at TT is
+within 60 ps on every pin, and no pin is over the slew limit at any corner.
+Its open items are those of `signoff/pending`: one hold endpoint in SHIFT
+at FF (-1.9 ps), three M6 spacing violations beside a kept clock trunk
+wire, one V1.S.2 DRC marker, and the clock insertion and skew targets,
+which three routed structures have missed. Against release 1.2, hold
+misses fall from 3 endpoints in each mode (worst -7.5 ps) to one in SHIFT
+(-1.9 ps), setup slack rises from +3.1 to +14.5 ps, slew misses from 29 to
+none, clock slew at TT is met again, and the clock-check figures move by
+-0.4 to +0.5 ps in insertion and -1.6 to +2.3 ps in skew; routing and DRC,
+clean in release 1.2, now miss. The views of `make views` and the generated
+tables of the integration notes come from this database.
 
 **Release 1.2** is commit `e43cced`, run R11 with its closing ECO applied
 (7,256 cells added, 6 resized, every net routed again). Its `make signoff`
@@ -95,8 +117,8 @@ better in skew at SS, slew is clean at TT and FF, and hold misses fall from
 8 to 3 endpoints a mode, but the worst hold miss is 0.6 ps larger, setup
 slack fell from +31.3 to +3.1 ps, slew misses at SS rose from 20 to 29
 pins, clock slew at TT now misses on 4 pins, and the ECO doubled the hold
-buffers. The views of `make views` and the generated tables of the
-integration notes come from this database.
+buffers. The views and the generated tables of the integration notes came
+from this database until release 1.3.
 
 **Release 1.1** is commit `c6a9ae9`, run R10 with its closing ECO applied.
 Its `make signoff` ran from a clean checkout beside the specification's
