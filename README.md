@@ -87,7 +87,7 @@ from the build cache, their inputs unchanged. Open items stand in
 applied (7,292 cells added, 57 resized, every net routed again but 893 of
 913 clock nets, whose routes were kept). Its `make signoff` ran from a clean
 checkout beside the specification's lock, with the stages up to the
-detailed route taken from the build cache, and gave SIGNOFF FAIL (23 items
+ECO taken from the build cache, and gave SIGNOFF FAIL (23 items
 pass; slack open; routing, drc, clocks and electrical failed): the block is
 not signed off. Clocks and electrical failed only on their open-items rows,
 which stood over nothing that fails and are removed: clock slew at TT is
