@@ -327,6 +327,34 @@ $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_3_eco_report,$(OPENROAD) flow/eco_report.tcl)
 
+# local ECO
+# The closing ECO's database, extracted by its report, gets hold buffers where
+# hold stays under ECO_LOCAL_HOLD_MARGIN_PS in some mode and corner, and the
+# nets that sign-off's routing and DRC checks named are routed again; every
+# other wire is kept (flow/eco_local.tcl). Release 1.3's sign-off of the
+# closing ECO's database found one hold miss (scan_in[1], -1.9 ps in SHIFT at
+# FF), three M6 spacing violations between signal nets and the kept trunk
+# wire trunk_1_1_clk, and one V1.S.2 marker on a cut of the clock net
+# tap_2_1_0_7_clk.
+export ECO_LOCAL_HOLD_MARGIN_PS := 10
+export ECO_LOCAL_HOLD_ROUNDS := 3
+# more endpoints than this under the margin stop the stage
+export ECO_LOCAL_HOLD_MAX := 50
+export ECO_LOCAL_REROUTE_NETS := net3411 net3423 net3449
+# cut layer and point in um, as sign-off's DRC marker gives them
+export ECO_LOCAL_VIA_MARKERS := V1 77.33 197.47
+export ECO_LOCAL_ROUTE_ATTEMPTS := 4
+ECO_LOCAL_SETTINGS := $(ECO_SETTINGS) $(ECO_LOCAL_HOLD_MARGIN_PS) $(ECO_LOCAL_HOLD_ROUNDS) $(ECO_LOCAL_HOLD_MAX) \
+  $(ECO_LOCAL_REROUTE_NETS) $(ECO_LOCAL_VIA_MARKERS) $(ECO_LOCAL_ROUTE_ATTEMPTS)
+.PHONY: eco_local
+eco_local: $(B)/5_4_eco_local.odb
+$(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_local.tcl flow/eco_local_report.tcl \
+  $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco_local.hash: HASH_SETTINGS = $(ECO_LOCAL_SETTINGS)
+$(B)/5_4_eco_local.odb: $(B)/5_3_eco.odb $(B)/eco_local.hash
+	$(call run_stage,5_4_eco_local,$(OPENROAD) flow/eco_local.tcl)
+	$(call run_stage,5_4_eco_local_report,$(OPENROAD) flow/eco_local_report.tcl)
+
 # fill and final database
 # The placer fills each gap with fillers of its neighbours' Vt implant, so
 # every Vt in use needs its own.
@@ -334,8 +362,14 @@ export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 # ECO_STAGE = 0 builds the final database straight from the detailed route,
 # for a routed run whose closing ECO has not run or is not kept. Release 1.0
 # was built this way, because its ECO's route broke DRC (R09 record).
-ECO_STAGE ?= 1
-export FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_2_route.odb,5_3_eco.odb)
+# ECO_STAGE = 1 builds it from the closing ECO, as release 1.3 was, and 2
+# from the local ECO.
+ECO_STAGE ?= 2
+export FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_2_route.odb,$(if $(filter 1,$(ECO_STAGE)),5_3_eco.odb,$(if \
+  $(filter 2,$(ECO_STAGE)),5_4_eco_local.odb)))
+ifeq ($(FINAL_SOURCE),)
+$(error ECO_STAGE is 0, 1 or 2)
+endif
 .PHONY: final gds views
 final: $(B)/6_final.odb
 $(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl flow/patches.tcl $(FLOW_SDC)
