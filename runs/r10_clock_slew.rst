@@ -557,3 +557,125 @@ Left for the next ECO, on this routed database: the one hold endpoint
 (with the unchanged nets timed from their extraction), the three spacing
 violations beside the kept trunk and the V1.S.2 marker, each by routing
 the nets concerned again.
+
+R11's local ECO (release 1.4)
+=============================
+
+A stage of its own after the closing ECO (``flow/eco_local.tcl``, stage
+``5_4_eco_local``, ``d22f41f``) changes the closing ECO's routed database
+only where release 1.3's sign-off found a miss, and keeps every other wire.
+The final database is now built from it (``ECO_STAGE = 2``).
+
+* **Hold.** The stage times the database in every mode and corner with
+  the closing ECO's extraction (``eco/eco.spef``, written by its report)
+  and puts a ``BUFx2`` between each endpoint under 10 ps of hold and its
+  net, one a round, in at most three rounds, where the endpoint keeps its
+  setup margin and 30 ps more. The cells are placed at their endpoint's
+  cell and legalized with every other cell locked. Two endpoints were
+  under 10 ps: ``u_berlekamp.previous[11][2]`` (SI, -2.2 ps, the
+  ``scan_in[1]`` path) and ``u_berlekamp.lambda[11][4]`` (SI, +6.8 ps).
+  The new nets have no parasitics in that session, and after the first
+  buffer ``previous[11][2]`` read -18.1 ps, where -2.2 ps and a buffer's
+  12 to 13 ps were to be expected: the port buffer's net, which lost the
+  register's pin to the buffer, reads as if timed without its 28.8 ps of
+  wire. The endpoint took three buffers in all, ``lambda[11][4]`` one
+  (log of the stage). The estimate after the buffers: hold +4.4 ps in
+  SHIFT at FF, +6.1 in FUNC_LO and +6.4 in FUNC_HI at FF.
+* **Spacing beside the kept trunk.** The trunk's rule makes its wires
+  160 nm wide on M6 and M7, where the technology LEF's spacing table wants
+  72 nm between a wire over 32 nm wide and its neighbours. The closing
+  ECO's route had put ``net3449``'s M6 wire 32 nm from a 160 nm wide
+  piece of ``trunk_1_1_clk``, and its detailed route reported nothing. The
+  three nets that sign-off named (``ECO_LOCAL_REROUTE_NETS``) were routed
+  again under a rule of their own with 72 nm spacing on M6 and M7
+  (``eco_wide_spacing``, which the nets leave after the route; the rule
+  stays defined in the database). On the new database their nearest M6
+  shapes stand 96 nm (``net3449``), 109 nm (``net3423``) and 137 nm
+  (``net3411``) from the trunk's wide pieces (probe of
+  ``5_4_eco_local.odb``).
+* **V1.S.2.** The marker lay between the V1 that the router put on the
+  ``CLK`` pin of the gate copy ``_207205__copy2`` (``ICGx8DC``) for the
+  clock net ``tap_2_1_0_7_clk`` and a V1 of the pin's own shapes in the
+  cell, 4 nm apart in x and 18 nm in y (the rule wants 23 nm corner to
+  corner). The stage finds the routed cut of the layer nearest the marker
+  (``ECO_LOCAL_VIA_MARKERS``), blocks it on V1 for the route, and routes
+  the net again. The probe finds no V1 of that net within 0.6 um of the
+  marker now. This clock net, and so the gate copy's branch, has a new
+  route.
+* **Route.** The global route starts from the database's guides
+  (``global_route -start_incremental``) and routes the changed nets; the
+  detailed router routes the ten nets without wires. Its first attempt
+  stopped in the first pass on a pin without an access point (DRT-1231,
+  ``u_stage2.pair_gap_q[248]``/SE, a net that no change touched); the
+  stage removed that net's wires and ran the router again, as the closing
+  ECO does (the count of ten nets routed again in the stage's report
+  leaves this eleventh out). The second attempt left 29 violations after the first pass, 6,
+  2 and 0 after the next three, and no antenna violation. The stage took
+  3,482 s at 8 threads (26.4 GB; two such sessions side by side do not fit
+  in the machine's 47 GB: a probe of the same stage beside it was ended by
+  the out-of-memory killer), the report 412 s.
+
+``5_4_eco_local_report.txt`` (extracted again, ps; failing endpoints in
+brackets):
+
+=========  ======  ===============  ===============  ===============  ===============
+mode       corner  setup, ECO       hold, ECO        setup, local     hold, local
+=========  ======  ===============  ===============  ===============  ===============
+FUNC_HI    SS      +14.5            +16.2            +14.5            +43.2
+FUNC_HI    FF      +399.5           -0.2 (1)         +399.5           +10.0
+FUNC_LO    SS      +551.5           +15.6            +551.5           +43.2
+FUNC_LO    FF      +767.3           -0.5 (1)         +767.3           +10.0
+SHIFT      SS      +2519.3          +15.0            +2519.3          +16.9
+SHIFT      FF      +3375.4          -2.2 (1)         +3375.4          +10.0
+=========  ======  ===============  ===============  ===============  ===============
+
+No pin is over the slew, capacitance or fanout limit in the stage's count.
+
+The stage repeats six lines of the closing ECO's script (the trunk rule
+taken off for the global route) and the report's first lines: both
+closing-ECO scripts are inputs of that stage's content stamp, so moving
+the shared lines into one file would run the closing ECO again.
+
+Release 1.4: sign-off of R11 with its local ECO
+-----------------------------------------------
+
+``make -j3 THREADS=4 signoff`` from a clean checkout of ``d22f41f`` beside
+the specification's lock, with the stages up to the local ECO taken from
+the build cache, gave ``SIGNOFF FAIL hillerod_sdm (not signed off): 25
+passed; failed: routing, drc, slack`` (its last item ended 8,254 s into the
+``signoff run``).
+
+* slack, 60 of 61: every setup and hold item passes; the one failure is
+  the open-items row ("nothing fails under the pending row
+  hillerod_sdm:slack: remove the row"). Setup +14.5 ps in FUNC_HI at SS,
+  as in release 1.3. Hold at FF +10.0 ps in every mode
+  (``u_tone_table.macro_enable[0]`` to a tone-table macro's ``ce_in``), at
+  TT +26.5 ps in FUNC_HI and FUNC_LO and +12.8 in SHIFT, at SS +43.2 and
+  +16.9. The ``scan_in[1]`` path is not among the three worst hold paths
+  of SHIFT at FF (+10.0, +11.4 and +11.9 ps); its own slack was not
+  read out.
+* routing, 6 of 7: no violation; the failure is the open-items row. The
+  check notes that nets with a non-default rule are held to the LEF's
+  spacing, not to that rule's.
+* drc, 3 of 4: no judged marker in the 185 of 924 windows run; the failure
+  is the open-items row. The run used the default draw, as release 1.3's
+  did, which found the marker; that the draw gave the same windows was not
+  checked.
+* clocks 24 of 24 (clock slew at TT at most 54.4 ps), electrical 19 of 19,
+  ir (1.74% / 1.66%), lvs, power and the other items pass.
+* ``make clock-check``: as in release 1.3, FUNC_HI 381.9 / 85.9 ps at SS
+  and 291.1 / 82.6 at FF, FUNC_LO 392.8 / 86.5 and 299.4 / 83.8, SHIFT
+  399.1 / 87.5 and 301.2 / 91.3; registers 295.9 to 365.0 ps and
+  ``scan_lockup_15_0`` latest at 381.9 ps in FUNC_HI at SS. It fails on the
+  350 / 80 ps targets, which stay open.
+* The project's other checks pass: scan shift 16 of 16 chains (13,281
+  flops), four-state start, rate switch with zero delay (5.48 / 4.48
+  cycles) and with SDF at SS (5.78 / 5.59 to clk_hi, 5.24 back) and FF
+  (5.25 / 5.66, 4.30), shortest leaf phase 533 ps at SS, SLVT 15.8%,
+  utilization 55.8%, 123,947 cells with taps and fillers aside.
+
+The slack, drc and routing rows are removed from the open items, which now
+hold the clock targets alone. A ``make signoff`` with the rows removed has
+not been run. The rows of items that a stage aims to fix should leave the
+open items before the release run: kept, they fail the run when the fix
+works.
