@@ -286,8 +286,9 @@ to C16 follow.
      - ``make clock-check`` and the path of the latest sink: 457.8 ps for
        registers at the tree stage in R08 and 587.5 ps routed, 371.0 ps in
        R09 at the tree stage, 367.9 ps in release 1.2 (R11, routed, with its
-       ECO), 365.0 ps in release 1.3 (R11 with its second ECO) and in
-       release 1.4 (its local ECO after it) (open).
+       ECO), 365.0 ps in release 1.3 (R11 with its second ECO), in
+       release 1.4 (its local ECO after it) and in release 1.5 (release
+       1.4's database) (open).
    * - C4
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
@@ -312,8 +313,9 @@ to C16 follow.
        (R11 with its ECO), 87.5 ps, registers 294.8 to 367.9 ps and
        ``scan_lockup_15_0`` at 382.3 ps; release 1.3 (its second ECO),
        85.9 ps, registers 296.0 to 365.0 ps and ``scan_lockup_15_0`` at
-       381.9 ps; release 1.4 (its local ECO after it), 85.9 ps, registers
-       295.9 to 365.0 ps and ``scan_lockup_15_0`` at 381.9 ps (open).
+       381.9 ps; release 1.4 (its local ECO after it) and release 1.5
+       (release 1.4's database), 85.9 ps, registers 295.9 to 365.0 ps and
+       ``scan_lockup_15_0`` at 381.9 ps (open).
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold

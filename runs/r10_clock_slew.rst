@@ -679,3 +679,44 @@ hold the clock targets alone. A ``make signoff`` with the rows removed has
 not been run. The rows of items that a stage aims to fix should leave the
 open items before the release run: kept, they fail the run when the fix
 works.
+
+Release 1.5: sign-off with the clock targets as the only open item
+------------------------------------------------------------------
+
+``make -j3 THREADS=4 signoff`` from a clean checkout of ``920950b`` beside
+the specification's lock, with every stage up to the local ECO, the final
+database and the views taken from the build cache (their inputs unchanged
+since ``d22f41f``), gave ``SIGNOFF PASS hillerod_sdm: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` from the
+``signoff`` command, its last check (routing) ending 8,206 s into the run.
+The ``make signoff`` target failed, on ``make clock-check`` alone.
+
+* slack 60 of 60, routing 6 of 6, drc 3 of 3, clocks 24 of 24,
+  electrical 19 of 19, ir 2 of 2, lvs 7 of 7, and every other check that
+  applies, pass. Every figure that release 1.4's run gave came out the
+  same: setup +14.5 ps in FUNC_HI at SS, hold +10.0 ps at FF in every mode
+  (``u_tone_table.macro_enable[0]`` to a tone-table macro's ``ce_in``),
+  +12.8 ps at TT (SHIFT) and +16.9 ps at SS (SHIFT); clock slew at TT at
+  most 54.4 ps; no pin over the slew or capacitance limit; IR drop 1.74% /
+  1.66%; port-register skew 28.1 ps for clk_hi at SS. ``runs/signoff.csv``
+  did not change.
+* drc: no judged marker in the default draw of 185 of the die's 924
+  windows. The check was run again alone on the same GDS with ``--seed``
+  1, 2 and 3 (``signoff run --only drc``, each in a folder of its own,
+  2,612 to 2,710 s each): 3 of 3 items passed in each, no judged marker.
+  The draws overlap: a count of the windows by the centres of their
+  layout extents gave about 370 different windows in the four draws
+  together, so about 550 windows have not been run. The default draw and
+  all three others hold the window around release 1.3's V1.S.2 marker at
+  (77.33, 197.47) um.
+* ``make clock-check`` fails on the 350 / 80 ps targets, as in releases
+  1.3 and 1.4: FUNC_HI 381.9 / 85.9 ps at SS and 291.1 / 82.6 at FF,
+  FUNC_LO 392.8 / 86.5 and 299.4 / 83.8, SHIFT 399.1 / 87.5 and 301.2 /
+  91.3; clk_fe passes (153.1 / 12.3 ps at SS in FUNC_LO). These targets,
+  missed by three routed structures, are the only row of the open items.
+* The project's other checks pass: scan shift 16 of 16 chains (13,281
+  flops), four-state start in both starts, rate switch with zero delay
+  (5.48 / 4.48 cycles) and with SDF at SS (5.78 / 5.59 to clk_hi, 5.24
+  back) and FF (5.25 / 5.66, 4.30), SLVT 15.8%, utilization 55.8%.
+
+The block is not signed off while the clock targets are open.

@@ -166,12 +166,12 @@ reach.
      - ``r10_clock_slew.rst``
    * - R11
      - b22d96a
-     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; routed (first detailed route ended by the out-of-memory killer, the second clean in 2,623 s at 14 threads); routed clock 382.4 / 85.3 ps in FUNC_HI at SS; closing ECO at e43cced (slew drivers sized up, hold to 20 ps: 7,256 cells added, 6 resized, full route clean) and signed off as release 1.2, not signed off (382.3 / 87.5 ps); the same change list with the clock routes kept (d0a78d9) ends at -6.2 ps hold at FF by the ECO report, not signed off; second closing ECO at 051f9a3 (slew margin, long-net buffers, scan_in hold margin, clock routes kept but the one slow clock net: 7,292 cells added, 57 resized) signed off as release 1.3, not signed off (381.9 / 85.9 ps); local ECO on that database at d22f41f (4 hold buffers, the three nets beside the kept trunk and the clock net at the V1.S.2 marker routed again, every other wire kept) signed off as release 1.4
+     - R10 with lock-up latches moved up their branches and the output side matched in SHIFT at the balancing stage; routed (first detailed route ended by the out-of-memory killer, the second clean in 2,623 s at 14 threads); routed clock 382.4 / 85.3 ps in FUNC_HI at SS; closing ECO at e43cced (slew drivers sized up, hold to 20 ps: 7,256 cells added, 6 resized, full route clean) and signed off as release 1.2, not signed off (382.3 / 87.5 ps); the same change list with the clock routes kept (d0a78d9) ends at -6.2 ps hold at FF by the ECO report, not signed off; second closing ECO at 051f9a3 (slew margin, long-net buffers, scan_in hold margin, clock routes kept but the one slow clock net: 7,292 cells added, 57 resized) signed off as release 1.3, not signed off (381.9 / 85.9 ps); local ECO on that database at d22f41f (4 hold buffers, the three nets beside the kept trunk and the clock net at the V1.S.2 marker routed again, every other wire kept) signed off as release 1.4; the same database with the clock targets as the only open item signed off as release 1.5 at 920950b: SIGNOFF PASS from the signoff command, make clock-check failing on the 350 / 80 ps targets (381.9 / 85.9 ps), so not signed off
      - 123,891 with the first ECO, 123,943 with the second, taps and fillers aside
      - +20.3 at global route; +13.1 extracted (sign-off SDC); sign-off after the first ECO: +3.1, after the second +14.5 and after the local ECO +14.5, met in every mode and corner
      - 0
      - +10.0 at global route; -19.0 extracted at FF (sign-off SDC, 9 endpoints); sign-off after the first ECO: -7.5 at FF, 3 endpoints in each mode; after the second: -1.9 at FF, one endpoint in SHIFT; after the local ECO: +10.0 at FF, met in every mode and corner
      - 0
-     - 0 by the router, 0 after the first ECO (3,052 s at 12 threads), the second (3,110 s) and the local ECO (3,482 s at 8 threads); sign-off: clean after the first; after the second one V1.S.2 marker and 3 M6 spacing violations beside a kept trunk wire; after the local ECO clean
+     - 0 by the router, 0 after the first ECO (3,052 s at 12 threads), the second (3,110 s) and the local ECO (3,482 s at 8 threads); sign-off: clean after the first; after the second one V1.S.2 marker and 3 M6 spacing violations beside a kept trunk wire; after the local ECO clean, in release 1.5 too, and in three further draws of the DRC windows (seeds 1 to 3)
      - 46,847 with macros
      - ``r10_clock_slew.rst`` (R11 sections)

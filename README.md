@@ -10,80 +10,95 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 
 <img src="runs/r11_local_routed.png" width="600" alt="Routed design, run R11 with its second closing ECO and its local ECO">
 
-Routed design (run R11 with its second closing ECO and its local ECO, release 1.4, turned a quarter
-clockwise, north to the right):
+Routed design (run R11 with its second closing ECO and its local ECO, releases 1.4 and 1.5, turned a
+quarter clockwise, north to the right):
 placed cells by density, the macros, the clock cells by kind, the trunk
 wires from the core centre, and the worst setup path of each mode at SS. The
 tone tables stand in the north row, the deinterleaver in the south row, the
 survivor and window register files on the east side.
 
-**The block is not signed off.** Release 1.4 is run R11, the third clock
-structure (a two-level H-tree, region buffers, taps and a driver or gate
-copy per cluster of sinks) with the tree stages' clock-slew fixes and the
-scan lock-up latches moved up their branches, with its second closing ECO
-and then a local ECO on that routed database: four hold buffers where
-extracted hold was under 10 ps, and the three nets beside a kept clock
-trunk wire and the clock net at release 1.3's DRC marker routed again,
-every other wire kept. `make signoff` from a clean checkout of `d22f41f`
-beside the specification's lock gave SIGNOFF FAIL: 25 items pass, and
-slack, drc and routing failed only on their open-items rows, which no
-longer stood over a miss ("nothing fails under the pending row") and are
-removed. Every sign-off item of those three checks passes: setup and hold
-are met in every mode and corner (setup +14.5 ps in FUNC_HI at SS, hold
-+10.0 ps at FF), routing has no violation, and the DRC windows run have
-no judged marker. What stays open is the clock targets of 350 / 80 ps,
-which every mode misses (381.9 / 85.9 ps in FUNC_HI at SS) and which three
-routed clock structures have missed; `make clock-check` fails on them, and
-they stand in `signoff/pending` with their causes. No pin is over the slew
-limit at any corner, and clock slew at TT is within 60 ps on every clock
-pin. The project's checks of scan shift, four-state start, rate switch
-(zero delay, and with SDF at SS and FF), SLVT share and utilization pass.
-A `make signoff` with the three rows removed has not been run yet.
+**The block is not signed off.** Release 1.5 (`920950b`) is run R11, the
+third clock structure (a two-level H-tree, region buffers, taps and a
+driver or gate copy per cluster of sinks) with the tree stages' clock-slew
+fixes and the scan lock-up latches moved up their branches, with its second
+closing ECO and then a local ECO on that routed database: the database of
+release 1.4, with the open items reduced to the clock targets. `make
+signoff` from a clean checkout of `920950b` beside the specification's lock
+gave `SIGNOFF PASS hillerod_sdm: 28 passed` from the `signoff` command:
+setup and hold are met in every mode and corner (setup +14.5 ps in FUNC_HI
+at SS, hold +10.0 ps at FF), routing has no violation, the DRC windows run
+have no judged marker, no pin is over the slew limit at any corner, and
+clock slew at TT is within 60 ps on every clock pin. The `make signoff`
+target itself fails, on the project's own `make clock-check`: the clock
+insertion and skew targets of 350 / 80 ps are missed in every mode
+(381.9 / 85.9 ps in FUNC_HI at SS). Three routed clock structures have
+missed them, and they stand in `signoff/pending` with their best figures
+and causes. While they are open, the block is not signed off. The
+project's other checks pass: scan shift, four-state start, rate switch
+(zero delay, and with SDF at SS and FF), SLVT share and utilization.
 
 All three modes are judged on one layout: one database, and sign-off's
 `slack` items `setup/MODE/CORNER` and `hold/MODE/CORNER` for FUNC_HI,
 FUNC_LO and SHIFT at SS and FF (setup also at TT), with its `clocks` and
 `electrical` checks, all on that database. The closing ECO stage makes one
-list of changes for every mode and corner, never one per mode; release 1.4
-carries R11's second (7,292 cells added and 57 resized), and the local ECO
-after it adds hold buffers by the timing of every mode and corner at once.
+list of changes for every mode and corner, never one per mode; releases
+1.4 and 1.5 carry R11's second (7,292 cells added and 57 resized), and the
+local ECO after it adds hold buffers by the timing of every mode and corner
+at once.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.4 (R11), `d22f41f` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.4 (R11), `d22f41f` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.4 (R11), `d22f41f` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.4 (R11), `d22f41f` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.4 (R11), `d22f41f` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.4 (R11), `d22f41f` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.4 (R11), `d22f41f` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.4 (R11), `d22f41f` |
-| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.4 (R11), `d22f41f` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | sign-off bench, release 1.5 (R11), `920950b` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | sign-off bench, release 1.5 (R11), `920950b` |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | sign-off gatesim, release 1.5 (R11), `920950b` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20; sign-off's mutants items 2 of 2 | `signoff --only mutants`, `00c3b24`; sign-off mutants, release 1.5 (R11), `920950b` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%; sign-off's coverage items 3 of 3 | `signoff --only coverage`, `00c3b24`; sign-off coverage, release 1.5 (R11), `920950b` |
+| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | `make gate-switch`, release 1.5 (R11), `920950b` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS; 1,024 of 1,024 tones in, 992 of 992 bytes out | `make gate-switch-sdf`, release 1.5 (R11), `920950b` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | `make gate-scan`, release 1.5 (R11), `920950b` |
+| Control outputs known after reset, four-state | both starts | pass, clk_hi running and stopped | `make gate-xstart`, release 1.5 (R11), `920950b` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion, `64d4ede` |
-| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,947 cells in release 1.4 (R11 with its second ECO and its local ECO) with the trees, repair and hold buffers, taps and fillers aside (release 1.3: 123,943; release 1.2: 123,891; release 1.1: 116,931); sign-off's size items pass | R02, `ccfe1b2`; release 1.4 (R11), `d22f41f` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | `make cell-check`, release 1.4 (R11), `d22f41f` |
-| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +14.5 ps in FUNC_HI at SS; met at SS, TT and FF in every mode (release 1.3 the same; release 1.2: +3.1 ps; release 1.1: +31.3 ps) | sign-off slack, release 1.4 (R11), `d22f41f` |
-| Hold, every mode, SS / TT / FF | at least 0 | met in every mode and corner: +10.0 ps at FF (a tone-table macro's enable), +12.8 at TT, +16.9 at SS; release 1.3: one endpoint at -1.9 ps in SHIFT at FF, `scan_in[1]` to its chain's first register; release 1.2: 3 endpoints in each mode at FF, worst -7.5 ps | sign-off slack, release 1.4 (R11), `d22f41f` |
-| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no judged marker in the 185 of 924 windows run (release 1.3: one V1.S.2 marker at (77.33, 197.47) um); routing: no violation, no open or short (release 1.3: 3 M6 spacing violations beside the kept clock trunk wire `trunk_1_1_clk`); LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.4 (R11), `d22f41f` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% (pass) | sign-off ir, release 1.4 (R11), `d22f41f` |
-| Slew limit (0.32 ns) | every pin | no pin over at SS, TT or FF; no capacitance or fanout miss; release 1.2: 29 pins at SS; release 1.1: 20 at SS, 11 at TT, 16 at FF | sign-off electrical, release 1.4 (R11), `d22f41f` |
-| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 54.4 ps at worst, no clock pin over (release 1.2: 65.1 ps on 4 pins); the port-register skew items pass (28.1 ps for clk_hi at SS) | sign-off clocks, release 1.4 (R11), `d22f41f` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.4 (R11), `d22f41f` |
-| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | release 1.4 (R11 with its second ECO and its local ECO) and release 1.3 (its second ECO): 381.9 / 85.9 ps, at FF 291.1 / 82.6 (miss), registers 295.9 to 365.0 ps (release 1.3: 296.0 to 365.0) and `scan_lockup_15_0` latest; release 1.2 382.3 / 87.5; R11 routed before its ECO 382.4 / 85.3; release 1.1 (R10) 410.3 / 113.3; R09 routed 400.1 / 101.8, at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.4 (R11), `d22f41f`; release 1.3 (R11), `051f9a3`; release 1.2, `e43cced`; R11, `59febb7`; release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
-| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | releases 1.4 and 1.3: 392.8 / 86.5 ps, at FF 299.4 / 83.8 (miss); release 1.2: 392.4 / 88.0; release 1.1: 420.1 / 113.8; R09: 410.3 / 102.3, at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
-| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | releases 1.4 and 1.3: 399.1 / 87.5 ps, at FF 301.2 / 91.3 (miss); release 1.2: 398.9 / 89.0; release 1.1: 426.0 / 135.9; R09: 415.5 / 117.0, at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
+| Size | about 50,000 cells in the first estimate; 112,544 as the specification's Size section derives it at `RELIABILITY_DEPTH` 12; limit 150,000 logic cells | 112,544 synthesized; 123,947 cells in release 1.4 (R11 with its second ECO and its local ECO) with the trees, repair and hold buffers, taps and fillers aside (release 1.3: 123,943; release 1.2: 123,891; release 1.1: 116,931); sign-off's size items pass | R02, `ccfe1b2`; release 1.4 (R11), `d22f41f`; release 1.5, `920950b` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | `make cell-check`, release 1.5 (R11), `920950b` |
+| Setup WNS, FUNC_HI / FUNC_LO / SHIFT | at least 0 | +14.5 ps in FUNC_HI at SS; met at SS, TT and FF in every mode (release 1.3 the same; release 1.2: +3.1 ps; release 1.1: +31.3 ps) | sign-off slack, release 1.5 (R11), `920950b` |
+| Hold, every mode, SS / TT / FF | at least 0 | met in every mode and corner: +10.0 ps at FF (a tone-table macro's enable), +12.8 at TT, +16.9 at SS; release 1.3: one endpoint at -1.9 ps in SHIFT at FF, `scan_in[1]` to its chain's first register; release 1.2: 3 endpoints in each mode at FF, worst -7.5 ps | sign-off slack, release 1.5 (R11), `920950b` |
+| DRC, LVS (metal traced to cell pins), antenna | clean | DRC: no judged marker in the 185 of 924 windows run, nor in three further draws (`--seed` 1 to 3; about 370 windows in the four draws) (release 1.3: one V1.S.2 marker at (77.33, 197.47) um); routing: no violation, no open or short (release 1.3: 3 M6 spacing violations beside the kept clock trunk wire `trunk_1_1_clk`); LVS 7 of 7; the flow's antenna check found no violation | sign-off drc and lvs, release 1.5 (R11), `920950b` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% (pass) | sign-off ir, release 1.5 (R11), `920950b` |
+| Slew limit (0.32 ns) | every pin | no pin over at SS, TT or FF; no capacitance or fanout miss; release 1.2: 29 pins at SS; release 1.1: 20 at SS, 11 at TT, 16 at FF | sign-off electrical, release 1.5 (R11), `920950b` |
+| Clock slew at TT; port-register skew | 60 ps; 59 ps (clk_hi), 100 ps (clk_sys) | 54.4 ps at worst, no clock pin over (release 1.2: 65.1 ps on 4 pins); the port-register skew items pass (28.1 ps for clk_hi at SS) | sign-off clocks, release 1.5 (R11), `920950b` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | sign-off crossings, release 1.5 (R11), `920950b` |
+| Clock insertion / skew at SS, FUNC_HI clk_hi | 350 / 80 ps | releases 1.5 and 1.4 (R11 with its second ECO and its local ECO) and release 1.3 (its second ECO): 381.9 / 85.9 ps, at FF 291.1 / 82.6 (miss), registers 295.9 to 365.0 ps (release 1.3: 296.0 to 365.0) and `scan_lockup_15_0` latest; release 1.2 382.3 / 87.5; R11 routed before its ECO 382.4 / 85.3; release 1.1 (R10) 410.3 / 113.3; R09 routed 400.1 / 101.8, at FF 287.5 / 72.4 (met); R08 663.5 / 263.8, R05 586.6 / 169.9 | `make clock-check`, release 1.5 (R11), `920950b`; release 1.4, `d22f41f`; release 1.3 (R11), `051f9a3`; release 1.2, `e43cced`; R11, `59febb7`; release 1.1 (R10), `c6a9ae9`; release 1.0 (R09), `d390e84`; R08, `08e86ac`; R05, `7593aac` |
+| Clock insertion / skew at SS, FUNC_LO clk_sys | 350 / 80 ps | releases 1.5, 1.4 and 1.3: 392.8 / 86.5 ps, at FF 299.4 / 83.8 (miss); release 1.2: 392.4 / 88.0; release 1.1: 420.1 / 113.8; R09: 410.3 / 102.3, at FF 295.2 / 73.2 (met); R08 674.5 / 271.9, R05 629.7 / 407.6 | as above |
+| Clock insertion / skew at SS, SHIFT clk_scan | 350 / 80 ps | releases 1.5, 1.4 and 1.3: 399.1 / 87.5 ps, at FF 301.2 / 91.3 (miss); release 1.2: 398.9 / 89.0; release 1.1: 426.0 / 135.9; R09: 415.5 / 117.0, at FF 295.9 / 97.9 (miss); R08 678.8 / 309.7, R05 584.1 / 378.0 | as above |
 | Hold buffers | as few as the trees allow | 14,233 in release 1.4 (R11: 6,967 in the routed block, of which 5,566 were inserted after the trees and 1,402 at global route; 7,247 added by the second closing ECO's hold repair to 20 ps and 15 by its step for the scan_in paths; 4 by the local ECO); 14,229 in release 1.3; 14,214 in release 1.2; 6,910 in release 1.1; 6,056 in R09; 10,104 in R08; 16,256 in R05 | R11, `59febb7`, its second ECO, release 1.3 (R11), `051f9a3`, and its local ECO, release 1.4 (R11), `d22f41f`; release 1.2, `e43cced`; release 1.1, `c6a9ae9`; R09, `a8e58ff`; R08; R05 |
 
-The figures come from the runs recorded in `runs/`. Release 1.4's come
-from `make signoff` at `d22f41f`, whose flow is that of `59febb7` for every
-stage up to the detailed route and that of `051f9a3` for the closing ECO;
-the stages up to the local ECO were taken from the build cache, their
-inputs unchanged. Open items stand in
+The figures come from the runs recorded in `runs/`. Release 1.5's come
+from `make signoff` at `920950b`, whose flow is that of `59febb7` for every
+stage up to the detailed route, that of `051f9a3` for the closing ECO and
+that of `d22f41f` for the local ECO; the stages up to the local ECO were
+taken from the build cache, their inputs unchanged. Every figure of the
+table that release 1.4's `make signoff` also measured came out the same,
+and `runs/signoff.csv` did not change. Open items stand in
 `signoff/pending`.
 
 ## Release
+
+**Release 1.5** is commit `920950b`: release 1.4's database and flow,
+with the open items reduced to the clock insertion and skew targets. Its
+`make signoff` ran from a clean checkout beside the specification's lock,
+with every stage up to the local ECO, the final database and the views
+taken from the build cache, and the `signoff` command gave SIGNOFF PASS
+(28 checks pass; frozen, antenna, rebuilt, levels, faults and record not
+applicable), its last check ending 8,206 s into the run. `make signoff`
+fails on `make clock-check` alone: the 350 / 80 ps targets, which three
+routed clock structures have missed, are open, and the block is not
+signed off while they are. DRC is judged on a sample of 185 of the die's
+924 windows; three further draws of the sample, run on the same GDS, found
+no judged marker either, and the four draws together hold about 370 of the
+windows, so the rest have not been run (R11 record, section "Release 1.5:
+sign-off with the clock targets as the only open item").
 
 **Release 1.4** is commit `d22f41f`, run R11 with its second closing ECO
 and a local ECO on that routed database (`5_4_eco_local`): 4 hold buffers
@@ -102,7 +117,7 @@ removed, and the open items are now the clock insertion and skew targets
 alone, which three routed structures have missed. Against release 1.3,
 setup, slew, IR drop and the clock-check figures are unchanged; hold, routing
 and DRC now pass. The views of `make views` and the generated tables of the
-integration notes come from this database.
+integration notes come from this database, the same in release 1.5.
 
 **Release 1.3** is commit `051f9a3`, run R11 with its second closing ECO
 applied (7,292 cells added, 57 resized, every net routed again but 893 of
