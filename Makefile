@@ -4,6 +4,14 @@ DESIGN   := hillerod_sdm
 BUILD    ?= build/$(DESIGN)
 THREADS  ?= 4
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# Thread counts of the flow stages
+# The placer and the routers give a different result at another thread count,
+# so each stage runs at a fixed count, whatever THREADS says, and the count is
+# part of the stage's hash.
+FLOW_THREADS  := 8
+ROUTE_THREADS := 12
+FLOW_OPENROAD  := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 ORPYTHON := openroad -no_splash -python -exit
 SIGNOFF  := signoff run signoff/$(DESIGN).toml
 
@@ -114,9 +122,10 @@ all: place
 # writes its own temporary stamp, since CI runs two makes on one build.
 $(B)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; { printf '%s\n' '$(HASH_SETTINGS)'; sha256sum $(HASH_FILES); } > $$new; \
+	@new=$@.new.$$$$; { printf '%s\n' '$(HASH_SETTINGS)' 'threads $(STAGE_THREADS)'; sha256sum $(HASH_FILES); } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 FORCE:
+STAGE_THREADS = $(FLOW_THREADS)
 
 define run_stage
 	@echo "== $(1)"
@@ -138,27 +147,27 @@ floorplan: $(B)/2_4_tapcell.odb
 $(B)/floorplan.hash: HASH_FILES = flow/floorplan.tcl flow/load.tcl flow/place_macros.py flow/place_pins.py flow/tapcell.tcl
 $(B)/floorplan.hash: HASH_SETTINGS = $(FLOORPLAN_SETTINGS)
 $(B)/2_1_floorplan.odb: $(B)/1_synth.v $(B)/floorplan.hash
-	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,2_1_floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
 $(B)/2_2_macros.odb: $(B)/2_1_floorplan.odb
 	$(call run_stage,2_2_macros,$(ORPYTHON) flow/place_macros.py $< $@)
 $(B)/2_3_pins.odb: $(B)/2_2_macros.odb
 	$(call run_stage,2_3_pins,$(ORPYTHON) flow/place_pins.py $< $@)
 $(B)/2_4_tapcell.odb: $(B)/2_3_pins.odb
-	$(call run_stage,2_4_tapcell,$(OPENROAD) flow/tapcell.tcl)
+	$(call run_stage,2_4_tapcell,$(FLOW_OPENROAD) flow/tapcell.tcl)
 
 # power grid
 PDN_CHECKS := $(B)/2_5_pdn_check_VDD.txt $(B)/2_5_pdn_check_VSS.txt
 pdn: $(B)/2_5_pdn.odb $(PDN_CHECKS)
 $(B)/pdn.hash: HASH_FILES = flow/pdn.tcl
 $(B)/2_5_pdn.odb: $(B)/2_4_tapcell.odb $(B)/pdn.hash
-	$(call run_stage,2_5_pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,2_5_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 # Each net is checked whole in a session of its own, about two minutes each,
 # beside scan swap and global placement. The stitched placement waits for
 # both checks but is not rebuilt when a check runs again.
 # Like every stage, a check reruns when its script's content changes, not its date.
 $(B)/pdn_check.hash: HASH_FILES = flow/pdn_check.tcl
 $(B)/2_5_pdn_check_%.txt: $(B)/2_5_pdn.odb $(B)/pdn_check.hash
-	$(call run_stage,2_5_pdn_check_$*,env PDN_CHECK_NET=$* $(OPENROAD) flow/pdn_check.tcl)
+	$(call run_stage,2_5_pdn_check_$*,env PDN_CHECK_NET=$* $(FLOW_OPENROAD) flow/pdn_check.tcl)
 
 # scan flops
 $(B)/scan_swap.hash: HASH_FILES = flow/scan_swap.py
@@ -171,33 +180,34 @@ place_global: $(B)/3_2_stitch.odb
 $(B)/global_place.hash: HASH_FILES = flow/load.tcl flow/global_place.tcl $(FLOW_SDC)
 $(B)/global_place.hash: HASH_SETTINGS = $(PLACE_SETTINGS)
 $(B)/3_1_global_place.odb: $(B)/2_6_scan.odb $(B)/global_place.hash
-	$(call run_stage,3_1_global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,3_1_global_place,$(FLOW_OPENROAD) flow/global_place.tcl)
 $(B)/scan_stitch.hash: HASH_FILES = flow/scan_stitch.py flow/check_constraints.tcl
 $(B)/scan_stitch.hash: HASH_SETTINGS = $(SCAN_CHAINS) $(SCAN_PORT_BUFFER)
 $(B)/3_2_stitch.odb: $(B)/3_1_global_place.odb $(B)/scan_stitch.hash | $(PDN_CHECKS)
 	$(call run_stage,3_2_stitch,$(ORPYTHON) flow/scan_stitch.py $< $@ $(B)/scan_chains.txt)
-	$(call run_stage,3_2_constraints,env CHECK_DATABASE=3_2_stitch.odb $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,3_2_constraints,env CHECK_DATABASE=3_2_stitch.odb $(FLOW_OPENROAD) flow/check_constraints.tcl)
 
 # repair at SS and FF, then legal placement
 repair: $(B)/3_3_repair.odb
 $(B)/repair.hash: HASH_FILES = flow/load.tcl flow/repair.tcl $(FLOW_SDC)
 $(B)/repair.hash: HASH_SETTINGS = $(REPAIR_SETTINGS)
 $(B)/3_3_repair.odb: $(B)/3_2_stitch.odb $(B)/repair.hash
-	$(call run_stage,3_3_repair,$(OPENROAD) flow/repair.tcl)
+	$(call run_stage,3_3_repair,$(FLOW_OPENROAD) flow/repair.tcl)
 place: $(B)/3_4_placed.odb
 $(B)/detail_place.hash: HASH_FILES = flow/load.tcl flow/detail_place.tcl $(FLOW_SDC)
 $(B)/3_4_placed.odb: $(B)/3_3_repair.odb $(B)/detail_place.hash
-	$(call run_stage,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
+	$(call run_stage,3_4_detail_place,$(FLOW_OPENROAD) flow/detail_place.tcl)
 
 # clock trees
-export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_CELLS := BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_TRUNK_LEVELS := 2
 export CTS_WIRE_LAYERS := M6 M7
 export CTS_TRUNK_WIDTH := 0.16
 export CTS_TRUNK_SPACING := 0.096
 export CTS_REGION_COLUMNS := 2
-export CTS_REGION_BUFFER := BUFx24_ASAP7_75t_SL
-export CTS_TAP_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_REGION_CELL := BUFx24_ASAP7_75t_SL
+export CTS_REGION_PULL := 0
+export CTS_TAP_CELL := BUFx16f_ASAP7_75t_SL
 export CTS_TAP_FANOUT := 8
 export CTS_TAP_SPAN_UM := 80
 export CTS_REGION_FANOUT := 12
@@ -216,9 +226,9 @@ export CTS_CLUSTER_DIAMETER_UM := 40
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
 export CTS_DELAY_STEP_PS := 20
 export CTS_LEAF_WINDOW_PS := 30
-export CTS_BALANCE ?= sides leaves latches
-CTS_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_LEVELS) $(CTS_WIRE_LAYERS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) \
-  $(CTS_REGION_COLUMNS) $(CTS_REGION_BUFFER) $(CTS_REGION_FANOUT) $(CTS_TAP_BUFFER) $(CTS_TAP_FANOUT) $(CTS_TAP_SPAN_UM) \
+export CTS_BALANCE ?= sides leaves
+CTS_SETTINGS := $(CTS_TRUNK_CELLS) $(CTS_TRUNK_LEVELS) $(CTS_WIRE_LAYERS) $(CTS_TRUNK_WIDTH) $(CTS_TRUNK_SPACING) \
+  $(CTS_REGION_COLUMNS) $(CTS_REGION_CELL) $(CTS_REGION_PULL) $(CTS_REGION_FANOUT) $(CTS_TAP_CELL) $(CTS_TAP_FANOUT) $(CTS_TAP_SPAN_UM) \
   $(CTS_LEAF_BUFFER) $(CTS_GATE_CELL) $(CTS_MACRO_BUFFER) $(CTS_LEAF_SINKS) $(CTS_GATE_SINKS) $(CTS_LEAF_SPAN_UM) \
   $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM)
 BALANCE_SETTINGS := $(CTS_SETTINGS) $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP_PS) $(CTS_LEAF_WINDOW_PS) $(CTS_BALANCE)
@@ -226,12 +236,12 @@ cts: $(B)/4_1_cts.odb
 $(B)/cts.hash: HASH_FILES = flow/load.tcl flow/cts.tcl $(FLOW_SDC)
 $(B)/cts.hash: HASH_SETTINGS = $(CTS_SETTINGS) $(PLACE_SETTINGS)
 $(B)/4_1_cts.odb: $(B)/3_4_placed.odb $(B)/cts.hash
-	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,4_1_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 balance: $(B)/4_2_balance.odb
 $(B)/balance.hash: HASH_FILES = flow/load.tcl flow/clock_balance.tcl $(FLOW_SDC)
 $(B)/balance.hash: HASH_SETTINGS = $(BALANCE_SETTINGS)
 $(B)/4_2_balance.odb: $(B)/4_1_cts.odb $(B)/balance.hash
-	$(call run_stage,4_2_balance,$(OPENROAD) flow/clock_balance.tcl)
+	$(call run_stage,4_2_balance,$(FLOW_OPENROAD) flow/clock_balance.tcl)
 
 # repair with the trees built
 export HOLD_MARGIN_PS := 10
@@ -241,7 +251,7 @@ cts_repair: $(B)/4_3_repair.odb
 $(B)/cts_repair.hash: HASH_FILES = flow/load.tcl flow/cts_repair.tcl $(FLOW_SDC)
 $(B)/cts_repair.hash: HASH_SETTINGS = $(CTS_REPAIR_SETTINGS)
 $(B)/4_3_repair.odb: $(B)/4_2_balance.odb $(B)/cts_repair.hash
-	$(call run_stage,4_3_repair,$(OPENROAD) flow/cts_repair.tcl)
+	$(call run_stage,4_3_repair,$(FLOW_OPENROAD) flow/cts_repair.tcl)
 
 # routing
 # Global routing holds every clock net on M6 and M7, the trunk's layers.
@@ -252,12 +262,13 @@ global_route: $(B)/5_1_global_route.odb
 $(B)/global_route.hash: HASH_FILES = flow/load.tcl flow/global_route.tcl $(FLOW_SDC)
 $(B)/global_route.hash: HASH_SETTINGS = $(ROUTE_SETTINGS)
 $(B)/5_1_global_route.odb: $(B)/4_3_repair.odb $(B)/global_route.hash
-	$(call run_stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,5_1_global_route,$(FLOW_OPENROAD) flow/global_route.tcl)
 route: $(B)/5_2_route.odb
 $(B)/detail_route.hash: HASH_FILES = flow/load.tcl flow/detail_route.tcl
+$(B)/detail_route.hash: STAGE_THREADS = $(ROUTE_THREADS)
 $(B)/detail_route.hash: HASH_SETTINGS = $(ROUTE_SETTINGS)
 $(B)/5_2_route.odb: $(B)/5_1_global_route.odb $(B)/detail_route.hash
-	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,5_2_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
 # closing ECO
 # The routed block is extracted, and each mode's SDC is resolved in a session
@@ -316,16 +327,17 @@ $(B)/eco_fixes.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_sdc
 $(B)/eco_fixes.hash: HASH_SETTINGS = $(ECO_SETTINGS)
 $(B)/eco/changes.txt: $(B)/5_2_route.odb $(B)/eco_fixes.hash
 	@rm -rf $(B)/eco
-	$(call run_stage,5_3_eco_sdc_func_hi,env ECO_MODE=func_hi ECO_EXTRACT=1 $(OPENROAD) flow/eco_sdc.tcl)
-	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(OPENROAD) flow/eco_sdc.tcl)
-	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(OPENROAD) flow/eco_sdc.tcl)
-	$(call run_stage,5_3_eco_fixes,$(OPENROAD) flow/eco_fixes.tcl)
+	$(call run_stage,5_3_eco_sdc_func_hi,env ECO_MODE=func_hi ECO_EXTRACT=1 $(FLOW_OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_sdc_func_lo,env ECO_MODE=func_lo $(FLOW_OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_sdc_shift,env ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_sdc.tcl)
+	$(call run_stage,5_3_eco_fixes,$(FLOW_OPENROAD) flow/eco_fixes.tcl)
 $(B)/eco.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_report.tcl $(FLOW_SDC) \
   $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco.hash: STAGE_THREADS = $(ROUTE_THREADS)
 $(B)/eco.hash: HASH_SETTINGS = $(ECO_SETTINGS) $(ECO_KEEP_CLOCK_ROUTES) $(ECO_CLOCK_REROUTE_SLEW_PS)
 $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
-	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run_stage,5_3_eco_report,$(OPENROAD) flow/eco_report.tcl)
+	$(call run_stage,5_3_eco,$(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_3_eco_report,$(FLOW_OPENROAD) flow/eco_report.tcl)
 
 # local ECO
 # The closing ECO's database, extracted by its report, gets hold buffers where
@@ -350,10 +362,11 @@ ECO_LOCAL_SETTINGS := $(ECO_SETTINGS) $(ECO_LOCAL_HOLD_MARGIN_PS) $(ECO_LOCAL_HO
 eco_local: $(B)/5_4_eco_local.odb
 $(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_local.tcl flow/eco_local_report.tcl \
   $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco_local.hash: STAGE_THREADS = $(ROUTE_THREADS)
 $(B)/eco_local.hash: HASH_SETTINGS = $(ECO_LOCAL_SETTINGS)
 $(B)/5_4_eco_local.odb: $(B)/5_3_eco.odb $(B)/eco_local.hash
-	$(call run_stage,5_4_eco_local,$(OPENROAD) flow/eco_local.tcl)
-	$(call run_stage,5_4_eco_local_report,$(OPENROAD) flow/eco_local_report.tcl)
+	$(call run_stage,5_4_eco_local,$(ROUTE_OPENROAD) flow/eco_local.tcl)
+	$(call run_stage,5_4_eco_local_report,$(FLOW_OPENROAD) flow/eco_local_report.tcl)
 
 # fill and final database
 # The placer fills each gap with fillers of its neighbours' Vt implant, so
@@ -375,7 +388,7 @@ final: $(B)/6_final.odb
 $(B)/final.hash: HASH_FILES = flow/load.tcl flow/fill.tcl flow/patches.tcl $(FLOW_SDC)
 $(B)/final.hash: HASH_SETTINGS = $(FILL_CELLS) $(FINAL_SOURCE)
 $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc &: $(B)/$(FINAL_SOURCE) $(B)/final.hash
-	$(call run_stage,6_final,$(OPENROAD) flow/fill.tcl)
+	$(call run_stage,6_final,$(FLOW_OPENROAD) flow/fill.tcl)
 
 # GDS
 PYTHON_EXE ?= python3

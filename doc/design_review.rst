@@ -400,6 +400,12 @@ to C16 follow.
      - A comment in the scan stitcher said every lock-up latch is clocked by
        the core tree, which is wrong for a chain that holds both side trees.
      - low
-     - To be corrected with the stitcher's next change; the comment is a
-       stage input, and R08 was placed with it.
-     - Reading of ``flow/scan_stitch.py``.
+     - Settled: the stitcher puts no lock-up latch in a chain any more, and
+       the comment went with the latch code. In its place the stitcher says
+       that all three trees run on clk_scan in SHIFT, balanced to one
+       insertion, so a crossing between trees is an ordinary flop-to-flop
+       path with its hold fixed by repair, and that each tree's flops stay
+       together in a chain.
+     - Reading of ``flow/scan_stitch.py``; the chain check of
+       ``flow/check_placed.py`` (no latch on a chain, every tree entered at
+       most once) and its fault runs.

@@ -726,7 +726,7 @@ Scan
 
 The flow swaps every flop outside the synchronizers and the mux chains for a
 scan flop and stitches 16 chains by placement, ``scan_in[i]`` to
-``scan_out[i]``, each of 831 or 832 flops. ASAP7's scan flops have only an
+``scan_out[i]``, each of 830 or 831 flops. ASAP7's scan flops have only an
 inverted output, so each chain inverts once per flop, and
 ``scan_chains.txt`` in the build folder lists the flops of each chain in
 shift order. No chain ends on a synchronizer. Each ``scan_out`` is the AND of
@@ -734,14 +734,21 @@ its chain's last flop and ``test_mode``, so it is low in the functional
 modes: the last flop has no reset, and a plain port buffer left the output
 unknown after reset.
 
-In shift the registers take ``clk_scan`` through three trees (core, input
-side and output side), and within a chain the flops of each tree follow one
-another. Where a chain passes into another tree, it goes through a lock-up
-latch (``scan_lockup_<i>_<n>``, a DLLx1) that is clocked by the tree it
-leaves and open while that clock is low. The latch holds the data until the
-falling edge, so the next tree may clock up to half a period late, and it
-adds neither a shift stage nor an inversion. ``scan_chains.txt`` names it on
-a ``lockup`` line between its two flops.
+In SHIFT the registers take ``clk_scan`` through three trees: the core tree
+below the OR and the input and output side trees below their muxes. All
+three are balanced to one insertion within the skew target, so where a chain
+passes from one tree into another, the step is an ordinary flop-to-flop path
+on one clock. Sign-off times it in SHIFT at SS and FF, and the flow's hold
+repair fixes its hold with delay in the data path. Within a chain the flops
+of each tree follow one another, so a chain crosses between trees as few
+times as possible and enters each tree at most once. On R11's placement this
+gives four crossings in all: chains 0, 1 and 2 pass from the core into the
+input side and chain 15 from the core into the output side.
+
+A chain holds no lock-up latch. A latch acts on the falling edge, which
+arrived at its leaf about 60 ps after the rising edge, so the latches that
+the flow used to put at the crossings were the latest sinks of the core tree
+in every routed run.
 
 Supply feed
 ===========

@@ -214,9 +214,9 @@ for net in block.getNets():
                 miss(f"supply {net.getName()} has a wire on {layer.getName()}")
                 break
 
-# scan chains, traced from each scan input through buffers, lock-up latches, SI and QN
-# A chain must pass a lock-up latch, clocked on the tree it leaves, wherever it
-# moves from one clock tree to another.
+# scan chains, traced from each scan input through buffers, SI and QN
+# A chain holds no latch, and the flops of each clock tree form one run in it,
+# so that it enters every tree at most once.
 TREES = ("clk_in", "clk", "clk_out")
 tree_cache = {}
 
@@ -252,7 +252,7 @@ def tree_of(clock_pin):
 
 
 def onward(net):
-    """Next chain flop or scan output reached from a net through buffers and lock-up latches."""
+    """Next chain flop or scan output reached from a net through buffers, with the latches passed on the way."""
     pending = [(net, ())]
     seen = set()
     while pending:
@@ -272,31 +272,16 @@ def onward(net):
                 return inst, None, latches
             if inst.getMaster().getName().startswith("BUF"):
                 pending.append((inst.findITerm("Y").getNet(), latches))
-            elif inst.getMaster().getName().startswith("DLL") and pin == "D":
+            elif inst.getMaster().getName().startswith(("DLL", "DHL")) and pin == "D":
                 pending.append((inst.findITerm("Q").getNet(), latches + (inst,)))
     return None, None, ()
-
-
-def crossing(previous, flop, latches):
-    left = tree_of(previous.findITerm("CLK"))
-    entered = tree_of(flop.findITerm("CLK"))
-    if left is None or entered is None or (left == entered and not latches):
-        return 0
-    if left != entered and not latches:
-        miss(f"scan chain passes from tree {left} to tree {entered} without a lock-up latch, "
-             f"from {previous.getName()} to {flop.getName()}")
-    for latch in latches:
-        clocked = tree_of(latch.findITerm("CLK"))
-        if clocked is not None and clocked != left:
-            miss(f"lock-up latch {latch.getName()} is on tree {clocked}, not on tree {left} of {previous.getName()}")
-    return int(left != entered)
 
 
 flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
 if arguments.stage != "floorplan" and flops:
     chained = set()
     chains = 0
-    changes = 0
+    crossings = {}
     latch_count = 0
     for term in block.getBTerms():
         match = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
@@ -306,23 +291,33 @@ if arguments.stage != "floorplan" and flops:
         length = 0
         end = None
         previous = None
+        entered = []
         while True:
             flop, end, latches = onward(net)
+            for latch in latches:
+                miss(f"latch {latch.getName()} is on the chain from {term.getName()}, "
+                     f"after {previous.getName() if previous else 'the port'}")
+            latch_count += len(latches)
             if flop is None or flop.getName() in chained:
                 break
-            if previous is not None:
-                changes += crossing(previous, flop, latches)
-                latch_count += len(latches)
+            tree = tree_of(flop.findITerm("CLK"))
+            if tree is not None and (not entered or entered[-1] != tree):
+                if tree in entered:
+                    miss(f"chain from {term.getName()} enters tree {tree} a second time at {flop.getName()}, "
+                         f"after {previous.getName()} on tree {entered[-1]}")
+                entered.append(tree)
             chained.add(flop.getName())
             length += 1
             previous = flop
             net = flop.findITerm("QN").getNet()
+        crossings[int(match.group(1))] = max(len(entered) - 1, 0)
         if end == f"scan_out[{match.group(1)}]" and length > 0:
             chains += 1
         elif length > 0:
             miss(f"chain from {term.getName()} ends after {length} flops without reaching scan_out[{match.group(1)}]")
     print(f"{chains} scan chains hold {len(chained)} of {len(flops)} scan flops, "
-          f"{changes} tree changes, {latch_count} lock-up latches")
+          f"{sum(crossings.values())} crossings between trees, {latch_count} latches"
+          + "".join(f", chain {index}: {count}" for index, count in sorted(crossings.items()) if count))
     if chains or arguments.stage == "placed":
         if chains != int(os.environ.get("SCAN_CHAINS", 16)):
             miss(f"{chains} scan chains, target {os.environ.get('SCAN_CHAINS', 16)}")

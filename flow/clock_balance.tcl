@@ -18,7 +18,7 @@ proc tree_sinks {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
+    if {[regexp {^(BUF|ICG|INV|CKINV)} $master]} {
       set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
       lappend sinks {*}[tree_sinks [[$inst findITerm $output] getNet]]
     } else {
@@ -252,77 +252,6 @@ if {"leaves" in $steps} {
     estimate_parasitics -placement
   }
   unset_case_analysis [get_ports test_mode]
-}
-
-# lock-up latches
-# A scan lock-up latch (DLL) is clocked by the falling edge, which reaches it
-# later than the rising edge reaches the registers beside it: at SS in R10,
-# 59 ps later at the same leaf (413.3 ps against 354.0), from the OR at the
-# tree's root (28 ps) and from every buffer after it. The four latches were
-# the core tree's latest sinks, by up to 47 ps. Each latch is therefore tried
-# on every net up its branch, with clk_hi alone on the core as in FUNC_HI,
-# and stays on the one whose falling-edge latency lies nearest the window of
-# the registers' rising-edge latencies. Moving up one buffer at a time and
-# stopping on the first net below the window's top failed: a latch far from
-# its branch's buffers takes a long wire on their nets, so two of four ended
-# on the trunk, 120 ps early. A latch never passes a clock gate, whose enable
-# it would lose, nor the tree's root cell.
-if {"latches" in $steps} {
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_pins -of_objects [get_cells u_clock_control.u_sys_gate.*] -filter "direction == input && name == ENA"]
-  estimate_parasitics -placement
-  set half_period [expr {[get_property [get_clocks clk_hi] period] / 2.0}]
-  set earliest_register 1e9
-  set latest_register 0.0
-  set latches {}
-  foreach pin $sinks(clk) {
-    set inst [$block findInst [file dirname $pin]]
-    if {[string match DLL* [[$inst getMaster] getName]]} {
-      lappend latches $inst
-    } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
-      set arrival [get_property [get_pins $pin] arrival_max_rise]
-      set earliest_register [expr {min($earliest_register, $arrival)}]
-      set latest_register [expr {max($latest_register, $arrival)}]
-    }
-  }
-  puts [format "lock-up latches: %d on the core tree, registers %.1f to %.1f ps" [llength $latches] $earliest_register $latest_register]
-  proc latch_latency {pin_name} {
-    return [expr {[get_property [get_pins $pin_name] arrival_max_fall] - $::half_period}]
-  }
-  proc window_distance {latency} {
-    return [expr {max(0.0, $latency - $::latest_register) + max(0.0, $::earliest_register - $latency)}]
-  }
-  foreach latch $latches {
-    set clock_pin [$latch findITerm CLK]
-    set pin_name "[$latch getName]/CLK"
-    set home [$clock_pin getNet]
-    set best_net $home
-    set best [latch_latency $pin_name]
-    set tried [list [format "%s %.1f" [$home getName] $best]]
-    set net $home
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set driver_inst [$driver getInst]
-      if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match u_clock_control.* [$driver_inst getName]]} break
-      set net [[$driver_inst findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $net
-      estimate_parasitics -placement
-      set latency [latch_latency $pin_name]
-      lappend tried [format "%s %.1f" [$net getName] $latency]
-      if {[window_distance $latency] < [window_distance $best]} {
-        set best $latency
-        set best_net $net
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best_net
-    puts [format "lock-up latch %s: on %s at %.1f ps; tried %s" [$latch getName] [$best_net getName] $best [join $tried ", "]]
-  }
-  estimate_parasitics -placement
-  unset_case_analysis [get_ports test_mode]
-  unset_case_analysis [get_pins -of_objects [get_cells u_clock_control.u_sys_gate.*] -filter "direction == input && name == ENA"]
 }
 
 detailed_placement

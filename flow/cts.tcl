@@ -260,12 +260,33 @@ foreach driver $drivers {
   lappend region_drivers([region_of {*}[lrange $driver 0 1]]) $driver
 }
 
+# tree cells
+# Below the OR every core sink passes one cell of each trunk level, a region
+# cell, a tap cell and its leaf driver. The trunk, region and tap cells may be
+# inverters, whose rising and falling delays alternate from stage to stage
+# instead of adding up, but the sinks must see the OR's polarity.
+proc inverts {master} {
+  return [string match {*INV*} [$master getName]]
+}
+set trunk_masters [lmap name $::env(CTS_TRUNK_CELLS) {find_master $name}]
+if {[llength $trunk_masters] != $::env(CTS_TRUNK_LEVELS)} {
+  error "CTS_TRUNK_CELLS names [llength $trunk_masters] cells for $::env(CTS_TRUNK_LEVELS) trunk levels"
+}
+set region_master [find_master $::env(CTS_REGION_CELL)]
+set tap_master [find_master $::env(CTS_TAP_CELL)]
+set inversions 0
+foreach master [concat $trunk_masters [list $region_master $tap_master]] {
+  incr inversions [inverts $master]
+}
+if {$inversions % 2} {
+  error "the core tree inverts the clock: $inversions inverting levels"
+}
+
 # trunk
-# Every node has one buffer for each branch, so that no buffer drives more
-# than one long wire, and every region is the same number of buffers and the
-# same wire length from the root at the core's centre. The last nodes, each
-# between two bands, get their region buffers once the taps are known.
-set trunk_master [find_master $::env(CTS_TRUNK_BUFFER)]
+# Every node has one cell for each branch, so that no cell drives more than
+# one long wire, and every region is the same number of cells and the same
+# wire length from the root at the core's centre. The last nodes, each
+# between two bands, get their region cells once the taps are known.
 set trunk_nets {}
 
 proc trunk_node {input_net y0 y1 level name} {
@@ -280,8 +301,9 @@ proc trunk_node {input_net y0 y1 level name} {
     }
     return
   }
-  set south [buffer_cell $::trunk_master ${name}_0 $x $y $input_net]
-  set north [buffer_cell $::trunk_master ${name}_1 $x $y $input_net]
+  set master [lindex $::trunk_masters $level]
+  set south [buffer_cell $master ${name}_0 $x $y $input_net]
+  set north [buffer_cell $master ${name}_1 $x $y $input_net]
   lappend ::trunk_nets $south $north
   trunk_node $south $y0 $y [expr {$level + 1}] ${name}_0
   trunk_node $north $y $y1 [expr {$level + 1}] ${name}_1
@@ -294,8 +316,6 @@ trunk_node $core_clock $core_y0 $core_y1 0 trunk
 # CTS_TAP_FANOUT, each on a tap buffer at its centroid. The taps are grouped
 # again by CTS_REGION_FANOUT, and each group gets a region buffer at the trunk
 # node, so that no buffer drives a long wire to many loads.
-set region_master [find_master $::env(CTS_REGION_BUFFER)]
-set tap_master [find_master $::env(CTS_TAP_BUFFER)]
 set tap_span [expr {$::env(CTS_TAP_SPAN_UM) * $dbu}]
 set region_nets {}
 set taps 0
@@ -312,7 +332,10 @@ foreach region [lsort [array names region_source]] {
   set number 0
   foreach tap_group [split_groups $tap_items $::env(CTS_REGION_FANOUT) 1e12] {
     set region_name region_[join $region _]_$number
-    set region_net [buffer_cell $region_master $region_name $source_x $source_y $source_net]
+    lassign [centroid $tap_group] tap_x tap_y
+    set x [expr {$source_x + $::env(CTS_REGION_PULL) * ($tap_x - $source_x)}]
+    set y [expr {$source_y + $::env(CTS_REGION_PULL) * ($tap_y - $source_y)}]
+    set region_net [buffer_cell $region_master $region_name $x $y $source_net]
     lappend region_nets $region_net
     set tap_number 0
     foreach tap $tap_group {
@@ -327,7 +350,7 @@ foreach region [lsort [array names region_source]] {
     incr number
   }
 }
-puts "trunk: [llength $trunk_nets] branch buffers, [llength $region_nets] region buffers, $taps taps, [llength $drivers] sink drivers"
+puts "trunk: [llength $trunk_nets] branch cells, [llength $region_nets] region cells, $taps taps, [llength $drivers] sink drivers"
 
 # trunk wires
 # Wide and spaced wires on M6 and M7, where global routing holds the clock

@@ -253,7 +253,7 @@ sections["insertion"] = table("Clock insertion", ["Clock", "Mode", "Corner", "Si
                                "Skew (ps)", "Ahead of the selection"], insertion_rows)
 
 
-# scan chains, traced through buffers, inverters and latches
+# scan chains, traced through buffers and inverters
 def signal_inputs(master):
     return [term for term in master.getMTerms() if term.getIoType() == "INPUT" and term.getSigType() == "SIGNAL"]
 
@@ -312,17 +312,42 @@ def scan_output(net, depth=8):
     return []
 
 
+TREES = ("clk", "clk_in", "clk_out")
+
+
+def tree_of(flop):
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None or net.getName() in TREES:
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        cell = drivers[0].getInst()
+        master = cell.getMaster().getName()
+        if master.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif master.startswith("BUF"):
+            net = cell.findITerm("A").getNet()
+        else:
+            break
+    if net is None or net.getName() not in TREES:
+        fail(f"the clock of {flop.getName()} reaches none of the trees {', '.join(TREES)}")
+    return net.getName()
+
+
 scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SI") is not None}
 chained = set()
 chain_rows = []
 inputs = sorted((term for term in block.getBTerms() if term.getName().startswith("scan_in")),
                 key=lambda term: int(re.search(r"\d+", term.getName())[0]))
 for term in inputs:
-    flops, latches = [], []
+    flops = []
     net = term.getNet()
     while True:
-        found, passed = next_scan_inputs(net)
-        latches += passed
+        found, latches = next_scan_inputs(net)
+        if latches:
+            fail(f"{term.getName()} chain passes latch {latches[0].getName()} after {len(flops)} flops")
         if not found:
             break
         if len(found) > 1:
@@ -336,19 +361,21 @@ for term in inputs:
     outputs = scan_output(net)
     if len(outputs) != 1:
         fail(f"{term.getName()} ends at {outputs or 'no port'} after {len(flops)} flops")
-    chain_rows.append([f"``{term.getName()}``", f"``{outputs[0]}``", len(flops), len(latches)])
+    trees = [tree_of(flop) for flop in flops]
+    crossings = sum(left != right for left, right in zip(trees, trees[1:]))
+    chain_rows.append([f"``{term.getName()}``", f"``{outputs[0]}``", len(flops), crossings])
 if not chain_rows:
     fail("no scan_in port")
 unchained = len(scan_flops - chained)
 if unchained:
     fail(f"{unchained} scan flops are on no chain")
 sequential = sum(len(insts) for master, insts in instances_by_master.items() if master.startswith(("DFF", "SDF")))
-sections["chains"] = table("Scan chains", ["Input", "Output", "Flops", "Lock-up latches"], chain_rows)
-latch_count = sum(row[3] for row in chain_rows)
+sections["chains"] = table("Scan chains", ["Input", "Output", "Flops", "Crossings between clock trees"], chain_rows)
+crossing_count = sum(row[3] for row in chain_rows)
 sections["chain_totals"] = [
     f"Run {args.run} has {len(chain_rows)} chains with {len(chained):,} scan flops in all, "
     f"{min(row[2] for row in chain_rows)} to {max(row[2] for row in chain_rows)} a chain, "
-    f"and {latch_count or 'no'} lock-up latch{'es' if latch_count != 1 else ''}. "
+    f"and {crossing_count or 'no'} crossing{'s' if crossing_count != 1 else ''} between clock trees. "
     f"{sequential - len(chained)} flops are not on a chain."]
 
 # open items as the sign-off lists them

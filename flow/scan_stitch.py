@@ -1,7 +1,6 @@
 # Scan chains stitched by location: one vertical strip of flops per chain,
 # up its west half and down its east half, with its ports on the south edge.
-# Within a strip the flops of each clock tree follow one another, and a lock-up
-# latch joins the chain wherever it passes from one tree to the next.
+# Within a strip the flops of each clock tree follow one another.
 import os
 import sys
 
@@ -13,9 +12,8 @@ odb.read_db(database, source)
 block = database.getChip().getBlock()
 chains = int(os.environ["SCAN_CHAINS"])
 buffer_master = database.findMaster(os.environ["SCAN_PORT_BUFFER"])
-latch_master = database.findMaster("DLLx1_ASAP7_75t_L")
-if buffer_master is None or latch_master is None:
-    sys.exit("error: the scan port buffer or the lock-up latch is not in the libraries")
+if buffer_master is None:
+    sys.exit(f"error: the scan port buffer {os.environ['SCAN_PORT_BUFFER']} is not in the libraries")
 
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 if len(flops) < chains:
@@ -28,11 +26,12 @@ def centre(inst):
 
 
 # clock trees
-# In shift every flop runs on clk_scan, but through one of three trees that are
-# built and balanced apart, so a shift from one tree into another sees their skew.
-# The core's flops come first in a chain, so every latch is clocked by the core
-# tree. It then opens half a core period after its flop, well inside the
-# functional crossing bounds into either side.
+# In shift the core tree and both side trees run on clk_scan and are balanced
+# to one insertion, so a hop from one tree into another is an ordinary
+# flop-to-flop path, timed in SHIFT and given its hold by repair. No lock-up
+# latch goes there, because its falling edge came out as the core tree's latest
+# sink. Each tree's flops still stay together, so that a chain crosses between
+# trees as few times as possible.
 TREES = ("clk", "clk_in", "clk_out")
 
 
@@ -104,18 +103,6 @@ def output_of(net):
     return drivers[0] if len(drivers) == 1 else None
 
 
-def lockup(name, previous, data_net):
-    latch = odb.dbInst.create(block, latch_master, name)
-    latch.findITerm("D").connect(data_net)
-    latch.findITerm("CLK").connect(previous.findITerm("CLK").getNet())
-    output = odb.dbNet.create(block, f"{name}_q")
-    latch.findITerm("Q").connect(output)
-    supply(latch)
-    latch.setLocation(*previous.getLocation())
-    latch.setPlacementStatus("PLACED")
-    return output
-
-
 def net_of(iterm, name):
     net = iterm.getNet()
     if net is None:
@@ -125,10 +112,8 @@ def net_of(iterm, name):
 
 
 ties = set()
-latch_counts = []
+crossings = []
 with open(listing, "w") as out:
-    out.write("# A line 'lockup NAME' is the lock-up latch between the flops above and below it.\n"
-              "# It adds no shift stage and no inversion, so the counts leave it out.\n")
     for index, strip in enumerate(strips):
         middle = sorted(centre(inst)[0] for inst in strip)[len(strip) // 2]
         west = sorted((inst for inst in strip if centre(inst)[0] < middle), key=lambda inst: centre(inst)[1])
@@ -143,18 +128,10 @@ with open(listing, "w") as out:
         order[0].findITerm("SI").connect(first_net)
 
         # Each flop shifts from the QN of the one before, so the chain inverts once
-        # per flop. Where the tree changes, a latch that is open while the clock is
-        # low keeps the previous flop's old value until the falling edge, so the
-        # next tree may clock up to half a period late.
-        after = {}
+        # per flop.
         for previous, flop in zip(order, order[1:]):
-            net = net_of(previous.findITerm("QN"), f"scan_chain_{index}_{previous.getId()}")
-            if trees[previous.getName()] != trees[flop.getName()]:
-                name = f"scan_lockup_{index}_{len(after)}"
-                net = lockup(name, previous, net)
-                after[previous.getName()] = name
-            flop.findITerm("SI").connect(net)
-        latch_counts.append(len(after))
+            flop.findITerm("SI").connect(net_of(previous.findITerm("QN"), f"scan_chain_{index}_{previous.getId()}"))
+        crossings.append(sum(trees[a.getName()] != trees[b.getName()] for a, b in zip(order, order[1:])))
         last_net = net_of(order[-1].findITerm("QN"), f"scan_chain_{index}_last")
 
         # Synthesis drives each scan output from a tie cell, most often through a
@@ -183,8 +160,6 @@ with open(listing, "w") as out:
         out.write(f"chain {index} scan_in[{index}] scan_out[{index}] flops {len(order)} inversions {len(order)}\n")
         for flop in order:
             out.write(f"  {flop.getName()}\n")
-            if flop.getName() in after:
-                out.write(f"  lockup {after[flop.getName()]}\n")
 
 # tie cells left without loads
 for tie in ties:
@@ -198,6 +173,6 @@ lengths = [len(strip) for strip in strips]
 print(f"{len(flops)} scan flops in {chains} chains of {min(lengths)} to {max(lengths)}")
 for tree in TREES:
     print(f"  {sum(1 for name in trees if trees[name] == tree)} on the tree of {tree}")
-print(f"{sum(latch_counts)} lock-up latches"
-      + "".join(f", chain {index}: {count}" for index, count in enumerate(latch_counts) if count))
+print(f"{sum(crossings)} crossings between trees"
+      + "".join(f", chain {index}: {count}" for index, count in enumerate(crossings) if count))
 odb.write_db(database, target)

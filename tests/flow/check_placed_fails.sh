@@ -33,7 +33,7 @@ if ! $python flow/cell_share.py "$database" > "$scratch/clean_share.log" 2>&1; t
 fi
 
 # one fault each
-for fault in pin_side macro_orientation scan_chain lockup_bypass supply slvt outline; do
+for fault in pin_side macro_orientation scan_chain tree_revisit chain_latch supply slvt outline; do
   $python tests/flow/spoil_database.py $fault "$database" "$scratch/$fault.odb" > "$scratch/spoil_$fault.log" 2>&1 \
     || { echo "FAIL $fault: could not make the faulty copy"; failures=$((failures + 1)); }
 done
@@ -43,8 +43,10 @@ expect macro_orientation "is R0, expected MX" \
   $python flow/check_placed.py "$scratch/macro_orientation.odb" --stage global --floorplan "$floorplan"
 expect scan_chain "scan chains, target 16" \
   $python flow/check_placed.py "$scratch/scan_chain.odb" --stage global --floorplan "$floorplan"
-expect lockup_bypass "without a lock-up latch" \
-  $python flow/check_placed.py "$scratch/lockup_bypass.odb" --stage global --floorplan "$floorplan"
+expect tree_revisit "enters tree [a-z_]* a second time" \
+  $python flow/check_placed.py "$scratch/tree_revisit.odb" --stage global --floorplan "$floorplan"
+expect chain_latch "latch spoiled_latch is on the chain" \
+  $python flow/check_placed.py "$scratch/chain_latch.odb" --stage global --floorplan "$floorplan"
 expect supply "/VDD is unconnected" \
   $python flow/check_placed.py "$scratch/supply.odb" --stage global --floorplan "$floorplan"
 expect outline "die 132.462 x 653.400 um, target" \

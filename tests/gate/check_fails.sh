@@ -4,18 +4,22 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$(realpath "${1:-$root/build/gate_dev/netlist.v}")
 scratch=${GATE_FAILS:-$root/build/gate_dev/fails}
+# chain listing of the netlist's build folder
+chains=$(dirname "$netlist")/scan_chains.txt
+[ -f "$chains" ] || chains=$root/build/hillerod_sdm/scan_chains.txt
 mkdir -p "$scratch"
 cd "$root"
 failures=0
 
 expect() {
-  local fault=$1 check=$2 message=$3 log="$scratch/$1.log" start=$SECONDS
-  if ! python3 tests/gate/spoil_netlist.py "$fault" "$netlist" "$scratch/$fault.v" > "$log" 2>&1; then
+  local fault=$1 check=$2 message=$3 log="$scratch/$1.log" start=$SECONDS options=()
+  [ "$check" = scan_shift.py ] && options=(--chains "$chains")
+  if ! python3 tests/gate/spoil_netlist.py "$fault" "$netlist" "$scratch/$fault.v" --chains "$chains" > "$log" 2>&1; then
     echo "FAIL $fault: could not make the faulty copy"
     failures=$((failures + 1))
     return
   fi
-  if GATE_WORK="$scratch/$fault" python3 "tests/gate/$check" "$scratch/$fault.v" >> "$log" 2>&1; then
+  if GATE_WORK="$scratch/$fault" python3 "tests/gate/$check" "$scratch/$fault.v" "${options[@]}" >> "$log" 2>&1; then
     echo "FAIL $fault: $check passed"
     failures=$((failures + 1))
   elif ! grep -q -E "$message" "$log"; then
@@ -28,7 +32,7 @@ expect() {
 
 expect chain_cut scan_shift.py "^chain  5: .*FAIL$"
 expect scan_enable scan_shift.py "^chain  9: .*FAIL$"
-expect lockup_closed scan_shift.py "FAIL: 15 of 16 chains shift, [0-9]+ flops$"
+expect crossing_swapped scan_shift.py "^chain +[0-9]+: .* shifts from .*, listed after "
 expect output_x xstart.py "^  UNKNOWN sts_rate_hi"
 expect hi_chain_reset xstart.py "^  UNKNOWN core clock"
 expect glitch switch.py "core clock phases shorter than the limit"

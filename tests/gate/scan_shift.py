@@ -11,8 +11,6 @@ CHECK = "gate-scan"
 SPARE_CYCLES = 256
 
 
-# A lock-up latch is listed as 'lockup NAME' after the flop that feeds it, and
-# counts neither as a flop nor as an inversion.
 def read_chains(path):
     chains = []
     with open(path) as listing:
@@ -22,12 +20,9 @@ def read_chains(path):
             if header:
                 index, port_in, port_out, length, inversions = header.groups()
                 chains.append({"index": int(index), "in": port_in, "out": port_out, "length": int(length),
-                               "inversions": int(inversions), "flops": [], "latches": {}})
+                               "inversions": int(inversions), "flops": []})
             elif not words or words[0].startswith("#") or not chains:
                 continue
-            elif words[0] == "lockup" and len(words) == 2:
-                chain = chains[-1]
-                chain["latches"].setdefault(len(chain["flops"]), []).append(words[1].replace("\\", ""))
             elif len(words) == 1:
                 chains[-1]["flops"].append(words[0].replace("\\", ""))
             else:
@@ -41,9 +36,10 @@ def read_chains(path):
 
 
 # static trace
-# Each scan input is followed back through buffers, inverters and lock-up latches
-# to the flop or port that drives it, so the listing's order, latches and polarity
-# are checked before any simulation.
+# Each scan input is followed back through buffers and inverters to the flop or
+# port that drives it, so the listing's order and polarity are checked before
+# any simulation. A latch ends the trace, so a chain through one differs from
+# the listing.
 def drivers_of(cells, aliases):
     ports = gatesim.model_ports(gatesim.kit_models() + gatesim.own_models())
     drivers = {}
@@ -60,11 +56,10 @@ def drivers_of(cells, aliases):
 
 def trace_back(net, drivers, cells):
     inversions = 0
-    latches = []
     for _ in range(64):
         driver = drivers.get(net)
         if driver is None:
-            return net, inversions, latches[::-1]
+            return net, inversions
         name, master, pin = driver
         if master == "assign":
             net = pin
@@ -73,15 +68,11 @@ def trace_back(net, drivers, cells):
             inversions += master.startswith("INV")
             net = cells[name][1]["A"]
             continue
-        if master.startswith("DLL") and pin == "Q" and "D" in cells[name][1]:
-            latches.append(name)
-            net = cells[name][1]["D"]
-            continue
         # scan outputs pass an AND with test_mode, which is high in shift
         if master.startswith("AND2") and name.startswith("scan_port_gate_"):
             net = cells[name][1]["A"]
             continue
-        return f"{name}.{pin}", inversions, latches[::-1]
+        return f"{name}.{pin}", inversions
     raise gatesim.CheckError(f"buffer loop behind {net}")
 
 
@@ -96,19 +87,14 @@ def check_order(chains, netlist_text):
         sinks = [(flop, cells.get(flop, (None, {}))[1].get("SI")) for flop in chain["flops"]]
         sinks.append((chain["out"], chain["out"]))
         extra = 0
-        for position, ((sink, net), source) in enumerate(zip(sinks, expected)):
+        for (sink, net), source in zip(sinks, expected):
             if net is None:
                 problems.append(f"chain {chain['index']}: {sink} is not a scan flop of the netlist")
                 break
-            found, inversions, latches = trace_back(net, drivers, cells)
+            found, inversions = trace_back(net, drivers, cells)
             extra += inversions
             if found != source:
                 problems.append(f"chain {chain['index']}: {sink} shifts from {found}, listed after {source}")
-                break
-            listed = chain["latches"].get(position, [])
-            if latches != listed:
-                problems.append(f"chain {chain['index']}: {sink} shifts through latches {' '.join(latches) or 'none'}, "
-                                f"listed {' '.join(listed) or 'none'}")
                 break
         chain["polarity"] = (chain["length"] + extra) % 2
         if chain["polarity"] != chain["inversions"] % 2:

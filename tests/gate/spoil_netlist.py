@@ -6,7 +6,7 @@ import re
 import gatesim
 import scan_shift
 
-FAULTS = ("chain_cut", "scan_enable", "lockup_closed", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled",
+FAULTS = ("chain_cut", "scan_enable", "crossing_swapped", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled",
           "enables_swapped")
 
 
@@ -30,6 +30,39 @@ def middle_flop(chains, index):
     return flops[len(flops) // 2]
 
 
+def clock_root(cells, drivers, flop):
+    """First cell above a flop's clock pin that is not a buffer or a clock gate: the OR or a side mux."""
+    net = gatesim.pin_net(cells, flop, "CLK")
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return net
+        name, master, pin = driver
+        if master == "assign":
+            net = pin
+        elif master.startswith(("BUF", "HB")):
+            net = gatesim.pin_net(cells, name, "A")
+        elif master.startswith("ICG"):
+            net = gatesim.pin_net(cells, name, "CLK")
+        else:
+            return name
+    raise gatesim.CheckError(f"buffer loop above {flop}")
+
+
+def crossing(chains, text):
+    """Two neighbours of a chain on different clock trees, with a flop after them."""
+    cells = gatesim.instances(text)
+    aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
+    drivers = scan_shift.drivers_of(cells, aliases)
+    for chain in chains:
+        flops = chain["flops"]
+        for position in range(1, len(flops) - 1):
+            before, after = flops[position - 1], flops[position]
+            if clock_root(cells, drivers, before) != clock_root(cells, drivers, after):
+                return cells, before, after, flops[position + 1]
+    raise gatesim.CheckError("no chain passes from one clock tree to another")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=FAULTS)
@@ -46,13 +79,12 @@ def main():
         # The chain stays wired as listed, so only the simulation can see this one.
         flop = middle_flop(scan_shift.read_chains(args.chains), 9)
         text = rewire(text, flop, "SE", "1'b0")
-    elif args.fault == "lockup_closed":
-        # The latch stays where the listing has it, so only the simulation can see this one.
-        chains = scan_shift.read_chains(args.chains)
-        latch = next((names[0] for chain in chains for names in chain["latches"].values()), None)
-        if latch is None:
-            raise gatesim.CheckError(f"{args.chains} lists no lock-up latch")
-        text = rewire(text, latch, "CLK", "1'b1")
+    elif args.fault == "crossing_swapped":
+        # The two flops where a chain changes trees swap places. Length and polarity
+        # stay, so the shift passes and only the static trace can see this one.
+        cells, before, after, behind = crossing(scan_shift.read_chains(args.chains), text)
+        ahead, between, leaving = (gatesim.pin_net(cells, flop, "SI") for flop in (before, after, behind))
+        text = rewire(rewire(rewire(text, after, "SI", ahead), before, "SI", leaving), behind, "SI", between)
     elif args.fault == "output_x":
         flop = "u_clock_control.u_rate_sync.q$_DFF_P_"
         text = rewire(text, flop, "QN", "spoiled_open")
