@@ -373,6 +373,60 @@ foreach net [concat [list $core_clock] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# pin stage
+# The clock gates and the OR go beside the trunk's root at the core centre.
+# Left by the clock pins, the OR drove 65 um of root wire and the two root
+# cells, and took 33 ps of the 78 ps pin stage at SS. The port buffers drive
+# the longer wire to the gates, and they are much stronger.
+if {$::env(CTS_PIN_STAGE_AT_ROOT)} {
+  set root_x [expr {($core_x0 + $core_x1) / 2}]
+  set root_y [expr {($core_y0 + $core_y1) / 2}]
+  foreach name {u_hi_gate u_sys_gate u_scan_gate u_core_or} {
+    set cell [$block findInst u_clock_control.$name.u_cell]
+    if {$cell eq "NULL"} {
+      error "no clock cell u_clock_control.$name.u_cell"
+    }
+    $cell setLocation $root_x $root_y
+  }
+}
+
+# The side muxes stand far from the pins (the output side's about 200 um),
+# and with them on the same net a port buffer was 8 to 10 ps slower into the
+# core's gate. Each port buffer that feeds a mux therefore feeds it through a
+# buffer of its own.
+set side_feeds 0
+foreach port [expr {$::env(CTS_SIDE_FEEDS) ? {clk_sys clk_scan clk_fe} : {}}] {
+  set buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match ${port}_port_buffer* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no port buffer on $port"
+  }
+  set net [[$buffer findITerm Y] getNet]
+  set mux_pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match u_clock_control.u_*_mux.u_cell [[$iterm getInst] getName]]} {
+      lappend mux_pins $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$mux_pins eq "" || $others == 0} continue
+  lassign [$buffer getLocation] x y
+  set feed [buffer_cell [find_master $::env(CLOCK_PORT_BUFFER)] ${port}_side_feed $x $y $net]
+  foreach iterm $mux_pins {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  incr side_feeds
+}
+puts "pin stage: [expr {$::env(CTS_PIN_STAGE_AT_ROOT) ? {gates and OR at the root} : {gates and OR by the pins}}], $side_feeds side feeds"
+
 # side trees
 detailed_placement
 estimate_parasitics -placement
