@@ -100,6 +100,8 @@ export CLOCK_PORT_BUFFER := BUFx12f_ASAP7_75t_SL
 export SYNTH_TIELO_PORT := TIELOx1_ASAP7_75t_L/L
 export SYNTH_TIEHI_PORT := TIEHIx1_ASAP7_75t_L/H
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+# R11's global route kept the margin (+20.3 ps in FUNC_HI at SS) and
+# extraction took 7.2 ps of it (+13.1 ps), so setup is repaired 20 ps clear.
 export SETUP_MARGIN_PS := 20
 export REPAIR_TNS_PCT := 20
 export CLOCK_WIRE_LAYER := M5
@@ -246,6 +248,10 @@ $(B)/4_2_balance.odb: $(B)/4_1_cts.odb $(B)/balance.hash
 	$(call run_stage,4_2_balance,$(FLOW_OPENROAD) flow/clock_balance.tcl)
 
 # repair with the trees built
+# Hold moved by 29 ps from the global route's estimate to extraction at FF in
+# R11 (+10.0 to -19.0 ps) and by 31 ps in R10. The closing ECO repairs hold on
+# extracted figures, so the trees' stage keeps a small margin and leaves the
+# rest to it.
 export HOLD_MARGIN_PS := 10
 export SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) $(CTS_WIRE_LAYERS) $(HOLD_MARGIN_PS) $(SCAN_OUT_GATE) $(SCAN_CHAINS)
@@ -283,6 +289,9 @@ export ECO_SDCS := $(MODE_SDCS)
 # estimate (R10: -3.1 ps after its ECO, -6.9 in sign-off, from a 10 ps
 # margin), so hold is repaired to 20 ps.
 export ECO_HOLD_MARGIN_PS := 20
+# The closing ECO's own route moved setup by +1.1 ps against its change list's
+# estimate in R11 (+13.4 to +14.5 ps) and by -6.1 ps in a rebuild of R11
+# at other thread counts (+13.6 to +7.5 ps), so setup is kept 10 ps clear.
 export ECO_SETUP_MARGIN_PS := 10
 # Drivers of nets that stay over the slew limit after repair_design are sized
 # up, in at most this many rounds (flow/eco_fixes.tcl).

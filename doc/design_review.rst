@@ -94,7 +94,10 @@ First review
        The case holds: clk_hi insertion is 586.6 ps at SS on the routed
        design (R05), with the tone-table macros among the latest sinks. It
        stands as an open item; release 1.3 (R11) reaches 381.9 ps, with a
-       lock-up latch the latest sink.
+       lock-up latch the latest sink. The chains have no lock-up latch from
+       ``e6a35e1``; R11's tree then gives 365.4 ps in FUNC_HI at SS at the
+       tree stage, and a fourth structure no better than 359.8 ps in any
+       mode (run R12).
    * - R10
      - The clk_hi mux flops, clocked at the pin, make a skew figure over all
        clk_hi registers read 240 ps.
@@ -293,9 +296,10 @@ to C16 follow.
      - Balancing was off by default, leaving 372 ps of skew in FUNC_LO and
        360 ps in SHIFT, and port budgets that move by 250 ps between modes.
      - high
-     - Side, leaf and latch balancing are on (``CTS_BALANCE = sides leaves
-       latches``); from R11 the output side is also matched in SHIFT, on its
-       mux's ``clk_scan`` input.
+     - Side and leaf balancing are on (``CTS_BALANCE = sides leaves``;
+       latch balancing went with the lock-up latches in ``e6a35e1``); from
+       R11 the output side is also matched in SHIFT, on its mux's
+       ``clk_scan`` input.
      - ``make clock-check``; sign-off's clocks check (port skew).
    * - C5
      - Taps with 2 and with 50 loads, leaf trees of 2 to 4 levels, small gate
@@ -315,7 +319,9 @@ to C16 follow.
        85.9 ps, registers 296.0 to 365.0 ps and ``scan_lockup_15_0`` at
        381.9 ps; release 1.4 (its local ECO after it) and release 1.5
        (release 1.4's database), 85.9 ps, registers 295.9 to 365.0 ps and
-       ``scan_lockup_15_0`` at 381.9 ps (open).
+       ``scan_lockup_15_0`` at 381.9 ps. Without the lock-up latches
+       (``e6a35e1``), R11's tree gives 59.3 ps at SS in every mode at the
+       tree stage and 67.5 ps in SHIFT at FF (run R12) (open).
    * - C6
      - The flow SDC leaves ``test_mode`` free with a minimum input delay, so
        OpenSTA checks a hold of -4.7 ns at the scan clock's AND, and hold
@@ -340,7 +346,9 @@ to C16 follow.
      - LVT delay chains balanced at SS come out about 45 ps early at FF
        against an SLVT core tree.
      - medium
-     - The chains use SLVT buffers, which scale with the core tree.
+     - The chains use SLVT buffers, which scale more nearly with the core
+       tree. Reopened by D1: they still scale less (0.63 to 0.66 against the
+       core's 0.71 from SS to FF).
      - ``make clock-check`` at FF.
    * - C10
      - No procedure is given for entering or leaving test mode; a change of
@@ -409,3 +417,95 @@ to C16 follow.
      - Reading of ``flow/scan_stitch.py``; the chain check of
        ``flow/check_placed.py`` (no latch on a chain, every tree entered at
        most once) and its fault runs.
+
+
+Review of the latch-free chains and the fourth structure
+========================================================
+
+The Clock tree section with its per-stage budget and the fourth structure
+(run R12), and the Scan section without lock-up latches, were reviewed
+before the next release was built by a reviewer who had no part in them,
+from the requirements, the specification's limits, the design specification,
+the interface specification, the clock control RTL, the constraints and the
+tree and stitching scripts, with read-only timing queries of R12's tR11
+database (R11's tree without latches, placement parasitics). The review
+found the latch removal sound: tR11 has the four crossings that the Scan
+section names, all from the core into a side tree, with +82.5 to +185.6 ps of
+hold in SHIFT at SS and +60.8 to +122.8 ps at FF before any hold repair, and
+no cell but the clock gates acts on the falling edge. Its cases D1 to D7
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The side trees are matched to the core at SS only, and the balancing
+       stopped up to a buffer short. The chains scale less than the core
+       from SS to FF, so in SHIFT at FF the input side (214.7 to 219.5 ps)
+       came 11.1 ps ahead of the core's earliest register (225.8 ps): 67.5
+       ps of skew against the core's own 56.4. Release 1.5's registers read
+       77.7 ps in SHIFT at FF.
+     - medium
+     - The balancing stage adds the last buffer while a side is more than
+       half a buffer early (``flow/clock_balance.tcl``), so each side ends
+       within half a buffer of the core's mean at SS and later than before
+       at FF.
+     - ``make clock-check`` in SHIFT at FF; sign-off's hold items in SHIFT;
+       the balancing stage of the next release.
+   * - D2
+     - The first budget table put 70 ps on the pin stage, which holds only
+       in FUNC_HI: the pin stage takes 93.4 ps in FUNC_LO and 99.6 ps in
+       SHIFT.
+     - medium
+     - The Clock tree section budgets SHIFT, the binding mode: 240 ps below
+       the OR for 340 ps, against 287 ps measured.
+     - ``flow/clock_skew.tcl`` at the tree stage in SHIFT at SS.
+   * - D3
+     - The side feeds (tA5) are no worse than R11's tree in any mode and
+       corner and better in FUNC_LO and SHIFT, yet the block keeps R11's
+       tree. At the tree stage they also bring ``clk_sys`` on the output
+       side in FUNC_HI from 366.6 to 344.5 ps.
+     - medium
+     - None for the next release: a structure is routed only when it meets
+       the tree-stage bar, and tA5 misses it. The side feeds stay a setting,
+       off, for the next structure. Routed, ``clk_sys`` in FUNC_HI read
+       324.4 ps in release 1.5.
+     - ``make clock-check`` on the next release.
+   * - D4
+     - The routed projection and the routing allowance behind the 340 / 60
+       ps bar came from figures that included the lock-up latches.
+     - low
+     - The Clock tree section now projects from the registers alone:
+       routing R11's tree moved their insertion by -0.4 to -6.3 ps and their
+       skew by +9.7 to +14 ps, so the latch-free tree is expected to miss
+       350 ps by about 15, 25 and 31 ps and to meet 80 ps.
+     - ``make clock-check`` on the next release.
+   * - D5
+     - The integration notes said the chains have no lock-up latch, while
+       their table (run R11) and release 1.5 have four.
+     - low
+     - The notes say that release 1.5 has the latches and that the next
+       release has none.
+     - ``make gate-scan``, ``flow/check_placed.py`` and the integration
+       tables of the next release.
+   * - D6
+     - Two labels of the budget table were wrong: the region cell's input
+       wire is the 81 um trunk run, and the gate copy drives 19 registers.
+     - low
+     - Corrected.
+     - The path report of ``u_demapper.u_window.queue[258]`` (R12, tR11).
+   * - D7
+     - The interface specification said that no core-clock pulse is shorter
+       than the half period of its source. At a leaf the low phase is 534 ps
+       at SS against 590 ps, because the falling edge lags by 55.7 ps.
+     - low
+     - The interface specification now limits the rule to the high pulse
+       and states the low phase's shortening.
+     - ``make gate-switch-sdf``, which prints the shortest phases.
+

@@ -253,8 +253,12 @@ A RATE command that changes the profile makes the mode controller hold the
 datapath, move the core clock to the other source and release the datapath.
 The switch takes at most 8 ``clk_sys`` cycles from the request at the mode
 controller to the first core-clock edge from the new source, in either
-direction. No core-clock pulse is shorter than the half period of its
-source, and no tone is lost or repeated. ``clk_hi`` must run before a RATE
+direction. No high pulse of the core clock is shorter than the half period
+of its source, and no tone is lost or repeated. The tree passes the falling
+edge later than the rising edge, so at a leaf the low phase is shorter than
+the half period, by up to 56 ps at SS (534 against 590 ps of ``clk_hi``). Only
+the enable latches of the clock gates act on the low phase, and sign-off
+times them. ``clk_hi`` must run before a RATE
 command selects it, and may stop once ``sts_rate_hi`` has fallen.
 ``sts_rate_hi`` follows the actual enable of the ``clk_hi`` gate, so it
 stays high while the core can still be on ``clk_hi``, whatever ``rst_sys_n``

@@ -641,8 +641,12 @@ which draws the wide wires.
 
 The input and output side trees (about 800 and 60 sinks) are built by the
 tree builder below their muxes. A balancing stage (``flow/clock_balance.tcl``)
-then delays each side to the core's mean arrival with chains of SLVT
-buffers, which scale from SS to FF as the core tree does. The output side's
+then delays each side to the core's mean arrival at SS with chains of SLVT
+buffers, to within half a buffer. The chains scale a little less than the
+core from SS to FF (0.63 to 0.66 of their SS delay against the core's 0.71),
+so a side that is early at SS is earlier at FF: a side left nearly a buffer
+early came out 11 ps ahead of the core's earliest register in SHIFT at FF
+(R12). The output side's
 chain sits behind its mux and is matched with ``clk_sys`` as in FUNC_LO; a
 second chain on the mux's ``clk_scan`` input then matches it with
 ``clk_scan`` as in SHIFT, where the side had arrived about 25 ps earlier
@@ -654,13 +658,6 @@ each tree, every leaf whose registers arrive more than 30 ps before the
 tree's latest leaf gets delay buffers between its net and its registers; the
 last buffer of such a chain, which drives the registers, is a ``BUFx12f`` (in
 R09 a ``BUFx4`` there drove 36 registers at 117 ps of clock slew at TT).
-Last, each scan lock-up latch, which acts on the falling edge, is tried on
-every net up its branch below the OR, short of any clock gate, and kept on
-the one whose falling-edge latency with ``clk_hi`` lies nearest the window
-of the registers' rising-edge latencies. On a leaf beside registers a latch
-arrives about 60 ps after them at SS (R10: the OR passes the falling edge
-28 ps later than the rising edge, and each buffer after it a few ps more);
-in R11 the four latches hang on tap nets.
 The four mux chain flops are clocked at the pins, ahead of every tree, so
 their paths into the core need hold delay of about the core's insertion,
 which repair adds in the data path.
@@ -672,54 +669,136 @@ the sign-off derates. It leaves out the four mux chain flops, which are
 timed like any other register. The targets are 350 ps of insertion and 80 ps
 of skew at SS and FF.
 
-.. list-table:: Insertion of the latest register at SS, late derate 1.05 (run R09, balancing stage, M6 and M7 wire estimate)
+The latest register's clock path at the tree stage is given below, with
+placement parasitics on M6 and M7, the late derate of 1.05 and the SS
+corner, for the rising edge and for the falling edge, which the OR passes
+28 ps later and every buffer after it a few ps more. The figures are those
+of R12's reference run, R11's tree on the placement without lock-up latches.
+The register is ``u_demapper.u_window.queue[258]`` behind a gate copy at the
+far end of a region net.
+
+.. list-table:: Latest register of FUNC_HI at SS, tree stage (run R12, R11's tree)
    :header-rows: 1
 
    * - Part
-     - Cells
-     - Measured (ps)
-     - Budget for 350 ps (ps)
+     - Cells and wire
+     - Rise (ps)
+     - Fall (ps)
    * - Pin stage
      - port, port buffer, gate, OR
-     - 78
-     - 77
+     - 78.1
+     - 105.9
    * - Root
-     - ``BUFx24`` and its wire
-     - 44
-     - 40
+     - 65 um of wire, ``BUFx24``
+     - 43.9
+     - 49.8
    * - First level
-     - 163 um and ``BUFx24``
-     - 66
-     - 55
-   * - Region buffer
-     - 81 um and ``BUFx24``
-     - 58
-     - 55
+     - 163 um of wire, ``BUFx24``
+     - 66.0
+     - 73.2
+   * - Region cell
+     - 81 um of wire, ``BUFx24``
+     - 50.7
+     - 56.0
    * - Tap
-     - wire and ``BUFx16f`` with up to 8 loads
-     - 72
-     - 65
-   * - Leaf driver
-     - ``BUFx12f`` or gate copy with up to 64 sinks
-     - 53
-     - 58
+     - up to 120 um of wire, ``BUFx16f``
+     - 84.4
+     - 93.3
+   * - Leaf driver and sink
+     - gate copy with 19 sinks, its wire
+     - 42.3
+     - 42.9
    * - Total
      -
-     - 371
-     - 350
+     - 365.4
+     - 421.1
 
-Every buffer stage costs 34 to 42 ps at SS with its derate, and each long
-hop adds 20 to 30 ps of wire. The pin stage is fixed by the four cells that
-every source must pass, which leaves about 270 ps below the OR, and five
-stages with their wires take about 290. On a rough placement, tap fanouts of
-8 to 16, region fanouts of 3 to 12 and leaf spans of 40 to 80 um all gave
-374 to 388 ps, so the structure misses the insertion target by about 20 ps
-at the tree stage, and the routed figures are in the records of R09 and
-R10. The earlier structure of R08 (a three-level trunk, a region buffer or
-gate copy below each tap and the tree builder's leaves) spent 458 ps. The
-scan lock-up latches act on the falling edge, which reaches a leaf about 60
-ps after the rising edge at SS; up to R10 they were the latest sinks in every
-mode, and from R11 the balancing stage moves them up their branches (above).
+In FUNC_LO and SHIFT the same register arrives at 380.8 and 386.9 ps. The
+difference lies in the pin stage, which takes 93.4 ps in FUNC_LO and 99.6 ps
+in SHIFT: the ``clk_sys`` and ``clk_scan`` port buffers also drive the side
+muxes, 200 um away for the output side, so their edges into the core's gates
+are 8 to 10 ps slower than that of ``clk_hi``, and the AND of the scan gate
+and the OR's third input are slower again. The earliest registers arrive at
+306.1, 321.5 and 327.6 ps, so the skew at the tree stage is 59.3 ps at SS in
+every mode, and 67.5 ps in SHIFT at FF.
+
+SHIFT binds the budget. For 340 ps at the tree stage in SHIFT, everything
+below the OR must fit in 240 ps, against 287 ps measured, and in FUNC_HI in
+262 ps. Every buffer stage costs 33 to 42 ps at SS, and wires on M6 and M7
+carry 12 ohm per um in the estimate, so a hop of 100 um with its loads adds
+20 to 45 ps. Five buffers below the OR and about 400 um of wire from the OR
+to the far corners of a 651 um tall core come to the 287 ps. The 340 / 60 ps
+bar at the tree stage was set from R10 and R11, whose routing added 7 to 9 ps
+of insertion and 15 to 20 ps of skew, mostly at the lock-up latches. For the
+registers alone, routing R11's tree moved the insertion at SS by -0.4 to -6.3
+ps and the skew by +9.7 to +14 ps: release 1.5's registers reach 365.0,
+375.3 and 380.6 ps in FUNC_HI, FUNC_LO and SHIFT at SS, with 69.0 to 77.7 ps
+of skew. Without the latches, R11's tree is therefore expected to miss the
+350 ps target by about 15, 25 and 31 ps routed and to meet the skew target.
+
+Fourth structure
+----------------
+
+A fourth structure was tried at the tree stage (run R12) on R11's placement
+with the lock-up latches taken out. Each change was measured with
+``flow/clock_skew.tcl`` on the balanced tree, with placement parasitics.
+
+.. list-table:: Core clock at the tree stage (run R12), insertion / skew in ps
+   :header-rows: 1
+
+   * - Tree
+     - FUNC_HI SS
+     - FUNC_LO SS
+     - SHIFT SS
+     - Worst at FF
+   * - R11's tree (reference)
+     - 365.4 / 59.3
+     - 380.8 / 59.3
+     - 386.9 / 59.3
+     - 67.5 skew in SHIFT
+   * - Side muxes fed by buffers of their own
+     - 365.4 / 55.6
+     - 367.4 / 55.6
+     - 373.6 / 55.6
+     - 65.0 skew in SHIFT
+   * - Gates and OR at the trunk's root, side feeds
+     - 363.2 / 55.6
+     - 363.7 / 55.6
+     - 359.8 / 55.6
+     - 68.0 skew in SHIFT
+   * - Inverters for the trunk, region and tap cells
+     - core mean 477, not measured further
+     -
+     -
+     -
+   * - Region cells at their taps' centroid
+     - latest leaf 389, not measured further
+     -
+     -
+     -
+
+The inverting tree was meant to stop the falling edge's lag from growing
+stage by stage. It lost time at the far end of every long wire, because a
+clock inverter strong enough to drive the next wire has five times the input
+capacitance of a ``BUFx24``: 163 um of wire into a ``CKINVDCx20`` took 62 ps
+against 29 ps into a ``BUFx24``. Region cells at their taps' centroid moved
+the long wires onto the trunk's last level, whose net then reached its loads
+at 116 to 169 ps of slew. Splitting the region nets into groups of four or
+three taps put 30 to 53 region cells beside the nodes, and legal placement
+spread them over tens of um. Gates and OR at the root removed the root wire
+and 10 ps from the OR, but the port buffers' wire to the gates added 16 ps,
+so FUNC_HI gained 2 ps. Feeding the side muxes through buffers of their own
+took 13 ps from FUNC_LO and SHIFT and nothing from FUNC_HI.
+
+No structure met 340 / 60 ps at the tree stage in every mode and corner, so
+none was routed, and the block keeps R11's tree. A structure is routed only
+when it meets that bar, because a routed run with its ECO and sign-off takes
+longer than a working day, and R11's tree is the one whose routed figures are
+known. The side feeds (tA5 in the R12 record) are no worse than R11's tree in
+any mode and corner and 13 ps better in FUNC_LO and SHIFT, but they miss the
+bar too, and they stay a setting (``CTS_SIDE_FEEDS``), off. The lock-up latches stay
+out (section Scan). In R11's routed run ``scan_lockup_15_0`` arrived at 381.9
+ps in FUNC_HI at SS, against 365.0 ps for the latest register.
 
 Scan
 ====

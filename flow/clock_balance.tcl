@@ -118,7 +118,11 @@ if {"sides" in $steps} {
     puts [format "%s: core %.1f ps, side %.1f ps" $root $core $side]
     # Each round adds four fifths of the buffers that the gap asks for, so that
     # a first guess of the buffer delay on the low side does not overshoot.
-    while {$core - $side > $buffer_delay} {
+    # The last buffer goes in while the side is more than half a buffer early:
+    # the chains scale less than the core from SS to FF, and a side left up to
+    # a buffer early at SS came out 11 ps ahead of the core's earliest register
+    # in SHIFT at FF (R12).
+    while {$core - $side > $buffer_delay / 2.0} {
       set count [expr {max(1, int(0.8 * ($core - $side) / $buffer_delay))}]
       set before $side
       if {$chain eq "root"} {

@@ -175,3 +175,14 @@ reach.
      - 0 by the router, 0 after the first ECO (3,052 s at 12 threads), the second (3,110 s) and the local ECO (3,482 s at 8 threads); sign-off: clean after the first; after the second one V1.S.2 marker and 3 M6 spacing violations beside a kept trunk wire; after the local ECO clean, in release 1.5 too, and in three further draws of the DRC windows (seeds 1 to 3)
      - 46,847 with macros
      - ``r10_clock_slew.rst`` (R11 sections)
+   * - R12
+     - b22d96a
+     - tree stage only: a fourth clock structure tried in fourteen settings (nine measured to the end) on R11's placement without the lock-up latches, each measured in every mode at SS and FF with placement parasitics; none met 340 / 60 ps (best 359.8 to 363.7 ps and 55.6 ps at SS, 68.0 ps skew in SHIFT at FF), so none was routed; R11's tree without latches gives 365.4 / 380.8 / 386.9 ps in FUNC_HI, FUNC_LO and SHIFT at SS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r12_fourth_structure.rst``
