@@ -456,8 +456,10 @@ follow.
        half a buffer early (``flow/clock_balance.tcl``), so each side ends
        within half a buffer of the core's mean at SS and later than before
        at FF.
-     - ``make clock-check`` in SHIFT at FF; sign-off's hold items in SHIFT;
-       the balancing stage of the next release.
+     - ``flow/clock_skew.tcl`` at the tree stage: tR11's trees balanced
+       again with the fix (R12, tD1) give 56.4 ps of skew in SHIFT at FF,
+       the core's own, and unchanged figures at SS; ``make clock-check`` and
+       sign-off's hold items in SHIFT on the next release.
    * - D2
      - The first budget table put 70 ps on the pin stage, which holds only
        in FUNC_HI: the pin stage takes 93.4 ps in FUNC_LO and 99.6 ps in

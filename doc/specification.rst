@@ -720,7 +720,8 @@ muxes, 200 um away for the output side, so their edges into the core's gates
 are 8 to 10 ps slower than that of ``clk_hi``, and the AND of the scan gate
 and the OR's third input are slower again. The earliest registers arrive at
 306.1, 321.5 and 327.6 ps, so the skew at the tree stage is 59.3 ps at SS in
-every mode, and 67.5 ps in SHIFT at FF.
+every mode, and 56.4 ps at FF with the sides balanced to within half a buffer
+(67.5 ps in SHIFT at FF when a side could stop up to a buffer early).
 
 SHIFT binds the budget. For 340 ps at the tree stage in SHIFT, everything
 below the OR must fit in 240 ps, against 287 ps measured, and in FUNC_HI in

@@ -35,6 +35,12 @@ a leaf's registers with both functional clocks) or the core's mean arrival.
      - 380.8 / 59.3
      - 386.9 / 59.3
      - 270.1 / 56.4, 279.8 / 56.4, 282.2 / 67.5
+   * - tD1
+     - none, balancing with the last side buffer added while a side is more than half a buffer early (``a966cd3``)
+     - 365.4 / 59.3
+     - 380.8 / 59.3
+     - 386.9 / 59.3
+     - 270.1 / 56.4, 279.8 / 56.4, 282.2 / 56.4
    * - t1
      - trunk and region cells ``CKINVDCx20``, taps ``CKINVDCx10``
      - core mean 477.0
@@ -122,10 +128,22 @@ which 43 ps is the region net's wire to a tap 120 um from its node.
   ``clk_sys`` and ``clk_scan`` port buffers drive only the core's gates, and
   FUNC_LO came 13 ps earlier. FUNC_HI did not change.
 
+R11's balancing stopped while a side was up to a buffer early at SS. Its
+chains scale less than the core from SS to FF, so in SHIFT at FF the input
+side came ahead of the core's earliest register and set the skew (67.5 ps in
+tR11). tD1 balances tR11's trees again with the last buffer added while a
+side is more than half a buffer early: the input side ends 9.2 ps and the
+output side 5.6 ps after the core's mean at SS in SHIFT, and the skew in SHIFT
+at FF is 56.4 ps, the core's own.
+
 No try met the bar, so none was routed, and the next release keeps R11's
 tree without the lock-up latches. The settings of these tries stay in the
 flow, off by default (``CTS_TRUNK_CELLS``, ``CTS_REGION_CELL``,
 ``CTS_REGION_PULL``, ``CTS_PIN_STAGE_AT_ROOT``, ``CTS_SIDE_FEEDS``).
+
+The output side's ``clk_sys`` in FUNC_HI, whose 62 sinks are matched to the
+core in FUNC_LO, reads 366.6 ps at the tree stage in tR11 and tD1 (344.5 ps
+with the side feeds of tA5); routed, release 1.5 gave 324.4 ps.
 
 Not done
 ========
