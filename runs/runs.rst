@@ -186,3 +186,14 @@ reach.
      - n/r
      - n/r
      - ``r12_fourth_structure.rst``
+   * - R13
+     - b22d96a
+     - the next release's build from an empty build folder at the pinned thread counts: R11's tree, chains without lock-up latches, sides balanced to within half a buffer; tree stage 366.4 / 60.2, 381.8 / 60.2 and 387.9 / 60.2 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 57.6 ps of skew at FF; the trees' repair stage left the two enable synchronizer inputs of the clock control at -133 ps of hold; in progress
+     - n/r
+     - +19.0 after the trees' repair
+     - 0.0
+     - -132.9 after the trees' repair
+     - n/r
+     - n/r
+     - 46,623 after the trees' repair
+     - ``r13_release_rebuild.rst``
