@@ -72,6 +72,10 @@ of ``9c6a988``):
      - 8 (one in use)
      - 1,640
      - 3.8
+   * - Global route with repair
+     - 8
+     - 3,070
+     - 5.1
 
 Tree stage
 ==========
@@ -112,6 +116,18 @@ every hold check within the margin. These paths start at the enable flops,
 which are clocked at the pins, and end in the core tree, so they need about
 the core's insertion in delay. R11's repair had stood at the same -133.2 ps
 at the same point of its passes and then fixed them in its last passes (final
-+10.0 ps); R13's passes ended before that. The global route stage repairs
-hold again; its figures go here when it ends.
++10.0 ps); R13's passes ended before that.
+
+Global route
+============
+
+No overflow, 866,763 um of wire (R11: 866,994) and 910 clock nets. The
+stage's repairs on the global routes brought setup to +16.3 ps (R11: +20.3)
+and hold to +10.0 ps at FF with 2,101 hold buffers (R11: 1,402), the enable
+synchronizer's inputs among them. Its hold repair took most of the stage's
+3,070 s, as in R11 (about 1 s a buffer, each followed by an incremental
+global route).
+
+The detailed route was running when this record was written, and the stages
+after it have not run.
 

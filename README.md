@@ -104,8 +104,12 @@ built from it yet:
   It now repairs the scan enable's 13,367-load net first.
 
 The next release, R13, is being built from a fresh checkout with an empty
-build folder at the pinned thread counts. It has not reached the routed
-stages yet, and its stage times go into its run record.
+build folder at the pinned thread counts. Its global route has ended with no
+overflow, +16.3 ps of setup and +10.0 ps of hold at FF in the flow's
+estimate; the detailed route and the stages after it have not run yet. Its
+stage times and figures so far are in `runs/r13_release_rebuild.rst`. The
+local ECO still names release 1.3's nets and via marker in the Makefile, so
+R13 cannot pass that stage until it reads them from the run's own reports.
 
 ## Using it
 
