@@ -21,7 +21,7 @@ survivor and window register files on the east side.
 ## Targets and results
 
 Release 1.5 figures come from its `make signoff` run unless the row names
-another source. Earlier releases are compared in `runs/releases.rst`.
+another source. Earlier releases are compared in the run records' table of releases.
 
 | Target | Specification | Release 1.5 | Run and check | Commit |
 |---|---|---|---|---|
@@ -107,7 +107,7 @@ The next release, R13, is being built from a fresh checkout with an empty
 build folder at the pinned thread counts. Its global route has ended with no
 overflow, +16.3 ps of setup and +10.0 ps of hold at FF in the flow's
 estimate; the detailed route and the stages after it have not run yet. Its
-stage times and figures so far are in `runs/r13_release_rebuild.rst`. The
+stage times and figures so far are in the R13 run record. The
 local ECO still names release 1.3's nets and via marker in the Makefile, so
 R13 cannot pass that stage until it reads them from the run's own reports.
 
