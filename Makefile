@@ -353,26 +353,28 @@ $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 # local ECO
 # The closing ECO's database, extracted by its report, gets hold buffers where
 # hold stays under ECO_LOCAL_HOLD_MARGIN_PS in some mode and corner, and the
-# nets that sign-off's routing and DRC checks named are routed again; every
-# other wire is kept (flow/eco_local.tcl). Release 1.3's sign-off of the
-# closing ECO's database found one hold miss (scan_in[1], -1.9 ps in SHIFT at
-# FF), three M6 spacing violations between signal nets and the kept trunk
-# wire trunk_1_1_clk, and one V1.S.2 marker on a cut of the clock net
-# tap_2_1_0_7_clk.
+# nets that the run's own reports name are routed again, while every other
+# wire is kept (flow/eco_local.tcl). The reports are the router's newest
+# violation report of the route that the database holds and, where
+# ECO_LOCAL_FINDINGS names one, a sign-off folder of this same database (for
+# example build/signoff/$(DESIGN) after a sign-off with ECO_STAGE = 1). With
+# nothing to fix the database is passed on unchanged.
 export ECO_LOCAL_HOLD_MARGIN_PS := 10
 export ECO_LOCAL_HOLD_ROUNDS := 3
 # more endpoints than this under the margin stop the stage
 export ECO_LOCAL_HOLD_MAX := 50
-export ECO_LOCAL_REROUTE_NETS := net3411 net3423 net3449
-# cut layer and point in um, as sign-off's DRC marker gives them
-export ECO_LOCAL_VIA_MARKERS := V1 77.33 197.47
-export ECO_LOCAL_ROUTE_ATTEMPTS := 4
+export ECO_LOCAL_FINDINGS ?=
+# Each detailed-route call ends after this many passes of the router. A call
+# that leaves violations is followed by one with the nets at them unrouted,
+# up to this many calls.
+export ECO_LOCAL_ROUTE_PASSES := 20
+export ECO_LOCAL_ROUTE_ATTEMPTS := 3
 ECO_LOCAL_SETTINGS := $(ECO_SETTINGS) $(ECO_LOCAL_HOLD_MARGIN_PS) $(ECO_LOCAL_HOLD_ROUNDS) $(ECO_LOCAL_HOLD_MAX) \
-  $(ECO_LOCAL_REROUTE_NETS) $(ECO_LOCAL_VIA_MARKERS) $(ECO_LOCAL_ROUTE_ATTEMPTS)
+  $(ECO_LOCAL_FINDINGS) $(ECO_LOCAL_ROUTE_PASSES) $(ECO_LOCAL_ROUTE_ATTEMPTS)
 .PHONY: eco_local
 eco_local: $(B)/5_4_eco_local.odb
-$(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/eco_local.tcl flow/eco_local_report.tcl \
-  $(MODE_SDCS) $(RCX_RULES)
+$(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/route_rules.tcl flow/eco_local.tcl \
+  flow/eco_local_report.tcl $(MODE_SDCS) $(RCX_RULES) $(wildcard $(ECO_LOCAL_FINDINGS)/report.json)
 $(B)/eco_local.hash: STAGE_THREADS = $(ROUTE_THREADS)
 $(B)/eco_local.hash: HASH_SETTINGS = $(ECO_LOCAL_SETTINGS)
 $(B)/5_4_eco_local.odb: $(B)/5_3_eco.odb $(B)/eco_local.hash

@@ -108,8 +108,8 @@ build folder at the pinned thread counts. Its global route has ended with no
 overflow, +16.3 ps of setup and +10.0 ps of hold at FF in the flow's
 estimate; the detailed route and the stages after it have not run yet. Its
 stage times and figures so far are in the R13 run record. The
-local ECO still names release 1.3's nets and via marker in the Makefile, so
-R13 cannot pass that stage until it reads them from the run's own reports.
+local ECO no longer names objects of one route: it reads them from the run's
+own reports, and passes a database with nothing to fix through unchanged.
 
 ## Using it
 
@@ -123,7 +123,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make place` | Synthesis, floorplan, power grid (each supply net checked whole), scan, placement and repair into `build/hillerod_sdm/` |
 | `make cts balance cts_repair` | Clock trees, their balancing (`CTS_BALANCE`) and setup and hold repair with the trees |
 | `make global_route route` | Global route with repair (the trunk's wide rule off while the global router runs) and detailed route |
-| `make eco eco_local` | The closing ECO (one change list for every mode and corner, then the block routed again but for the clock nets that no change touches, report in `5_3_eco_report.txt`) and the local ECO (hold buffers where extracted hold is under 10 ps, and the nets and via markers named in the Makefile routed again with every other wire kept, report in `5_4_eco_local_report.txt`) |
+| `make eco eco_local` | The closing ECO (one change list for every mode and corner, then the block routed again but for the clock nets that no change touches, report in `5_3_eco_report.txt`) and the local ECO (hold buffers where extracted hold is under 10 ps, and the nets that the run's own router report, or a sign-off folder of the same database named by `ECO_LOCAL_FINDINGS`, names routed again with every other wire kept; with nothing to fix the database passes unchanged; report in `5_4_eco_local_report.txt`) |
 | `make final gds` | Fill, final database, netlist, DEF and GDS |
 | `make views` | The hand-off views below |
 | `make signoff` | Everything above, then `signoff run` (main figures to `runs/signoff.csv`) and the project's own checks: `make clock-check` (clock insertion and skew), scan shift, four-state start, rate switch with zero delay and with SDF at SS and FF, and `make cell-check` (SLVT share and utilization) |
