@@ -45,13 +45,15 @@ set_input_delay {*}$scan_clock -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$scan_clock -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 
-# Resets are asserted asynchronously and released through synchronizers, so
-# the path from each pin is bounded by the fastest clock it reaches, not timed.
+# Every reset pin is synchronized on both edges by two flops in each clock it
+# reaches, and rst_core_n also clears the clock selection's four enable-chain
+# flops directly, so the path from each pin is bounded by the fastest clock it
+# reaches, not timed.
 set_input_delay {*}[at_mean_arrival clk_hi] 0 -add_delay $reset_ports
 set_input_delay {*}[at_mean_arrival clk_sys] 0 -add_delay $reset_ports
 set_input_delay {*}[at_mean_arrival clk_fe] 0 -add_delay $reset_ports
 set_input_delay {*}[at_mean_arrival clk_scan] 0 -add_delay $reset_ports
-set_max_delay 1179.42 -ignore_clock_latency -from $reset_ports ;# asserted asynchronously, released through synchronizers
+set_max_delay 1179.42 -ignore_clock_latency -from $reset_ports ;# two-flop synchronizers in each clock, and the enable-chain clear
 set_false_path -hold -from $reset_ports ;# no hold relation to any clock
 
 # Core and output side cross through Gray-coded FIFO pointers and two-flop

@@ -47,13 +47,14 @@ set_output_delay {*}$core_clock -max 471.77 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# Each reset is asserted asynchronously and released through a synchronizer,
-# so the path from the pin is bounded by the fastest clock, not timed to one.
+# Every reset pin is synchronized on both edges by two flops in each clock it
+# reaches, and rst_core_n also clears the clock selection's four enable-chain
+# flops directly, so the path from the pin is bounded by the fastest clock, not timed to one.
 set reset_ports [get_ports {rst_fe_n rst_core_n rst_sys_n}]
 set_input_delay {*}[at_mean_arrival clk_hi] 0 -add_delay $reset_ports
 set_input_delay {*}[at_mean_arrival clk_sys] 0 -add_delay $reset_ports
 set_input_delay {*}[at_mean_arrival clk_fe] 0 -add_delay $reset_ports
-set_max_delay 1179.42 -ignore_clock_latency -from $reset_ports ;# asserted asynchronously, released through synchronizers
+set_max_delay 1179.42 -ignore_clock_latency -from $reset_ports ;# two-flop synchronizers in each clock, and the enable-chain clear
 set_false_path -hold -from $reset_ports ;# no hold relation to any clock
 
 # core to output side

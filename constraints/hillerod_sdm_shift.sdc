@@ -31,11 +31,12 @@ set_output_delay {*}$scan_clock -max 4000 $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs
 
 # resets
-# Each reset is asserted asynchronously and released through a synchronizer,
-# so the path from the pin is bounded by the clock period, not timed to one.
+# Every reset pin is synchronized on both edges by two flops in each clock it
+# reaches, and rst_core_n also clears the clock selection's four enable-chain
+# flops directly, so the path from the pin is bounded by the clock period, not timed to one.
 set reset_ports [get_ports {rst_fe_n rst_core_n rst_sys_n}]
 set_input_delay {*}[at_mean_arrival clk_scan] 0 -add_delay $reset_ports
-set_max_delay 10000 -ignore_clock_latency -from $reset_ports ;# asserted asynchronously, released through synchronizers
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports ;# two-flop synchronizers in each clock, and the enable-chain clear
 set_false_path -hold -from $reset_ports ;# no hold relation to any clock
 
 # on-chip variation, and more on the macros, which have only a typical view

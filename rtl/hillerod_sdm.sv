@@ -108,6 +108,7 @@ module hillerod_sdm #(
   sdm_input_fifo u_input_fifo (
     .clk_in        (clk_in),
     .in_clear      (in_reset | core_reset_in),
+    .offer_drop    (core_reset_in),
     .feq_valid     (feq_valid),
     .feq_data      (feq_data),
     .feq_ready     (feq_ready),
@@ -153,6 +154,7 @@ module hillerod_sdm #(
   sdm_parser u_parser (
     .clk            (clk),
     .rst            (rst),
+    .input_reset    (fe_reset_core),
     .beat_available (beat_available),
     .beat_data      (beat_data),
     .beat_take      (beat_take),

@@ -144,19 +144,19 @@ module sdm_clock_control (
 
   // switch time check
   // The counter runs on clk_sys and sees only edges after the request, so fewer than 8 of them
-  // before the first core edge from the new source means the switch ended within 8 cycles.
+  // before the core edge at which the hold drops means the switch ended within 8 cycles.
   logic       switch_timed;
   logic [3:0] switch_sys_edges;
-  logic       new_source_high;
+  logic       hold_drop;
 
-  assign new_source_high = rate_hi ? hi_gated : sys_gated;
+  assign hold_drop = switch_active & (select_hi == rate_hi) & new_source_alone;
 
   always_ff @(posedge clk_core) begin
     if (rst)
       switch_timed <= 1'b0;
     else if (!switch_active && rate_hi != select_hi)
       switch_timed <= 1'b1;
-    else if (new_source_high)
+    else if (hold_drop)
       switch_timed <= 1'b0;
   end
 
@@ -177,7 +177,7 @@ module sdm_clock_control (
   end
 
   always_ff @(posedge clk_core) begin
-    if (reset_seen && !rst && !test_mode && switch_timed && new_source_high)
+    if (reset_seen && !rst && !test_mode && switch_timed && hold_drop)
       assert (switch_sys_edges < 4'd8)
         else $error("rate switch took %0d clk_sys edges", switch_sys_edges);
   end

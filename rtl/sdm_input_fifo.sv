@@ -2,6 +2,7 @@
 module sdm_input_fifo (
   input  logic        clk_in,
   input  logic        in_clear,
+  input  logic        offer_drop,
   input  logic        feq_valid,
   input  logic [47:0] feq_data,
   output logic        feq_ready,
@@ -12,15 +13,31 @@ module sdm_input_fifo (
   output logic [47:0] beat_data
 );
 
+  // A beat on offer while the core is in reset was sent to the core before it. By the link rule it
+  // stays on offer until it moves, so it is taken after the release and dropped, not written.
+  logic offer_stale;
+  logic write_valid;
+  logic write_ready;
+
+  always_ff @(posedge clk_in) begin
+    if (offer_drop)
+      offer_stale <= feq_valid;
+    else if (feq_valid && write_ready)
+      offer_stale <= 1'b0;
+  end
+
+  assign write_valid = feq_valid & ~offer_stale;
+  assign feq_ready   = write_ready;
+
   sdm_async_fifo #(
     .WIDTH    (48),
     .ADDR_BITS(4)
   ) u_fifo (
     .write_clk     (clk_in),
     .write_clear   (in_clear),
-    .write_valid   (feq_valid),
+    .write_valid   (write_valid),
     .write_data    (feq_data),
-    .write_ready   (feq_ready),
+    .write_ready   (write_ready),
     .read_clk      (clk),
     .read_clear    (core_clear),
     .read_take     (beat_take),
