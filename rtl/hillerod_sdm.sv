@@ -50,8 +50,8 @@ module hillerod_sdm #(
   );
 
   // resets
-  // Each side of a FIFO sees both resets of that FIFO through synchronizers in its own clock.
-  logic fe_reset_core;
+  // Each side of the output FIFO sees both of its resets through synchronizers in its own clock.
+  // The input FIFO is cleared by the core reset alone, and rst_fe_n only holds its write side.
   logic sys_reset_core;
   logic in_reset;
   logic core_reset_in;
@@ -62,12 +62,6 @@ module hillerod_sdm #(
     .clk  (clk),
     .rst_n(rst_core_n),
     .rst  (rst)
-  );
-
-  sdm_reset_sync u_fe_reset_core (
-    .clk  (clk),
-    .rst_n(rst_fe_n),
-    .rst  (fe_reset_core)
   );
 
   sdm_reset_sync u_sys_reset_core (
@@ -107,13 +101,13 @@ module hillerod_sdm #(
 
   sdm_input_fifo u_input_fifo (
     .clk_in        (clk_in),
-    .in_clear      (in_reset | core_reset_in),
-    .offer_drop    (core_reset_in),
+    .in_hold       (in_reset),
+    .in_clear      (core_reset_in),
     .feq_valid     (feq_valid),
     .feq_data      (feq_data),
     .feq_ready     (feq_ready),
     .clk           (clk),
-    .core_clear    (rst | fe_reset_core),
+    .core_clear    (rst),
     .beat_take     (beat_take),
     .beat_available(beat_available),
     .beat_data     (beat_data)
@@ -154,7 +148,6 @@ module hillerod_sdm #(
   sdm_parser u_parser (
     .clk            (clk),
     .rst            (rst),
-    .input_reset    (fe_reset_core),
     .beat_available (beat_available),
     .beat_data      (beat_data),
     .beat_take      (beat_take),

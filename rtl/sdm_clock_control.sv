@@ -142,44 +142,58 @@ module sdm_clock_control (
     .q  (sts_rate_hi)
   );
 
+`ifndef SYNTHESIS
   // switch time check
-  // The counter runs on clk_sys and sees only edges after the request, so fewer than 8 of them
-  // before the core edge at which the hold drops means the switch ended within 8 cycles.
-  logic       switch_timed;
-  logic [3:0] switch_sys_edges;
-  logic       hold_drop;
-
-  assign hold_drop = switch_active & (select_hi == rate_hi) & new_source_alone;
-
-  always_ff @(posedge clk_core) begin
-    if (rst)
-      switch_timed <= 1'b0;
-    else if (!switch_active && rate_hi != select_hi)
-      switch_timed <= 1'b1;
-    else if (hold_drop)
-      switch_timed <= 1'b0;
-  end
-
-  always_ff @(posedge clk_sys) begin
-    if (!switch_timed)
-      switch_sys_edges <= 4'd0;
-    else if (switch_sys_edges != 4'd15)
-      switch_sys_edges <= switch_sys_edges + 4'd1;
-  end
+  // A switch is timed from the core edge at which rate_hi changes to the core edge at which
+  // switch_active falls, in periods of clk_sys. The check looks one core edge back, where
+  // switch_active shows what the edge before did. A hold still up 8 periods after the request
+  // fails at the next clk_sys edge, so a switch that never ends fails too.
+  localparam real LimitCycles = 8.0;
 
   // The check starts once the core reset has been seen, because the flops
   // start random in gate-level and random-start runs.
-  logic reset_seen = 1'b0;
+  bit      reset_seen = 1'b0;
+  bit      switch_timed = 1'b0;
+  bit      switch_to_hi;
+  realtime request_time;
+  realtime core_edge_time = 0.0;
+  realtime sys_edge_time = -1.0;
+  realtime sys_period = 0.0;
+  real     switch_cycles;
 
-  always_ff @(posedge clk_core) begin
-    if (rst)
-      reset_seen <= 1'b1;
+  always @(posedge clk_core) begin
+    if (switch_timed && !switch_active) begin
+      switch_timed = 1'b0;
+      switch_cycles = (core_edge_time - request_time) / sys_period;
+      $display("rate switch to %0s: hold dropped %0.2f clk_sys cycles after the request",
+               switch_to_hi ? "clk_hi" : "clk_sys", switch_cycles);
+      assert (switch_cycles <= LimitCycles)
+        else $error("rate switch to %0s took %0.2f clk_sys cycles", switch_to_hi ? "clk_hi" : "clk_sys",
+                    switch_cycles);
+    end
+
+    if (rst === 1'b1)
+      reset_seen = 1'b1;
+    if (!reset_seen || rst !== 1'b0 || test_mode !== 1'b0 || sys_period == 0.0) begin
+      switch_timed = 1'b0;
+    end else if (!switch_timed && !switch_active && rate_hi != select_hi) begin
+      switch_timed = 1'b1;
+      switch_to_hi = rate_hi;
+      request_time = core_edge_time;
+    end
+    core_edge_time = $realtime;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reset_seen && !rst && !test_mode && switch_timed && hold_drop)
-      assert (switch_sys_edges < 4'd8)
-        else $error("rate switch took %0d clk_sys edges", switch_sys_edges);
+  always @(posedge clk_sys) begin
+    if (sys_edge_time >= 0.0)
+      sys_period = $realtime - sys_edge_time;
+    sys_edge_time = $realtime;
+    if (switch_timed && switch_active === 1'b1 && $realtime - request_time > LimitCycles * sys_period) begin
+      switch_timed = 1'b0;
+      $error("rate switch to %0s still holding %0.2f clk_sys cycles after the request",
+             switch_to_hi ? "clk_hi" : "clk_sys", ($realtime - request_time) / sys_period);
+    end
   end
+`endif
 
 endmodule

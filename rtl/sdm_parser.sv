@@ -6,7 +6,6 @@
 module sdm_parser (
   input  logic        clk,
   input  logic        rst,
-  input  logic        input_reset,
   input  logic        beat_available,
   input  logic [47:0] beat_data,
   output logic        beat_take,
@@ -77,8 +76,6 @@ module sdm_parser (
   logic [12:0] beats_after;
   logic        after_one;
   logic        after_two_or_less;
-  logic        resync;
-  logic        position_known;
 
   // section slots
   logic [1:0]  slot_ready;
@@ -96,8 +93,6 @@ module sdm_parser (
   logic        bad_opcode;
   logic        command;
   logic        tone_beat;
-  logic        position_beat;
-  logic        pad;
   logic        tone_accept;
   logic        slot_release;
   logic        slot_free;
@@ -109,40 +104,33 @@ module sdm_parser (
   assign bad_opcode  = (opcode == 4'd0) | opcode[3];
   assign command     = beat_config & ~reserved & ~symbol_open & ~bad_opcode;
   assign tone_beat   = ~beat_config & ~reserved;
-
-  // After an input reset the beats lost with the FIFO leave the open symbol short. Until the FEQ marks
-  // its place again with a start or command beat, tone beats fill symbols by count, and that beat
-  // first pads the open symbol with zero tones, so every symbol keeps its length in the byte stream.
-  assign position_beat = ~reserved & (beat_config | beat_start);
-  assign pad           = resync & symbol_open & position_beat;
-  assign tone_accept   = tone_beat & ~pad & (symbol_open | beat_start | resync);
+  assign tone_accept = tone_beat & (symbol_open | beat_start);
 
   // A slot counts as free in the cycle its second tone enters the record. Without that look-ahead
   // two slots could not cover the three cycles from issue to capture at one beat every two cycles.
   assign slot_free    = (slots_used != 2'd2) | slot_release;
-  assign beat_consume = beat_valid & ~switching & ~pad & (~tone_accept | slot_free);
-  assign beat_issue   = beat_valid & ~switching & (tone_accept | pad) & slot_free;
+  assign beat_consume = beat_valid & ~switching & (~tone_accept | slot_free);
+  assign beat_issue   = beat_consume & tone_accept;
   assign execute      = beat_consume & command;
   assign beat_take    = beat_available & (~beat_valid | beat_consume);
 
   always_comb begin
     case (opcode)
-      TABLE_POS:  command_valid = ~payload[0];
-      TABLE_DATA: command_valid = position_known;
-      TONES:      command_valid = ~payload[0] & (payload[14:0] >= 15'd8) & (payload[14:0] <= 15'd16384);
-      PARITY:     command_valid = ~first_symbol_seen & ~payload[0] & (payload[4:0] <= 5'd16);
-      DEPTH:      command_valid = ~first_symbol_seen & (payload[7:0] != 8'd0) & (payload[7:0] <= 8'd128);
-      default:    command_valid = 1'b1;
+      TABLE_POS: command_valid = ~payload[0];
+      TONES:     command_valid = ~payload[0] & (payload[14:0] >= 15'd8) & (payload[14:0] <= 15'd16384);
+      PARITY:    command_valid = ~first_symbol_seen & ~payload[0] & (payload[4:0] <= 5'd16);
+      DEPTH:     command_valid = ~first_symbol_seen & (payload[7:0] != 8'd0) & (payload[7:0] <= 8'd128);
+      default:   command_valid = 1'b1;
     endcase
   end
 
   assign beat_error = reserved
                     | (beat_config & (symbol_open | bad_opcode))
-                    | (tone_beat & ~resync & (symbol_open == beat_start))
+                    | (tone_beat & (symbol_open == beat_start))
                     | (command & ~command_valid);
 
   always_ff @(posedge clk) begin
-    if (rst || input_reset)
+    if (rst)
       beat_valid <= 1'b0;
     else if (beat_take)
       beat_valid <= 1'b1;
@@ -153,39 +141,6 @@ module sdm_parser (
   always_ff @(posedge clk) begin
     if (beat_take)
       beat <= beat_data;
-  end
-
-  // input reset recovery
-  // An input reset that begins while the core is in reset, or goes on after it, loses nothing, because
-  // the FIFO has been closed since the core reset. Only one that begins later starts a resync.
-  logic input_clean;
-  logic input_lost;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      input_clean <= 1'b1;
-    else if (!input_reset)
-      input_clean <= 1'b0;
-  end
-
-  assign input_lost = input_reset & ~input_clean;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      resync <= 1'b0;
-    else if (input_lost)
-      resync <= 1'b1;
-    else if (beat_consume && position_beat)
-      resync <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      position_known <= 1'b1;
-    else if (input_lost)
-      position_known <= 1'b0;
-    else if (execute && opcode == TABLE_POS && command_valid)
-      position_known <= 1'b1;
   end
 
   // commands
@@ -213,8 +168,8 @@ module sdm_parser (
 
   // table requests
   assign table_read  = beat_issue;
-  assign table_write = execute & (opcode == TABLE_DATA) & position_known;
-  assign table_word  = (tone_beat | pad) ? (symbol_open ? beat_index : 13'd0) : table_position;
+  assign table_write = execute & (opcode == TABLE_DATA);
+  assign table_word  = tone_beat ? (symbol_open ? beat_index : 13'd0) : table_position;
   assign table_data  = payload[37:0];
   assign table_slot  = tail;
 
@@ -253,7 +208,7 @@ module sdm_parser (
   // section slots
   always_ff @(posedge clk) begin
     if (beat_issue) begin
-      slot_tones[tail]  <= pad ? 40'd0 : payload;
+      slot_tones[tail]  <= payload;
       slot_start[tail]  <= ~symbol_open;
       slot_last[tail]   <= symbol_open & after_one;
       slot_term[tail]   <= symbol_open & after_two_or_less;
