@@ -469,7 +469,7 @@ integration-tables: $(B)/6_final.odb views
 # gate-level checks of a netlist
 NETLIST ?= $(B)/6_final.v
 export GATE_WORK ?= $(B)/gate
-.PHONY: gate-scan gate-xstart gate-switch gate-fails
+.PHONY: gate-scan gate-xstart gate-switch gate-fails switch-assertion-fails
 gate-scan:
 	python3 tests/gate/scan_shift.py $(NETLIST) --chains $(B)/scan_chains.txt
 gate-xstart:
@@ -478,6 +478,8 @@ gate-switch:
 	python3 tests/gate/switch.py $(NETLIST)
 gate-fails:
 	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/check_fails.sh $(NETLIST)
+switch-assertion-fails:
+	GATE_FAILS=$(GATE_WORK)/fails bash tests/gate/switch_assertion_fails.sh
 
 # rate switches with delays: SDF and clock pin slews of the final database at
 # SS and FF, each corner in a session of its own, from the extracted
@@ -590,18 +592,43 @@ test-patches: $(B)/5_2_route.odb
 
 # continuous integration
 # Every step runs even when an earlier one fails, and ci fails if any did.
-CI_STEPS := ci-bench ci-flow ci-early ci-checks
+CI_STEPS := ci-bench ci-flow ci-early ci-checks bench-resets
 .PHONY: $(CI_STEPS)
 ci:
 	$(MAKE) -k $(CI_STEPS)
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# full-size cases of the resets of one domain alone
+# Sign-off runs their compact forms, in the resets run, to keep its runs short.
+BENCH_RESETS_DIR ?= build/bench_resets
+BENCH_RESETS_TESTS := fe_reset_rate fe_reset_symbols core_reset_table core_reset_start
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+.PHONY: bench-resets
+bench-resets:
+	@mkdir -p $(BENCH_RESETS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --top-module hillerod_sdm_tb --Mdir $(BENCH_RESETS_DIR)/obj -o bench \
+	  $(sort $(wildcard tb/models/*.v)) $(BENCH_SOURCES) > $(BENCH_RESETS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_RESETS_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for test in $(BENCH_RESETS_TESTS); do \
+	  log=$(BENCH_RESETS_DIR)/$$test.log; \
+	  $(BENCH_RESETS_DIR)/obj/bench +test=$$test > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] || grep -q "BENCH FAIL\|%Error" $$log || ! grep -qx "BENCH PASS" $$log; then \
+	    echo "FAIL $$test (exit $$code), see $$log"; grep "^ERROR" $$log | head -3; failed=1; \
+	  else \
+	    echo "PASS $$test"; \
+	  fi; \
+	done; \
+	exit $$failed
+
 ci-flow:
 	$(MAKE) -j3 THREADS=8 place_global
 ci-early: ci-flow
 	$(MAKE) early
 ci-checks: ci-flow
-	$(ORPYTHON) flow/check_placed.py $(B)/3_2_stitch.odb --stage global --floorplan $(B)/2_1_floorplan.json
+	$(ORPYTHON) flow/check_placed.py $(B)/3_2_stitch.odb --stage stitched --floorplan $(B)/2_1_floorplan.json
 	$(ORPYTHON) flow/cell_share.py $(B)/3_2_stitch.odb --floorplan $(B)/2_1_floorplan.json
 	$(MAKE) test-flow
 

@@ -584,10 +584,13 @@ def parse_beats(beats, table=None):
     """Apply the parser rules to a beat stream.
 
     Returns a ParsedStream whose symbols are dicts with 'tones' [(i, q, bits, scale)]
-    and 'thresh'. An unfinished symbol at the end is left out.
+    and 'thresh', and whose table is the tone table after the last beat. An
+    unfinished symbol at the end is left out. table is the table that the
+    stream before the last core reset left.
     """
     stream = ParsedStream()
     table = list(table) if table is not None else [None] * TONES_MAX
+    stream.table = table
     position = 0
     tones_per_symbol = TONES_MAX
     thresh = 0

@@ -142,13 +142,16 @@ class Transmitter:
     240*depth bytes of the codeword stream are the interleaver's initial contents.
     With prehistory 'zero' they carry zero data, as from an interleaver that
     starts empty. With 'random' the transmitter was already running.
+
+    table is the tone table that the stream before the last core reset left.
     """
 
-    def __init__(self, seed, parity=16, depth=16, prehistory='zero'):
+    def __init__(self, seed, parity=16, depth=16, prehistory='zero', table=None):
         self.rng = np.random.default_rng(seed)
         self.parity = parity
         self.depth = depth
         self.prehistory = prehistory
+        self.table_before = table
         self.beats = []
         self.codewords = []
         self.sent_symbols = []

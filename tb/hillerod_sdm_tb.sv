@@ -3,6 +3,7 @@
 
 module hillerod_sdm_tb;
 
+  localparam int Streams = 6;
   localparam int MaxBeats = 1 << 18;
   localparam int MaxExpect = 1 << 17;
 
@@ -21,6 +22,17 @@ module hillerod_sdm_tb;
   localparam int DrainSteps = 320;
   localparam int SwitchQuietEdges = 4;
   localparam int QueuedBeats = 20;
+
+  // resets of one domain alone
+  localparam int CoreReleaseEdges = 3;
+  localparam int FullRun = 50;
+  localparam int ParsedBeats = 20;
+  localparam real RateAfterResetNs = 50.0;
+  localparam real RateGapNs = 2000.0;
+  localparam real StallNs = 100.0;
+  localparam real FillWaitNs = 40000.0;
+  localparam int FillInjects = 64;
+  localparam int ShownMismatches = 8;
 
   // ports
   logic        clk_hi;
@@ -105,25 +117,28 @@ module hillerod_sdm_tb;
   int    moved_at_hi_start = -1;
   bit    hi_forced_stop = 1'b0;
 
-  // cases: stream 0 is the main stream, stream 1 the stream sent after core resets
-  logic [47:0] beats_main [MaxBeats];
-  logic [47:0] beats_tail [MaxBeats];
-  logic [33:0] expect_main [MaxExpect];
-  logic [33:0] expect_tail [MaxExpect];
-  logic [31:0] counts_main [3];
-  logic [31:0] counts_tail [3];
-  logic [7:0]  beat_info [2][MaxBeats];
-  logic [3:0]  beat_thresh [2][MaxBeats];
-  int          beat_symbol [2][MaxBeats];
-  string       case_name [2];
-  int          beat_total [2];
-  int          expect_total [2];
-  logic        expect_cfg_err [2];
-  int          first_rate [2];
-  int          first_rate_hi [2];
-  int          symbol_total [2];
-  int          rises_expected [2];
-  int          falls_expected [2];
+  // Cases: stream 0 is the main stream, stream 1 the stream sent after core
+  // resets, and the resets run sends streams 2 to 5 after those. All streams
+  // share one store, one after the other.
+  logic [47:0] beats [MaxBeats];
+  logic [33:0] expects [MaxExpect];
+  logic [31:0] counts [3];
+  logic [7:0]  beat_info [MaxBeats];
+  logic [3:0]  beat_thresh [MaxBeats];
+  int          beat_symbol [MaxBeats];
+  int          beats_stored = 0;
+  int          expects_stored = 0;
+  int          beat_base [Streams];
+  int          expect_base [Streams];
+  string       case_name [Streams];
+  int          beat_total [Streams];
+  int          expect_total [Streams];
+  logic        expect_cfg_err [Streams];
+  int          first_rate [Streams];
+  int          first_rate_hi [Streams];
+  int          symbol_total [Streams];
+  int          rises_expected [Streams];
+  int          falls_expected [Streams];
 
   // failure
   bit failed = 1'b0;
@@ -136,6 +151,23 @@ module hillerod_sdm_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endfunction
+
+  // Runs that judge to the end report each failed check of the status
+  // outputs once and go on, so that the output is still compared, and fail
+  // at the end of the stream.
+  bit judge_to_end = 1'b0;
+  bit reported [string];
+
+  function automatic void check_failed(input string check, input string message);
+    if (!judge_to_end) begin
+      fail(message);
+      return;
+    end
+    if (reported.exists(check))
+      return;
+    reported[check] = 1'b1;
+    $display("ERROR at %0.3f ns in %s: %s", $realtime, test_name, message);
   endfunction
 
   // random numbers
@@ -154,40 +186,43 @@ module hillerod_sdm_tb;
 
   // case access
   function automatic logic [47:0] beat_at(input int stream, input int index);
-    return stream == 0 ? beats_main[index] : beats_tail[index];
+    return beats[beat_base[stream] + index];
   endfunction
 
   function automatic logic [33:0] expect_at(input int stream, input int index);
-    return stream == 0 ? expect_main[index] : expect_tail[index];
+    return expects[expect_base[stream] + index];
+  endfunction
+
+  function automatic logic [7:0] info_at(input int stream, input int index);
+    return beat_info[beat_base[stream] + index];
+  endfunction
+
+  function automatic int symbol_of(input int stream, input int index);
+    return beat_symbol[beat_base[stream] + index];
   endfunction
 
   task automatic load_case(input int stream, input string name);
     string base;
     base = {case_dir, "/", name};
     case_name[stream] = name;
-    if (stream == 0) begin
-      for (int i = 0; i < 3; i++)
-        counts_main[i] = '0;
-      $readmemh({base, ".count.hex"}, counts_main);
-      $readmemh({base, ".beats.hex"}, beats_main);
-      $readmemh({base, ".expect.hex"}, expect_main);
-      beat_total[0] = int'(counts_main[0]);
-      expect_total[0] = int'(counts_main[1]);
-      expect_cfg_err[0] = counts_main[2][0];
-    end else begin
-      for (int i = 0; i < 3; i++)
-        counts_tail[i] = '0;
-      $readmemh({base, ".count.hex"}, counts_tail);
-      $readmemh({base, ".beats.hex"}, beats_tail);
-      $readmemh({base, ".expect.hex"}, expect_tail);
-      beat_total[1] = int'(counts_tail[0]);
-      expect_total[1] = int'(counts_tail[1]);
-      expect_cfg_err[1] = counts_tail[2][0];
-    end
-    if (beat_total[stream] <= 0 || beat_total[stream] > MaxBeats)
-      fail($sformatf("case %s: %0d beats is outside 1 to %0d", name, beat_total[stream], MaxBeats));
-    if (expect_total[stream] <= 0 || expect_total[stream] > MaxExpect)
-      fail($sformatf("case %s: %0d expected beats is outside 1 to %0d", name, expect_total[stream], MaxExpect));
+    for (int i = 0; i < 3; i++)
+      counts[i] = '0;
+    $readmemh({base, ".count.hex"}, counts);
+    beat_total[stream] = int'(counts[0]);
+    expect_total[stream] = int'(counts[1]);
+    expect_cfg_err[stream] = counts[2][0];
+    if (beat_total[stream] <= 0 || beats_stored + beat_total[stream] > MaxBeats)
+      fail($sformatf("case %s: %0d beats, with %0d stored before, is outside 1 to %0d", name, beat_total[stream],
+                     beats_stored, MaxBeats));
+    if (expect_total[stream] <= 0 || expects_stored + expect_total[stream] > MaxExpect)
+      fail($sformatf("case %s: %0d expected beats, with %0d stored before, is outside 1 to %0d", name,
+                     expect_total[stream], expects_stored, MaxExpect));
+    beat_base[stream] = beats_stored;
+    expect_base[stream] = expects_stored;
+    $readmemh({base, ".beats.hex"}, beats, beats_stored);
+    $readmemh({base, ".expect.hex"}, expects, expects_stored);
+    beats_stored += beat_total[stream];
+    expects_stored += expect_total[stream];
     scan_case(stream);
     $display("case %s: %0d beats, %0d symbols, %0d expected deframer beats, sts_cfg_err %0d",
              name, beat_total[stream], symbol_total[stream], expect_total[stream], expect_cfg_err[stream]);
@@ -217,7 +252,7 @@ module hillerod_sdm_tb;
     for (int i = 0; i < beat_total[stream]; i++) begin
       beat = beat_at(stream, i);
       info = 8'h00;
-      beat_symbol[stream][i] = -1;
+      beat_symbol[beat_base[stream] + i] = -1;
       if (beat[47:46] == 2'b00 && beat[41]) begin
         if (!open) begin
           case (beat[45:42])
@@ -252,7 +287,7 @@ module hillerod_sdm_tb;
         end
         if (open) begin
           info = info | InfoTone;
-          beat_symbol[stream][i] = symbols - 1;
+          beat_symbol[beat_base[stream] + i] = symbols - 1;
           left = left - 2;
           if (left == 0) begin
             open = 1'b0;
@@ -260,8 +295,8 @@ module hillerod_sdm_tb;
           end
         end
       end
-      beat_info[stream][i] = info;
-      beat_thresh[stream][i] = thresh;
+      beat_info[beat_base[stream] + i] = info;
+      beat_thresh[beat_base[stream] + i] = thresh;
     end
     symbol_total[stream] = symbols;
   endtask
@@ -269,8 +304,31 @@ module hillerod_sdm_tb;
   // first symbol boundary not yet presented to the block
   function automatic int next_boundary(input int stream, input int from);
     for (int i = from; i < beat_total[stream] - 1; i++)
-      if ((beat_info[stream][i] & InfoCloses) != 0)
+      if ((info_at(stream, i) & InfoCloses) != 0)
         return i + 1;
+    return -1;
+  endfunction
+
+  function automatic int symbol_start(input int stream, input int symbol);
+    for (int i = 0; i < beat_total[stream]; i++)
+      if (symbol_of(stream, i) == symbol)
+        return i;
+    fail($sformatf("%s has no symbol %0d", case_name[stream], symbol));
+    return -1;
+  endfunction
+
+  function automatic bit symbol_first(input int stream, input int index);
+    return symbol_of(stream, index) >= 0 && (index == 0 || symbol_of(stream, index - 1) != symbol_of(stream, index));
+  endfunction
+
+  function automatic int last_table_position(input int stream);
+    logic [47:0] beat;
+    for (int i = beat_total[stream] - 1; i >= 0; i--) begin
+      beat = beat_at(stream, i);
+      if (beat[47:46] == 2'b00 && beat[41] && beat[45:42] == 4'd1)
+        return i;
+    end
+    fail($sformatf("%s has no TABLE_POS", case_name[stream]));
     return -1;
   endfunction
 
@@ -282,6 +340,7 @@ module hillerod_sdm_tb;
   int core_reset_start_fe = 0;
   int core_reset_start_sys = 0;
   int core_reset_end_sys = -1000;
+  int core_reset_end_fe = 0;
   int sys_reset_start_sys = 0;
   int sys_reset_end_sys = -1000;
   int reset_count = 0;
@@ -303,12 +362,28 @@ module hillerod_sdm_tb;
   bit      inject_mode = 1'b0;
   logic [3:0] inject_thresh = 4'd0;
   bit      feq_moved = 1'b0;
-  bit      feq_drop = 1'b0;
   bit      moved_in_window = 1'b0;
   int      moved_beats = 0;
   int      gap_left = 0;
   int      ready_low_run = 0;
   event    feq_beat_moved;
+
+  // Beats through core resets: the FEQ keeps its beat on offer, and the block
+  // drops it when it moves after the release. A beat on offer while
+  // rst_core_n is low is stale, and so is its move.
+  bit      core_offer_closed = 1'b0;
+  bit      present_stale = 1'b0;
+  int      stale_moves = 0;
+  string   held_kind = "";
+  int      held_counts [string];
+
+  // filling the input FIFO up to a start beat
+  bit          fill_mode = 1'b0;
+  bit          fill_offered = 1'b0;
+  int unsigned fill_reads = 0;
+  int          fill_injects = 0;
+  logic        ready_idle = 1'b0;
+  bit          ready_idle_fresh = 1'b0;
 
   // tone rate window
   bit      measure_rate = 1'b0;
@@ -328,6 +403,8 @@ module hillerod_sdm_tb;
   logic        rate_expect = 1'b0;
   logic        rate_at_sys_reset = 1'b0;
   real         rate_deadline_ns = -1.0;
+  real         rate_limit_ns = RateLimitNs;
+  real         rate_moved_ns = 0.0;
   int          rises_seen = 0;
   int          falls_seen = 0;
   bit          err_seen = 1'b0;
@@ -351,9 +428,15 @@ module hillerod_sdm_tb;
   real         segment_progress_ns = 0.0;
   int          beats_lost = 0;
 
-  // Each rst_sys_n may lose up to 8 beats. Where the expected beats are
-  // alike (the zero codewords of a deinterleaver fill) the count stays open,
-  // so every position still possible is followed until the beats tell.
+  // codewords of the current stream
+  int          codeword_count = 0;
+  bit          codeword_bad = 1'b0;
+  int          codewords_sent = 0;
+
+  // Each rst_sys_n may lose up to 9 beats, the output FIFO's 8 and its port
+  // register. Where the expected beats are alike (the zero codewords of a
+  // deinterleaver fill) the count stays open, so every position still
+  // possible is followed until the beats tell.
   int          candidates [$];
 
   // clk_hi must run, and have run for a while, before a RATE command selects it
@@ -375,7 +458,7 @@ module hillerod_sdm_tb;
   function automatic void rate_fell();
     bit hi_wanted;
     hi_wanted = rate_expect === 1'b1
-                || (feq_valid && !present_inject && (beat_info[feed_stream][present_index] & InfoToHi) != 0);
+                || (feq_valid && !present_inject && (info_at(feed_stream, present_index) & InfoToHi) != 0);
     if (hi_wanted)
       return;
     if (fe_follows_rate)
@@ -387,23 +470,63 @@ module hillerod_sdm_tb;
     end
   endfunction
 
+  // restatement of the threshold in force, which changes nothing
+  function automatic void offer_inject();
+    feq_data = {2'b00, 4'd5, 1'b1, 1'b0, 36'd0, inject_thresh};
+    feq_valid = 1'b1;
+    present_inject = 1'b1;
+    present_stale = 1'b0;
+    ready_idle_fresh = 1'b0;
+  endfunction
+
+  // With the deframer held, the FEQ fills the input FIFO up to a start beat.
+  // It offers a beat only after feq_ready was sampled with nothing on offer,
+  // so every beat offered moves and the last sample shows the FIFO after it.
+  // At a symbol start, once the core has stopped stepping, restatements of
+  // the threshold fill the FIFO, and the start beat is offered when feq_ready
+  // is low. Returns 1 where nothing more is to be offered now.
+  function automatic bit fill_hold();
+    bit stopped;
+    if (!ready_idle_fresh)
+      return 1'b1;
+    if (!symbol_first(feed_stream, feed_index))
+      return ready_idle !== 1'b1;
+    if (ready_idle !== 1'b1) begin
+      fill_mode = 1'b0;
+      fill_offered = 1'b1;
+      return 1'b0;
+    end
+    stopped = window_read_log::count != fill_reads && window_read_in($realtime - StallNs, $realtime) < 0.0;
+    if (stopped && fill_injects < FillInjects) begin
+      fill_injects++;
+      offer_inject();
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // FEQ driver, after each falling edge of clk_fe
   function automatic void feq_drive();
     logic [47:0] beat;
-    if (feq_moved || feq_drop) begin
+    if (feq_moved) begin
       feq_valid = 1'b0;
       feq_moved = 1'b0;
-      feq_drop = 1'b0;
     end
     if (feq_valid)
       return;
+
+    // The input side drops a beat on offer while it sees a core reset, so
+    // nothing new is offered once feq_ready has fallen in one, nor before
+    // the third clk_fe edge after the release.
+    if ((!rst_core_n && core_offer_closed) || fe_edges < core_reset_end_fe + CoreReleaseEdges)
+      return;
     if (inject_mode) begin
-      feq_data = {2'b00, 4'd5, 1'b1, 1'b0, 36'd0, inject_thresh};
-      feq_valid = 1'b1;
-      present_inject = 1'b1;
+      offer_inject();
       return;
     end
     if (!feed_on || feed_index >= feed_stop)
+      return;
+    if (fill_mode && fill_hold())
       return;
     if (gap_left > 0) begin
       gap_left--;
@@ -417,7 +540,7 @@ module hillerod_sdm_tb;
       if (random_below(100) < gap_pct)
         return;
     end
-    if ((beat_info[feed_stream][feed_index] & InfoToHi) != 0) begin
+    if ((info_at(feed_stream, feed_index) & InfoToHi) != 0) begin
       if (!clock_hi_ready())
         return;
       if (fe_follows_rate)
@@ -427,6 +550,8 @@ module hillerod_sdm_tb;
     feq_data = beat;
     feq_valid = 1'b1;
     present_inject = 1'b0;
+    present_stale = 1'b0;
+    ready_idle_fresh = 1'b0;
     present_index = feed_index;
     feed_index++;
   endfunction
@@ -447,6 +572,14 @@ module hillerod_sdm_tb;
         fail($sformatf("feq_ready is %b at clk_fe edge %0d after rst_fe_n and %0d after rst_core_n was asserted (%0d after rst_fe_n released)",
                        feq_ready, since_fe, since_core, after_fe));
     end
+    if (!rst_core_n && feq_ready !== 1'b1)
+      core_offer_closed = 1'b1;
+    if (feq_valid && !rst_core_n)
+      present_stale = 1'b1;
+    if (!feq_valid) begin
+      ready_idle = feq_ready;
+      ready_idle_fresh = 1'b1;
+    end
     if (feq_valid && feq_ready !== 1'b1)
       ready_low_run++;
     else
@@ -455,14 +588,18 @@ module hillerod_sdm_tb;
       feq_moved = 1'b1;
       moved_beats++;
       moved_in_window = 1'b0;
-      if (!present_inject) begin
-        info = beat_info[feed_stream][present_index];
+      if (present_stale)
+        stale_moves++;
+      if (!present_inject && !present_stale) begin
+        info = info_at(feed_stream, present_index);
         if ((info & (InfoToHi | InfoToLo)) != 0) begin
           rate_expect = (info & InfoToHi) != 0;
-          rate_deadline_ns = $realtime + RateLimitNs;
+          rate_deadline_ns = $realtime + rate_limit_ns;
+          rate_moved_ns = $realtime;
+          rate_limit_ns = RateLimitNs;
         end
         moved_in_window = measure_rate && feed_stream == 0 && (info & InfoTone) != 0
-                          && beat_symbol[0][present_index] >= 1;
+                          && symbol_of(0, present_index) >= 1;
         if ((info & InfoCloses) != 0) begin
           close_seen = 1'b1;
           close_reads = window_read_log::count;
@@ -517,7 +654,7 @@ module hillerod_sdm_tb;
   function automatic void open_skip();
     int widened [$];
     foreach (candidates[i])
-      for (int lost = 0; lost <= 8; lost++)
+      for (int lost = 0; lost <= 9; lost++)
         if (!(candidates[i] + lost inside {widened}))
           widened.push_back(candidates[i] + lost);
     candidates = widened;
@@ -528,6 +665,15 @@ module hillerod_sdm_tb;
       if (candidates[i] == expect_total[segment_stream])
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic void close_codeword();
+    if (codeword_count > 0 && !codeword_bad)
+      codewords_sent++;
+  endfunction
+
+  function automatic string codeword_tally();
+    return $sformatf("%0d of %0d codewords as sent", codewords_sent, codeword_count);
   endfunction
 
   function automatic void check_beat(input logic [33:0] beat);
@@ -555,18 +701,27 @@ module hillerod_sdm_tb;
     end
 
     segment_index = candidates[0];
-    if (segment_index >= expect_total[segment_stream])
-      fail($sformatf("%s: deframer beat %h after all %0d expected beats", case_name[segment_stream], beat,
-                     expect_total[segment_stream]));
+    if (segment_index >= expect_total[segment_stream]) begin
+      close_codeword();
+      fail($sformatf("%s: deframer beat %h after all %0d expected beats; %s", case_name[segment_stream], beat,
+                     expect_total[segment_stream], codeword_tally()));
+    end
     expected = expect_at(segment_stream, segment_index);
+    if (expected[32]) begin
+      close_codeword();
+      codeword_count++;
+      codeword_bad = 1'b0;
+    end
     if (beat !== expected) begin
       mismatches++;
+      codeword_bad = 1'b1;
       if (mismatches >= max_errors)
         fail($sformatf("%s: deframer beat %0d is {uncorr %b, cw_start %b, data %h}, expected {uncorr %b, cw_start %b, data %h}",
                        case_name[segment_stream], segment_index, beat[33], beat[32], beat[31:0],
                        expected[33], expected[32], expected[31:0]));
-      $display("MISMATCH %s beat %0d: {%b %b %h} expected {%b %b %h}", case_name[segment_stream], segment_index,
-               beat[33], beat[32], beat[31:0], expected[33], expected[32], expected[31:0]);
+      if (mismatches <= ShownMismatches)
+        $display("MISMATCH %s beat %0d: {%b %b %h} expected {%b %b %h}", case_name[segment_stream], segment_index,
+                 beat[33], beat[32], beat[31:0], expected[33], expected[32], expected[31:0]);
     end
     segment_index++;
     candidates[0] = segment_index;
@@ -680,7 +835,8 @@ module hillerod_sdm_tb;
     if (!core_in && !sys_in && after_core > 16 && after_sys > 8 && segment_stream >= 0) begin
       if (sts_cfg_err === 1'b1) begin
         if (!expect_cfg_err[segment_stream])
-          fail($sformatf("%s: sts_cfg_err set on a stream without protocol errors", case_name[segment_stream]));
+          check_failed("cfg_err", $sformatf("%s: sts_cfg_err set on a stream without protocol errors",
+                                            case_name[segment_stream]));
         err_seen = 1'b1;
       end else if (err_seen) begin
         fail($sformatf("%s: sts_cfg_err is %b after it had been set, with no core reset", case_name[segment_stream],
@@ -706,7 +862,8 @@ module hillerod_sdm_tb;
       end
       check_switch_steps();
       if (sts_rate_hi !== rate_expect && rate_deadline_ns >= 0.0 && $realtime > rate_deadline_ns)
-        fail($sformatf("sts_rate_hi is still %b %0.0f ns after the RATE command was taken", sts_rate_hi, RateLimitNs));
+        check_failed("rate", $sformatf("sts_rate_hi is still %b %0.0f ns after the RATE command was taken",
+                                       sts_rate_hi, $realtime - rate_moved_ns));
       if (sts_rate_hi === 1'b1 && !hi_enable && !hi_forced_stop)
         fail("sts_rate_hi is high while clk_hi is stopped");
     end
@@ -780,6 +937,8 @@ module hillerod_sdm_tb;
     if (!rst_core_n) begin
       rst_core_n = 1'b1;
       core_reset_end_sys = sys_edges;
+      core_reset_end_fe = fe_edges;
+      core_offer_closed = 1'b0;
     end
     if (!rst_sys_n) begin
       rst_sys_n = 1'b1;
@@ -787,18 +946,24 @@ module hillerod_sdm_tb;
     end
   endtask
 
-  // a beat held on the FEQ link during a reset must move soon after it
-  task automatic expect_move_after_release(input string what);
+  // A beat held on the FEQ link during a reset must move soon after it. An
+  // input reset keeps a full input FIFO full, and the core takes its next
+  // beat only once a codeword slot has gone to the deframer, 117 clk_fe
+  // cycles after the deframer is released in FUNC_HI.
+  localparam int MoveCycles = 64;
+  localparam int FullMoveCycles = 256;
+
+  task automatic expect_move_after_release(input string what, input int cycles = MoveCycles);
     int mark;
     if (!feq_valid)
       return;
     mark = moved_beats;
-    repeat (64) begin
+    repeat (cycles) begin
       @(posedge clk_fe);
       if (moved_beats != mark)
         return;
     end
-    fail($sformatf("the beat held through %s did not move within 64 clk_fe cycles of the release", what));
+    fail($sformatf("the beat held through %s did not move within %0d clk_fe cycles of the release", what, cycles));
   endtask
 
   // streams and their expected output
@@ -810,6 +975,8 @@ module hillerod_sdm_tb;
     candidates = {0};
     err_seen = 1'b0;
     beats_lost = 0;
+    codeword_count = 0;
+    codewords_sent = 0;
   endtask
 
   task automatic start_stream(input int stream);
@@ -835,22 +1002,41 @@ module hillerod_sdm_tb;
   endtask
 
   task automatic drain_segment();
+    string problems [$];
+    string text;
     segment_progress_ns = $realtime;
     while (!segment_complete()) begin
       #(100.0);
-      if ($realtime - segment_progress_ns > DrainTimeoutNs)
-        fail($sformatf("%s: %0d deframer beats arrived, reaching expected beat %0d of %0d, and none for %0.0f ns",
+      if ($realtime - segment_progress_ns > DrainTimeoutNs) begin
+        close_codeword();
+        fail($sformatf("%s: %0d deframer beats arrived, reaching expected beat %0d of %0d, and none for %0.0f ns; %s",
                        case_name[segment_stream], segment_taken, candidates[0], expect_total[segment_stream],
-                       DrainTimeoutNs));
+                       DrainTimeoutNs, codeword_tally()));
+      end
     end
     candidates = {expect_total[segment_stream]};
     segment_index = expect_total[segment_stream];
     beats_lost = expect_total[segment_stream] - segment_taken;
     #(QuietNs);
     check_drain_end();
+    close_codeword();
+    problems = {};
+    if (mismatches > 0)
+      problems.push_back($sformatf("%0d deframer beats differ from the expected ones", mismatches));
     if (sts_cfg_err !== expect_cfg_err[segment_stream])
-      fail($sformatf("%s: sts_cfg_err is %b after the stream, expected %b", case_name[segment_stream], sts_cfg_err,
-                     expect_cfg_err[segment_stream]));
+      problems.push_back($sformatf("sts_cfg_err is %b after the stream, expected %b", sts_cfg_err,
+                                   expect_cfg_err[segment_stream]));
+    if (reported.size() > 0)
+      problems.push_back($sformatf("%0d checks of the status outputs failed", reported.size()));
+    if (problems.size() > 0 && judge_to_end)
+      problems.push_back(codeword_tally());
+    if (problems.size() > 0) begin
+      text = problems[0];
+      for (int i = 1; i < problems.size(); i++)
+        text = {text, "; ", problems[i]};
+      fail($sformatf("%s: %s", case_name[segment_stream], text));
+      return;
+    end
     $display("%s: all %0d deframer beats match, %0d lost to rst_sys_n, sts_cfg_err %b",
              case_name[segment_stream], expect_total[segment_stream], beats_lost, sts_cfg_err);
   endtask
@@ -898,7 +1084,7 @@ module hillerod_sdm_tb;
     feed_stop = boundary;
     wait_fed();
     #(200.0);
-    inject_thresh = beat_thresh[feed_stream][boundary - 1];
+    inject_thresh = beat_thresh[beat_base[feed_stream] + boundary - 1];
     for (int step = first_step; step < first_step + count; step++) begin
       inject_mode = 1'b1;
       @(feq_beat_moved);
@@ -930,22 +1116,195 @@ module hillerod_sdm_tb;
     open_skip();
   endtask
 
-  // rst_core_n, alone or with the others, and the stream that follows it
+  function automatic string offered_kind();
+    if (!feq_valid)
+      return "none";
+    if (present_inject)
+      return "restatement";
+    if (feq_data[41])
+      return feq_data[45:42] == 4'd2 ? "TABLE_DATA" : "command";
+    return feq_data[40] ? "start" : "tone";
+  endfunction
+
+  // rst_core_n, alone or with the others, and the stream that follows it.
+  // The FEQ goes on offering beats until feq_ready falls and then keeps the
+  // beat on offer, which moves after the release and must leave no trace.
+  // The next stream starts once it has moved.
   task automatic core_reset(input bit with_fe, input bit with_sys, input int next_stream);
     assert_resets(with_fe, 1'b1, with_sys);
-    feed_on = 1'b0;
     inject_mode = 1'b0;
-    feq_drop = 1'b1;
-    wait (fe_edges >= core_reset_start_fe + 4);
-    start_stream(next_stream);
+    fill_mode = 1'b0;
+    wait (core_offer_closed);
+    feed_on = 1'b0;
     wait (sys_edges >= core_reset_start_sys + 5);
     dfr_hold = 1'b0;
     if (core_reset_start_ns + ResetNs > $realtime)
       #(core_reset_start_ns + ResetNs - $realtime);
+    held_kind = offered_kind();
+    held_counts[held_kind] = held_counts.exists(held_kind) ? held_counts[held_kind] + 1 : 1;
     release_resets();
     start_segment(next_stream);
     hi_forced_stop = 1'b0;
     expect_move_after_release("rst_core_n");
+    start_stream(next_stream);
+  endtask
+
+  function automatic string held_summary();
+    string text;
+    int    total;
+    text = "";
+    total = 0;
+    foreach (held_counts[kind]) begin
+      text = {text, text == "" ? "" : ", ", $sformatf("%0d %s", held_counts[kind], kind)};
+      total += held_counts[kind];
+    end
+    return $sformatf("beats held through the %0d rst_core_n pulses: %s", total, text);
+  endfunction
+
+  // An input reset with the input FIFO full of beats from inside a symbol.
+  // The deframer is held from the start of a symbol at or before it until
+  // feq_ready has been low for FullRun cycles, and by then more than
+  // ParsedBeats of its beats must have moved, so that the FIFO and the parse
+  // register hold none of its start. The FEQ stops after the symbol.
+  task automatic input_reset_in_symbol(input int symbol, input int held_from);
+    int  first;
+    int  held;
+    real start;
+    first = symbol_start(feed_stream, symbol);
+    feed_stop = symbol_start(feed_stream, held_from);
+    wait_fed();
+    dfr_hold = 1'b1;
+    feed_stop = next_boundary(feed_stream, first);
+    if (feed_stop < 0)
+      feed_stop = beat_total[feed_stream];
+    start = $realtime;
+    while (ready_low_run <= FullRun) begin
+      @(posedge clk_fe);
+      if ($realtime - start > FillWaitNs)
+        fail($sformatf("%s: feq_ready did not stay low in symbol %0d with the deframer held", case_name[feed_stream],
+                       symbol));
+    end
+    held = present_index - first;
+    if (present_inject || symbol_of(feed_stream, present_index) != symbol || held <= ParsedBeats)
+      fail($sformatf("%s: the input FIFO filled at beat %0d of the stream, not inside symbol %0d beyond its beat %0d",
+                     case_name[feed_stream], present_index, symbol, ParsedBeats));
+    assert_resets(1'b1, 1'b0, 1'b0);
+    #(ResetNs);
+    release_resets();
+    dfr_hold = 1'b0;
+    expect_move_after_release("rst_fe_n with the input FIFO full", FullMoveCycles);
+    $display("%s: rst_fe_n with the input FIFO full, beat %0d of symbol %0d on offer", case_name[feed_stream], held,
+             symbol);
+  endtask
+
+  // An input reset an eighth of a clk_fe period before the start beat of a
+  // symbol moves, so that the beat is in the input FIFO as the reset takes
+  // hold
+  task automatic input_reset_at_start(input int symbol);
+    int first;
+    int mark;
+    first = symbol_start(feed_stream, symbol);
+    feed_stop = first;
+    wait_fed();
+    #(200.0);
+    feed_stop = next_boundary(feed_stream, first);
+    if (feed_stop < 0)
+      feed_stop = beat_total[feed_stream];
+    wait (feq_valid && !present_inject && present_index == first);
+    mark = moved_beats;
+    #(fe_period_ns * 3.0 / 8.0);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    @(posedge clk_fe);
+    if (moved_beats == mark)
+      fail($sformatf("%s: the start beat of symbol %0d did not move as rst_fe_n fell", case_name[feed_stream], symbol));
+    #(ResetNs);
+    release_resets();
+    expect_move_after_release("rst_fe_n after a start beat");
+    $display("%s: rst_fe_n as the start beat of symbol %0d moved", case_name[feed_stream], symbol);
+  endtask
+
+  // A RATE command RateGapNs after the symbol before it, which must switch
+  // the core within RateAfterResetNs of moving
+  task automatic rate_after_gap(input int index);
+    real   start;
+    string seen;
+    if ((info_at(feed_stream, index) & InfoToHi) == 0)
+      fail($sformatf("%s: beat %0d is no RATE command that selects clk_hi", case_name[feed_stream], index));
+    feed_stop = index;
+    wait_fed();
+    #(RateGapNs);
+    rate_limit_ns = RateAfterResetNs;
+    feed_stop = index + 1;
+    wait (feq_valid && present_index == index);
+    wait (!feq_valid);
+    start = $realtime;
+    wait (sts_rate_hi === 1'b1 || $realtime - start > RateAfterResetNs + 20.0);
+    seen = sts_rate_hi === 1'b1 ? "rose" : "still low";
+    $display("%s: sts_rate_hi %s %0.1f ns after the RATE beat moved, %0.0f ns after the symbol before it, sts_cfg_err %b",
+             case_name[feed_stream], seen, $realtime - rate_moved_ns, RateGapNs, sts_cfg_err);
+  endtask
+
+  // A core reset a few beats into the last run of TABLE_DATA of the stream,
+  // after its output has been checked. The beat held through the reset must
+  // be a TABLE_DATA beat.
+  task automatic table_run_reset(input int next_stream);
+    int run;
+    run = last_table_position(feed_stream);
+    feed_stop = run;
+    wait_fed();
+    drain_segment();
+    feed_stop = beat_total[feed_stream];
+    wait (feed_index >= run + 4);
+    @(feq_beat_moved);
+    core_reset(1'b0, 1'b0, next_stream);
+    if (held_kind != "TABLE_DATA")
+      fail($sformatf("%s: a %s beat was held through rst_core_n, not a TABLE_DATA beat", case_name[next_stream],
+                     held_kind));
+    $display("%s: a TABLE_DATA beat held through rst_core_n", case_name[next_stream]);
+  endtask
+
+  // A core reset with the input FIFO full and a start beat on offer. The
+  // deframer is held from the first symbol on, and the FEQ fills the FIFO up
+  // to a start beat from a given symbol on. The core may resume for a moment
+  // and take the start beat, and then the fill is tried again.
+  task automatic start_beat_reset(input int fill_from, input int next_stream);
+    int  first;
+    int  mark;
+    real start;
+    feed_stop = symbol_start(feed_stream, 0);
+    wait_fed();
+    dfr_hold = 1'b1;
+    first = symbol_start(feed_stream, fill_from);
+    feed_stop = first;
+    wait_fed();
+    inject_thresh = beat_thresh[beat_base[feed_stream] + first];
+    feed_stop = beat_total[feed_stream];
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      fill_reads = window_read_log::count;
+      fill_injects = 0;
+      fill_offered = 1'b0;
+      fill_mode = 1'b1;
+      start = $realtime;
+      while (!fill_offered || !feq_valid || present_inject) begin
+        @(posedge clk_fe);
+        if ($realtime - start > FillWaitNs)
+          fail($sformatf("%s: the input FIFO did not fill up to a start beat, beat %0d of the stream reached",
+                         case_name[feed_stream], feed_index));
+      end
+      mark = moved_beats;
+      while (moved_beats == mark && ready_low_run < FullRun)
+        @(posedge clk_fe);
+      if (moved_beats == mark)
+        break;
+    end
+    if (!feq_valid || !symbol_first(feed_stream, present_index))
+      fail($sformatf("%s: no start beat stayed on offer with the input FIFO full", case_name[feed_stream]));
+    $display("%s: input FIFO full with the start beat of symbol %0d on offer, %0d restatements before it",
+             case_name[feed_stream], symbol_of(feed_stream, present_index), fill_injects);
+    core_reset(1'b0, 1'b0, next_stream);
+    if (held_kind != "start")
+      fail($sformatf("%s: a %s beat was held through rst_core_n, not a start beat", case_name[next_stream], held_kind));
+    $display("%s: a start beat held through rst_core_n", case_name[next_stream]);
   endtask
 
   // The core reset opens the clk_sys gate at once while the clk_hi gate holds
@@ -1005,7 +1364,8 @@ module hillerod_sdm_tb;
     assert_resets(1'b1, 1'b0, 1'b0);
     #(ResetNs);
     release_resets();
-    expect_move_after_release("rst_fe_n with a full input FIFO");
+    dfr_hold = 1'b0;
+    expect_move_after_release("rst_fe_n with a full input FIFO", FullMoveCycles);
     repeat (4) @(feq_beat_moved);
     core_reset_in_hi_pulse(0);
 
@@ -1036,6 +1396,35 @@ module hillerod_sdm_tb;
 
     wait_fed();
     drain_segment();
+
+    // input side alone inside a symbol and as a start beat moves
+    core_reset(1'b0, 1'b0, 2);
+    input_reset_in_symbol(1, 0);
+    rate_after_gap(next_boundary(2, symbol_start(2, 1)));
+    input_reset_at_start(2);
+
+    // core resets with a TABLE_DATA beat and a start beat held on the link
+    table_run_reset(3);
+    wait_fed();
+    drain_segment();
+    core_reset(1'b0, 1'b0, 4);
+    start_beat_reset(1, 5);
+    wait_fed();
+    drain_segment();
+    $display("%s; %0d beats offered in a core reset moved", held_summary(), stale_moves);
+  endtask
+
+  // rst_fe_n with the input FIFO full inside the second symbol, and the
+  // symbols after it, or a RATE command between symbols and one more symbol
+  task automatic run_fe_reset(input bit with_rate);
+    start_segment(0);
+    start_stream(0);
+    input_reset_in_symbol(1, 1);
+    if (with_rate)
+      rate_after_gap(next_boundary(0, symbol_start(0, 1)));
+    feed_stop = beat_total[0];
+    wait_fed();
+    drain_segment();
   endtask
 
   // Test mode with every reset held, then a fresh reset and stream. The
@@ -1044,7 +1433,6 @@ module hillerod_sdm_tb;
   task automatic scan_excursion();
     assert_resets(1'b1, 1'b1, 1'b1);
     feed_on = 1'b0;
-    feq_drop = 1'b1;
     dfr_hold = 1'b1;
     #(ResetNs);
     monitors_off = 1'b1;
@@ -1083,6 +1471,8 @@ module hillerod_sdm_tb;
   task automatic configure();
     string main_case;
     string tail_case;
+    string more_cases [$];
+    int    more_beats;
     real   fe_fixed;
     int    watchdog_us;
 
@@ -1119,12 +1509,24 @@ module hillerod_sdm_tb;
       "resets": begin
         main_case = "workload";
         tail_case = "reset_tail";
+        more_cases = {"resets_input", "resets_table", "resets_start", "resets_start_tail"};
         hi_rest_ns = 300.0;
       end
       "clkhi_stopped": begin
         main_case = "reset_tail";
         hi_off_at_start = 1'b1;
         hi_rest_ns = 2000.0;
+      end
+
+      // full-size resets of one domain alone, which sign-off does not run
+      "fe_reset_rate", "fe_reset_symbols": begin
+        max_errors = MaxExpect;
+        judge_to_end = 1'b1;
+      end
+      "core_reset_table", "core_reset_start": begin
+        tail_case = {test_name, "_tail"};
+        max_errors = MaxExpect;
+        judge_to_end = 1'b1;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1140,6 +1542,11 @@ module hillerod_sdm_tb;
     load_case(0, main_case);
     if (tail_case != "")
       load_case(1, tail_case);
+    more_beats = 0;
+    foreach (more_cases[i]) begin
+      load_case(2 + i, more_cases[i]);
+      more_beats += beat_total[2 + i];
+    end
 
     fe_period_ns = first_rate[0] == 1 ? fe_fast_ns : fe_slow_ns;
     if ($value$plusargs("fe_ns=%f", fe_fixed)) begin
@@ -1148,7 +1555,8 @@ module hillerod_sdm_tb;
     end
 
     // Sized on simulated time, which a netlist run shares with RTL.
-    watchdog_ns = 100000.0 + 40.0 * real'(2 * beat_total[0] + (tail_case != "" ? 8 * beat_total[1] : 0))
+    watchdog_ns = 100000.0 + 40.0 * real'(2 * beat_total[0] + (tail_case != "" ? 8 * beat_total[1] : 0)
+                                          + 2 * more_beats)
                   * 100.0 / real'(100 - gap_pct) * 100.0 / real'(100 - stall_pct);
     if ($value$plusargs("watchdog_us=%d", watchdog_us))
       watchdog_ns = 1000.0 * real'(watchdog_us);
@@ -1181,6 +1589,22 @@ module hillerod_sdm_tb;
 
     case (test_name)
       "resets": run_resets();
+      "fe_reset_rate": run_fe_reset(1'b1);
+      "fe_reset_symbols": run_fe_reset(1'b0);
+      "core_reset_table": begin
+        start_segment(0);
+        start_stream(0);
+        table_run_reset(1);
+        wait_fed();
+        drain_segment();
+      end
+      "core_reset_start": begin
+        start_segment(0);
+        start_stream(0);
+        start_beat_reset(0, 1);
+        wait_fed();
+        drain_segment();
+      end
       "clkhi_stopped": begin
         run_stream(0);
         scan_excursion();

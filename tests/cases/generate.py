@@ -246,6 +246,162 @@ def case_r_zero():
     return t
 
 
+# Resets of one domain alone
+# An input reset loses nothing, so its cases are plain streams that the bench
+# cuts into. The core reset cases come in pairs, and the stream after the
+# reset reads the tone table that the whole stream before it wrote. Where
+# that stream is cut inside a run of TABLE_DATA, the stream after writes the
+# same run again.
+
+def uniform_loadings(rng, count, low, high):
+    return [int(x) for x in rng.integers(low, high + 1, count)]
+
+
+def quiet(count):
+    return [0.0] * count
+
+
+def table_after(t):
+    return sdm.parse_beats(t.beats, t.table_before).table
+
+
+def loadings_of(table, count):
+    return [table[k] & 0xF for k in range(count)]
+
+
+def loading_two_run(position, count):
+    """TABLE_POS and TABLE_DATA beats that set count entries to loading 2."""
+    loadings = [2] * count
+    return tx.table_beats([tx.table_entry(b, s) for b, s in zip(loadings, scales(noise(loadings, 0.35)))],
+                          position)
+
+
+def input_reset_case(seed, tones, later, rate_after):
+    t = tx.Transmitter(seed=seed, parity=16, depth=1)
+    rng = np.random.default_rng(1000 + seed)
+    loadings = uniform_loadings(rng, tones, 2, 12)
+    setup(t, 0, 16, 1, 4, tones)
+    t.table(loadings, scales(noise(loadings, 0.35)))
+    for _ in range(2):
+        t.symbol(loadings, quiet(tones))
+    if rate_after:
+        t.config(sdm.OP_RATE, 1)
+    for _ in range(later):
+        t.symbol(loadings, quiet(tones))
+    return t
+
+
+def case_fe_reset_rate():
+    return input_reset_case(141, 4000, 1, True)
+
+
+def case_fe_reset_symbols():
+    return input_reset_case(142, 4000, 7, False)
+
+
+def case_resets_input():
+    # Compact forms for the resets run: a full input FIFO inside the second
+    # symbol, a RATE after it, and an input reset as a start beat moves. The
+    # stream ends with the run of TABLE_DATA that a core reset cuts into.
+    # Loadings of 10 to 12 put the first two symbols at about the bytes that
+    # the block holds with the deframer held, so the FIFO fills inside the
+    # second.
+    tones = 1024
+    t = tx.Transmitter(seed=151, parity=16, depth=1)
+    rng = np.random.default_rng(1151)
+    loadings = uniform_loadings(rng, tones, 10, 12)
+    setup(t, 0, 16, 1, 4, tones)
+    t.table(loadings, scales(noise(loadings, 0.35)))
+    for _ in range(2):
+        t.symbol(loadings, quiet(tones))
+    t.config(sdm.OP_RATE, 1)
+    for _ in range(2):
+        t.symbol(loadings, quiet(tones))
+    t.raw(loading_two_run(32, 32))
+    return t
+
+
+def held_table_tail(seed, table, symbols):
+    t = tx.Transmitter(seed=seed, parity=16, depth=1, table=table)
+    t.config(sdm.OP_PARITY, 16)
+    t.config(sdm.OP_DEPTH, 1)
+    t.config(sdm.OP_TONES, 64)
+    t.raw(loading_two_run(32, 32))
+    loadings = loadings_of(table_after(t), 64)
+    for _ in range(symbols):
+        t.symbol(loadings, quiet(64))
+    return t
+
+
+def case_resets_table():
+    return held_table_tail(152, table_after(case_resets_input()), 24)
+
+
+def case_core_reset_table():
+    t = tx.Transmitter(seed=143, parity=16, depth=1)
+    rng = np.random.default_rng(1143)
+    loadings = uniform_loadings(rng, 64, 10, 12)
+    setup(t, 0, 16, 1, 4, 64)
+    t.table(loadings, scales(noise(loadings, 0.35)))
+    for _ in range(4):
+        t.symbol(loadings, quiet(64))
+    t.raw(loading_two_run(32, 32))
+    return t
+
+
+def case_core_reset_table_tail():
+    return held_table_tail(144, table_after(case_core_reset_table()), 60)
+
+
+def held_start_symbols(t, loadings, symbols, lead=0):
+    # 8-tone symbols back to back, which the bench sends until the input
+    # FIFO is full with a start beat on offer. A lead symbol of that many
+    # tones brings the block near to full sooner.
+    t.config(sdm.OP_PARITY, 4)
+    t.config(sdm.OP_DEPTH, 2)
+    if lead:
+        t.config(sdm.OP_TONES, lead)
+        t.symbol(loadings[:lead], quiet(lead))
+    t.config(sdm.OP_TONES, 8)
+    for _ in range(symbols):
+        t.symbol(loadings[:8], quiet(8))
+    return t
+
+
+def held_start_tail(seed, table, tones, symbols):
+    t = tx.Transmitter(seed=seed, parity=4, depth=2, table=table)
+    t.config(sdm.OP_PARITY, 4)
+    t.config(sdm.OP_DEPTH, 2)
+    t.config(sdm.OP_TONES, tones)
+    loadings = loadings_of(table, tones)
+    for _ in range(symbols):
+        t.symbol(loadings, quiet(tones))
+    return t
+
+
+def case_resets_start():
+    table = table_after(case_resets_table())
+    t = tx.Transmitter(seed=153, parity=4, depth=2, table=table)
+    return held_start_symbols(t, loadings_of(table, 1024), 200, lead=1024)
+
+
+def case_resets_start_tail():
+    return held_start_tail(154, table_after(case_resets_start()), 256, 6)
+
+
+def case_core_reset_start():
+    t = tx.Transmitter(seed=145, parity=4, depth=2)
+    rng = np.random.default_rng(1145)
+    loadings = uniform_loadings(rng, sdm.TONES_MAX, 10, 12)
+    t.config(sdm.OP_RATE, 0)
+    t.table(loadings, scales(noise(loadings, 0.35)))
+    return held_start_symbols(t, loadings[:8], 300)
+
+
+def case_core_reset_start_tail():
+    return held_start_tail(146, table_after(case_core_reset_start()), 400, 60)
+
+
 # Figures
 
 def coset_errors(t, result, symbols):
@@ -309,7 +465,7 @@ def flags_at(result, index, codeword):
 
 def write_case(name, t):
     beats = t.beats
-    expect, cfg_err = sdm.run_beats(beats, RELIABILITY_DEPTH)
+    expect, cfg_err = sdm.run_beats(beats, RELIABILITY_DEPTH, t.table_before)
     with open(os.path.join(HERE, name + '.beats.hex'), 'w') as out:
         out.write(HEADER)
         out.writelines('%012x\n' % beat for beat in beats)
@@ -320,7 +476,7 @@ def write_case(name, t):
         out.write(HEADER)
         out.write('%x\n%x\n%x\n' % (len(beats), len(expect), cfg_err))
 
-    stream = sdm.parse_beats(beats)
+    stream = sdm.parse_beats(beats, t.table_before)
     result = sdm.decode_stream(stream, RELIABILITY_DEPTH)
     assert result['beats'] == expect
     figure = figures(t, stream, result)
@@ -342,6 +498,19 @@ CASES = [
     ('reset_tail', case_reset_tail, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
     ('erasures', case_erasures, lambda f: f['at_limit'] > 0 and f['cfg_err'] == 0),
     ('r_zero', case_r_zero, lambda f: f['uncorr'] == 0 and f['out'] > 0),
+    ('resets_input', case_resets_input, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('resets_table', case_resets_table, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('resets_start', case_resets_start, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
+    ('resets_start_tail', case_resets_start_tail,
+     lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('fe_reset_rate', case_fe_reset_rate, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('fe_reset_symbols', case_fe_reset_symbols, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('core_reset_table', case_core_reset_table, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
+    ('core_reset_table_tail', case_core_reset_table_tail,
+     lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
+    ('core_reset_start', case_core_reset_start, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
+    ('core_reset_start_tail', case_core_reset_start_tail,
+     lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
 ]
 
 
@@ -352,13 +521,13 @@ def main():
                ('uncorr', 'uncorr'), ('erased', 'erased B'), ('stage1', 'stage-1 err'),
                ('stage2', 'stage-2 err'), ('fixed', 'fixed by 2'), ('thresh_visible', 'thresh vis'),
                ('cfg_err', 'cfg_err')]
-    print('%-11s' % 'case' + ''.join('%12s' % label for _, label in columns) + '  BM=255  BM=0')
+    print('%-22s' % 'case' + ''.join('%12s' % label for _, label in columns) + '  BM=255  BM=0')
     failed = []
     for name, build, purpose in CASES:
         if names and name not in names:
             continue
         figure = write_case(name, build())
-        print('%-11s' % name + ''.join('%12d' % figure[key] for key, _ in columns) +
+        print('%-22s' % name + ''.join('%12d' % figure[key] for key, _ in columns) +
               '  %5.3f  %5.3f' % (figure['saturated'], figure['zero']))
         if not purpose(figure):
             failed.append(name)
