@@ -37,9 +37,10 @@ expect output_x xstart.py "^  UNKNOWN sts_rate_hi"
 expect hi_chain_reset xstart.py "^  UNKNOWN core clock"
 expect glitch switch.py "core clock phases shorter than the limit"
 expect hi_never_enabled switch.py "no switch to clk_hi measured"
+expect hold_late switch.py "switches over 8 clk_sys cycles: [^;]*to clk_hi[^;]*to clk_sys"
 
 if [ "$failures" -ne 0 ]; then
-  echo "check_fails: $failures of 7 faults not caught"
+  echo "check_fails: $failures of 8 faults not caught"
   exit 1
 fi
-echo "check_fails: all 7 faults caught"
+echo "check_fails: all 8 faults caught"

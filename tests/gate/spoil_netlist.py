@@ -7,7 +7,7 @@ import gatesim
 import scan_shift
 
 FAULTS = ("chain_cut", "scan_enable", "crossing_swapped", "output_x", "hi_chain_reset", "glitch", "hi_never_enabled",
-          "enables_swapped")
+          "enables_swapped", "hold_late")
 
 
 def rewire(text, instance, pin, net):
@@ -96,6 +96,15 @@ def main():
         text = rewire(text, "u_clock_control.u_core_or.u_cell", "B", "clk_sys")
     elif args.fault == "hi_never_enabled":
         text = rewire(text, "u_clock_control.hi_enable$_DFF_PN0_", "D", "1'b0")
+    elif args.fault == "hold_late":
+        # The controller's copy of the hi enable comes from sts_rate_hi, two clk_sys flops later, and its
+        # copy of the sys enable follows the inverted hi copy through two more core flops. The gates
+        # switch as before, and the hold drops two or more new-source edges late in both directions.
+        cells = gatesim.instances(text)
+        hi_first = gatesim.find_instance(cells, "u_clock_control.u_enable_sync.first[1]$")
+        sys_first = gatesim.find_instance(cells, "u_clock_control.u_enable_sync.first[0]$")
+        hi_core = gatesim.find_instance(cells, "u_clock_control.u_enable_sync.q[1]$")
+        text = rewire(rewire(text, hi_first, "D", "sts_rate_hi"), sys_first, "D", gatesim.pin_net(cells, hi_core, "QN"))
     else:
         cells = gatesim.instances(text)
         hi_gate, sys_gate = "u_clock_control.u_hi_gate.u_cell", "u_clock_control.u_sys_gate.u_cell"

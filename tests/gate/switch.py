@@ -24,6 +24,7 @@ def main():
         "HI_GATED": gatesim.probe(cells, "u_clock_control.u_hi_gate.u_cell", "GCLK"),
         "SYS_GATED": gatesim.probe(cells, "u_clock_control.u_sys_gate.u_cell", "GCLK"),
         "RATE_FLOP": gatesim.probe(cells, gatesim.find_instance(cells, "u_parser.rate_hi$"), "QN"),
+        "SWITCH_FLOP": gatesim.probe(cells, gatesim.find_instance(cells, "u_clock_control.switch_active$"), "QN"),
     }
     gatesim.write_probes(os.path.join(work, "gate_nets.svh"), "hillerod_sdm_tb.dut", probes)
 
@@ -45,14 +46,16 @@ def main():
     if not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
         problems.append("the bench did not pass")
     times = [(direction, float(cycles)) for direction, cycles in
-             re.findall(r"^SWITCH to\s+(clk_hi|clk_sys): .*?, ([0-9.]+) clk_sys cycles", text, re.M)]
+             re.findall(r"^SWITCH to\s+(clk_hi|clk_sys): .*, hold dropped at [0-9.]+ ns, ([0-9.]+) clk_sys cycles", text,
+                        re.M)]
     for direction in ("clk_hi", "clk_sys"):
         if not any(found == direction for found, _ in times):
             problems.append(f"no switch to {direction} measured")
     slow = [f"{cycles:.2f} to {direction}" for direction, cycles in times if cycles > LIMIT_CYCLES]
     if slow:
         problems.append(f"switches over {LIMIT_CYCLES:.0f} clk_sys cycles: {', '.join(slow)}")
-    if "SWITCH ERROR" in text or re.search(r"open [1-9]", text):
+    problems += re.findall(r"^SWITCH ERROR.*$", text, re.M)[:1]
+    if re.search(r"^SWITCHES .*, open [1-9]", text, re.M):
         problems.append("a switch request was not completed")
     glitches = re.search(r"^PULSES (\d+) core clock phases.*, (\d+) shorter$", text, re.M)
     if glitches is None or int(glitches.group(1)) == 0:
@@ -63,8 +66,9 @@ def main():
     if problems:
         return gatesim.summary(CHECK, False, "; ".join(problems))
     slowest = {direction: max(cycles for found, cycles in times if found == direction) for direction in ("clk_hi", "clk_sys")}
-    return gatesim.summary(CHECK, True, f"{len(times)} switches, slowest {slowest['clk_hi']:.2f} clk_sys cycles to clk_hi "
-                                        f"and {slowest['clk_sys']:.2f} to clk_sys, no short core clock phase, "
+    return gatesim.summary(CHECK, True, f"{len(times)} switches, hold dropped at most {slowest['clk_hi']:.2f} clk_sys cycles "
+                                        f"after the request to clk_hi and {slowest['clk_sys']:.2f} to clk_sys, "
+                                        f"no short core clock phase, "
                                         f"every expected deframer beat matches")
 
 

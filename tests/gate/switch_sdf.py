@@ -171,7 +171,8 @@ def evaluate(text, code, probes, limits):
 
     # switch times
     times = [(direction, float(cycles)) for direction, cycles in
-             re.findall(r"^SWITCH to\s+(clk_hi|clk_sys): .*?, ([0-9.]+) clk_sys cycles$", text, re.M)]
+             re.findall(r"^SWITCH to\s+(clk_hi|clk_sys): .*, hold dropped at [0-9.]+ ns, ([0-9.]+) clk_sys cycles$", text,
+                        re.M)]
     for direction in ("clk_hi", "clk_sys"):
         found = [cycles for name, cycles in times if name == direction]
         if not found:
@@ -243,7 +244,7 @@ def report(corner, figures):
     for direction in ("clk_hi", "clk_sys"):
         if f"switch to {direction}" in figures:
             found = ", ".join(f"{cycles:.2f}" for cycles in figures[f"switch to {direction}"])
-            lines.append(f"  switch to {direction}: {found} clk_sys cycles (limit {LIMIT_CYCLES:.0f})")
+            lines.append(f"  switch to {direction}: hold dropped after {found} clk_sys cycles (limit {LIMIT_CYCLES:.0f})")
     if "tones" in figures:
         lines.append(f"  tones in {figures['tones'][0]} of {figures['tones'][1]}, "
                      f"bytes out {figures['bytes'][0]} of {figures['bytes'][1]}")
@@ -276,6 +277,7 @@ def main():
     library = timing_sim.read_liberty(timing_sim.liberty_files("ss"), masters)
     drivers, loads = connections(cells, library)
     rate_flop = gatesim.find_instance(cells, "u_parser.rate_hi$")
+    switch_flop = gatesim.find_instance(cells, "u_clock_control.switch_active$")
     root, root_pin = tree_root(cells, library, drivers, rate_flop)
     if root != ROOT:
         raise gatesim.CheckError(f"the core clock tree starts at {root}, not at {ROOT}")
@@ -321,6 +323,7 @@ def main():
 
     gatesim.write_probes(os.path.join(work, "gate_nets.svh"), "gate_switch_sdf_tb.dut", {
         "RATE_FLOP": f"{structure.names[rate_flop]}.QN",
+        "SWITCH_FLOP": f"{structure.names[switch_flop]}.QN",
         "HI_GATED": f"{structure.names['u_clock_control.u_hi_gate.u_cell']}.GCLK",
         "SYS_GATED": f"{structure.names['u_clock_control.u_sys_gate.u_cell']}.GCLK",
     })
@@ -357,8 +360,9 @@ def main():
 
     if failed:
         return gatesim.summary(CHECK, False, "; ".join(failed))
-    return gatesim.summary(CHECK, True, "both switches at SS and FF within 8 clk_sys cycles, every watched core clock "
-                                        "phase above its minimum pulse width, every tone taken and every byte out")
+    return gatesim.summary(CHECK, True, "the hold dropped within 8 clk_sys cycles of every request at SS and FF, every "
+                                        "watched core clock phase above its minimum pulse width, every tone taken and "
+                                        "every byte out")
 
 
 if __name__ == "__main__":

@@ -268,15 +268,19 @@ module gate_switch_sdf_tb;
     end
   end
 
-  // switch time, from the parser's rate flop to the first edge of the new source's gate
+  // switch time, from the parser's rate flop to the end of the hold at the controller's switch flop
   wire  rate_flop = `GATE_RATE_FLOP ;
+  wire  switch_flop = `GATE_SWITCH_FLOP ;
   wire  hi_gated = `GATE_HI_GATED ;
   wire  sys_gated = `GATE_SYS_GATED ;
   wire  either_gated = hi_gated | sys_gated;
   logic rate_low;
+  logic switch_idle;
   bit   pending = 1'b0;
   bit   to_hi;
+  bit   holding;
   real  request_ns;
+  real  first_edge_ns;
   int   switches = 0;
 
   always @(rate_flop) begin
@@ -285,24 +289,39 @@ module gate_switch_sdf_tb;
         $display("SWITCH ERROR at %0.3f ns: request while the one from %0.3f ns is open", $realtime, request_ns);
       pending = 1'b1;
       to_hi = rate_flop !== rate_low;
+      holding = 1'b0;
       request_ns = $realtime;
+      first_edge_ns = -1.0;
     end
   end
 
-  task automatic complete(input bit new_hi);
-    if (armed && pending && to_hi == new_hi) begin
-      pending = 1'b0;
-      switches++;
-      $display("SWITCH to %s: request at %0.3f ns, first edge from it at %0.3f ns, %0.2f clk_sys cycles",
-               new_hi ? "clk_hi" : "clk_sys", request_ns, $realtime, ($realtime - request_ns) / sys_period_ns);
-    end
+  task automatic first_edge(input bit new_hi);
+    if (armed && pending && to_hi == new_hi && first_edge_ns < 0.0)
+      first_edge_ns = $realtime;
   endtask
 
   always @(posedge hi_gated)
-    complete(1'b1);
+    first_edge(1'b1);
 
   always @(posedge sys_gated)
-    complete(1'b0);
+    first_edge(1'b0);
+
+  always @(switch_flop) begin
+    if (armed && pending) begin
+      if (switch_flop !== switch_idle) begin
+        holding = 1'b1;
+      end else if (holding) begin
+        pending = 1'b0;
+        switches++;
+        if (first_edge_ns < 0.0)
+          $display("SWITCH ERROR at %0.3f ns: hold dropped before the first edge from %0s", $realtime,
+                   to_hi ? "clk_hi" : "clk_sys");
+        $display("SWITCH to %0s: request at %0.3f ns, first edge from it at %0.3f ns (%0.2f cycles), hold dropped at %0.3f ns, %0.2f clk_sys cycles",
+                 to_hi ? "clk_hi" : "clk_sys", request_ns, first_edge_ns, (first_edge_ns - request_ns) / sys_period_ns,
+                 $realtime, ($realtime - request_ns) / sys_period_ns);
+      end
+    end
+  end
 
   // clock pins
   `include "gate_probes.svh"
@@ -346,9 +365,14 @@ module gate_switch_sdf_tb;
     rst_core_n = 1'b1;
     rst_sys_n = 1'b1;
 
-    // The rate flop may hold either polarity, so its level after reset is the 424 MHz profile.
+    // The rate and switch flops may hold either polarity, so their levels after
+    // reset are the 424 MHz profile and no switch.
     #(ArmDelayNs);
     rate_low = rate_flop;
+    switch_idle = switch_flop;
+    if ((rate_low !== 1'b0 && rate_low !== 1'b1) || (switch_idle !== 1'b0 && switch_idle !== 1'b1))
+      $display("SWITCH ERROR at %0.3f ns: rate flop %b and switch flop %b after reset", $realtime, rate_low,
+               switch_idle);
     armed = 1'b1;
     progress_ns = $realtime;
 
