@@ -10,7 +10,7 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
-parser.add_argument("--stage", choices=["floorplan", "global", "placed"], default="placed")
+parser.add_argument("--stage", choices=["floorplan", "stitched", "placed"], default="placed")
 parser.add_argument("--floorplan", help="2_1_floorplan.json of the run")
 arguments = parser.parse_args()
 
@@ -278,6 +278,8 @@ def onward(net):
 
 
 flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+if arguments.stage != "floorplan" and not flops:
+    miss("no scan flops")
 if arguments.stage != "floorplan" and flops:
     chained = set()
     chains = 0
@@ -318,11 +320,10 @@ if arguments.stage != "floorplan" and flops:
     print(f"{chains} scan chains hold {len(chained)} of {len(flops)} scan flops, "
           f"{sum(crossings.values())} crossings between trees, {latch_count} latches"
           + "".join(f", chain {index}: {count}" for index, count in sorted(crossings.items()) if count))
-    if chains or arguments.stage == "placed":
-        if chains != int(os.environ.get("SCAN_CHAINS", 16)):
-            miss(f"{chains} scan chains, target {os.environ.get('SCAN_CHAINS', 16)}")
-        if chained != flops:
-            miss(f"{len(flops - chained)} scan flops in no chain")
+    if chains != int(os.environ.get("SCAN_CHAINS", 16)):
+        miss(f"{chains} scan chains, target {os.environ.get('SCAN_CHAINS', 16)}")
+    if chained != flops:
+        miss(f"{len(flops - chained)} scan flops in no chain")
 
 if misses:
     print(f"check_placed: {len(misses)} misses in {arguments.database}")

@@ -23,7 +23,7 @@ expect() {
 }
 
 # clean database
-if ! $python flow/check_placed.py "$database" --stage global --floorplan "$floorplan" > "$scratch/clean.log" 2>&1; then
+if ! $python flow/check_placed.py "$database" --stage stitched --floorplan "$floorplan" > "$scratch/clean.log" 2>&1; then
   echo "FAIL clean: check_placed fails on the flow's database"
   exit 1
 fi
@@ -33,24 +33,26 @@ if ! $python flow/cell_share.py "$database" > "$scratch/clean_share.log" 2>&1; t
 fi
 
 # one fault each
-for fault in pin_side macro_orientation scan_chain tree_revisit chain_latch supply slvt outline; do
+for fault in pin_side macro_orientation scan_chain no_chain tree_revisit chain_latch supply slvt outline; do
   $python tests/flow/spoil_database.py $fault "$database" "$scratch/$fault.odb" > "$scratch/spoil_$fault.log" 2>&1 \
     || { echo "FAIL $fault: could not make the faulty copy"; failures=$((failures + 1)); }
 done
 expect pin_side "pin feq_data\[0\] is not on the west edge" \
-  $python flow/check_placed.py "$scratch/pin_side.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/pin_side.odb" --stage stitched --floorplan "$floorplan"
 expect macro_orientation "is R0, expected MX" \
-  $python flow/check_placed.py "$scratch/macro_orientation.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/macro_orientation.odb" --stage stitched --floorplan "$floorplan"
 expect scan_chain "scan chains, target 16" \
-  $python flow/check_placed.py "$scratch/scan_chain.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/scan_chain.odb" --stage stitched --floorplan "$floorplan"
+expect no_chain "0 scan chains, target 16" \
+  $python flow/check_placed.py "$scratch/no_chain.odb" --stage stitched --floorplan "$floorplan"
 expect tree_revisit "enters tree [a-z_]* a second time" \
-  $python flow/check_placed.py "$scratch/tree_revisit.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/tree_revisit.odb" --stage stitched --floorplan "$floorplan"
 expect chain_latch "latch spoiled_latch is on the chain" \
-  $python flow/check_placed.py "$scratch/chain_latch.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/chain_latch.odb" --stage stitched --floorplan "$floorplan"
 expect supply "/VDD is unconnected" \
-  $python flow/check_placed.py "$scratch/supply.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/supply.odb" --stage stitched --floorplan "$floorplan"
 expect outline "die 132.462 x 653.400 um, target" \
-  $python flow/check_placed.py "$scratch/outline.odb" --stage global --floorplan "$floorplan"
+  $python flow/check_placed.py "$scratch/outline.odb" --stage stitched --floorplan "$floorplan"
 expect slvt "SLVT share" \
   $python flow/cell_share.py "$scratch/slvt.odb"
 
@@ -58,7 +60,7 @@ expect slvt "SLVT share" \
 python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['cell_area_um2'] *= 2; json.dump(plan, open(sys.argv[2], 'w'))" \
   "$floorplan" "$scratch/floorplan_doubled.json"
 expect utilization "target 52%" \
-  $python flow/check_placed.py "$database" --stage global --floorplan "$scratch/floorplan_doubled.json"
+  $python flow/check_placed.py "$database" --stage stitched --floorplan "$scratch/floorplan_doubled.json"
 
 # constraints: one that matches nothing, and resets left without an input delay
 check_constraints() {

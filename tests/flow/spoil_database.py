@@ -59,6 +59,11 @@ elif fault == "scan_chain":
     flop = next(inst for inst in block.getInsts()
                 if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is not None)
     flop.findITerm("SI").disconnect()
+elif fault == "no_chain":
+    # every scan input cut from its chain
+    for term in block.getBTerms():
+        if term.getName().startswith("scan_in["):
+            term.disconnect()
 elif fault == "tree_revisit":
     # the two flops at a crossing between trees swapped, so the chain goes back into the tree it left
     before, after = crossing()
