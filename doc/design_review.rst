@@ -511,3 +511,107 @@ follow.
        and states the low phase's shortening.
      - ``make gate-switch-sdf``, which prints the shortest phases.
 
+
+Review of the reset mend
+========================
+
+A first mend of the resets of one domain alone kept the clear of the input
+FIFO on ``rst_fe_n`` and let the parser resynchronize: tone beats filled
+symbols by count until the next start or configuration beat, which first
+padded the open symbol with zero tones, and TABLE_DATA was refused until a
+TABLE_POS. It was reviewed, before any layout run of it, by a reviewer who
+had no part in it, from the requirements, the interface and design
+specifications, the RTL and a directed testbench of the reviewer's own on a
+copy of the RTL (zero noise in FUNC_LO, the output compared codeword by
+codeword with the reference model's). Cases E1 and E2 showed that no count
+can restore what a cleared FIFO loses, so the mend was replaced: ``rst_fe_n``
+now only holds the link and the input FIFO is cleared by the core reset
+alone. The reviewer's cases were run again on the replacement. Its other
+findings follow, with what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A reset that loses ``N/2`` or more tone beats removes whole symbols,
+       start beats included, from the byte stream. With 8-tone symbols and
+       a full FIFO (17 beats lost), five of the FEQ's symbols became one and
+       every later codeword was shifted; the same held for every ``N`` up to
+       34 tones.
+     - high
+     - ``rst_fe_n`` loses no beat. The reviewer's cases with 8, 32, 34 and
+       64 tones and a full FIFO then gave every judged codeword as sent.
+     - ``fe_reset_symbols`` and the ``resets`` run (full FIFO inside a
+       symbol, every codeword as sent); the reviewer's short-symbol cases
+       are not in the repository.
+   * - E2
+     - A lost setting that applies to the next symbol cannot be sent again
+       in time: a lost TONES left later symbols at the old length and its
+       repeat fell inside a symbol, and lost PARITY and DEPTH left R and D
+       at their reset values.
+     - high
+     - As E1: nothing is lost, so no setting needs repeating.
+     - As E1. The reviewer's TONES and PARITY cases gave every codeword as
+       sent on the replacement.
+   * - E3
+     - The beat on offer at ``rst_fe_n`` moved first after it, and a
+       TABLE_DATA beat there was refused and set ``sts_cfg_err`` although
+       the FEQ could not have sent TABLE_POS before it.
+     - medium
+     - None needed: the replacement refuses no TABLE_DATA.
+     - The ``resets`` run's input resets, each with a beat on offer.
+   * - E4
+     - An interrupted symbol at the end of a stream never got its last
+       tone, so it and the symbols before it were never drained.
+     - medium
+     - None needed: the FEQ's remaining beats complete the symbol.
+     - The drain-end check of ``fe_reset_symbols`` and ``resets``.
+   * - E5
+     - The Protocol errors table had no exception for configuration beats
+       in a resync.
+     - medium
+     - None needed: the replacement has no resync.
+     - Interface specification, Protocol errors.
+   * - E6
+     - The test for an input reset that begins while the core is out of
+       reset compared two separately synchronized copies of the resets, so
+       a reset near the other's release could start a resync.
+     - low
+     - None needed: the logic is gone with the resync.
+     - n/a
+   * - E7
+     - The stale-offer flop of the input side was set only during the core
+       reset. With ``clk_fe`` started after the reset and a random start,
+       it powered up set and the first beat ever offered was dropped.
+     - low
+     - The flop also clears whenever ``feq_valid`` is low, which by the link
+       rule means that no beat is held.
+     - The reviewer's late-``clk_fe`` case (23 of 23 codewords as sent). No
+       run of the project starts ``clk_fe`` after the core reset, so no
+       project test covers it.
+   * - E8
+     - "The beat on offer is kept" did not say which beat, since beats can
+       move between the assertion and the hold.
+     - low
+     - The ``rst_fe_n`` row now says that nothing is lost.
+     - Interface specification, Resets.
+   * - E9
+     - "The first beat after a reset moves in the first cycle in which valid
+       and ready are both high" is false after a core reset, whose held beat
+       is dropped.
+     - low
+     - The sentence now names the exception.
+     - Every core reset of the bench, which counts the held beat as dropped.
+   * - E10
+     - The integration notes said a reset takes effect two edges after the
+       pin changes (the interface specification says at most three) and
+       repeated the clock selection's sentence.
+     - low
+     - Corrected.
+     - Integration notes, Resets.

@@ -251,10 +251,18 @@ Rate switch
 
 A RATE command that changes the profile makes the mode controller hold the
 datapath, move the core clock to the other source and release the datapath.
-The switch takes at most 8 ``clk_sys`` cycles from the request at the mode
-controller to the first core-clock edge from the new source, in either
-direction. No high pulse of the core clock is shorter than the half period
-of its source, and no tone is lost or repeated. The tree passes the falling
+The switch takes at most 8 ``clk_sys`` cycles in either direction, from the
+request at the mode controller until the controller releases the datapath at
+the third core-clock edge from the new source. The request is the core-clock
+edge at which the parser executes the RATE command. With no earlier beat
+waiting in the input FIFO, that is the fourth core-clock edge after the
+``clk_fe`` edge at which the RATE beat moves, or the fifth when the first one
+comes too close for the FIFO's pointer synchronizer: two edges in that
+synchronizer, one into the parse register, and the execution. The mode
+controller starts the switch one edge after the request, inside the 8
+cycles. No high pulse of the core
+clock is shorter than the half period of its source, and no tone is lost or
+repeated. The tree passes the falling
 edge later than the rising edge, so at a leaf the low phase is shorter than
 the half period, by up to 56 ps at SS (534 against 590 ps of ``clk_hi``). Only
 the enable latches of the clock gates act on the low phase, and sign-off
@@ -279,22 +287,32 @@ must be written before the first symbol.
    * - Reset alone
      - What it does
    * - rst_fe_n
-     - Clears the input FIFO. Beats taken but not yet parsed are lost, and
-       the core continues the open symbol with the beats that follow.
+     - Holds the FEQ link and clears nothing, so no beat is lost.
        ``feq_ready`` is low from at most 3 ``clk_fe`` cycles after the reset
-       is asserted until at least 2 cycles after it is released.
+       is asserted until 2 or 3 cycles after it is released. The input FIFO
+       and the parser keep their beats, the beat on offer moves after the
+       release, and the stream goes on where it stopped. A restart of the
+       FEQ's stream needs ``rst_core_n``.
    * - rst_core_n
-     - Clears the core, both FIFOs, the settings and ``sts_cfg_err``. The
-       clock mux selects ``clk_sys`` at once, even when ``clk_hi`` is
-       stopped. The deinterleaver and codeword alignment start afresh;
+     - Clears the core, both FIFOs, the settings and ``sts_cfg_err``, and
+       keeps the tone tables. The clock mux selects ``clk_sys`` at once,
+       even when ``clk_hi`` is stopped. The deinterleaver and codeword alignment start afresh;
        output beats not yet taken are lost. ``feq_ready`` and ``dfr_valid``
        are low from at most 3 cycles of their clocks after the reset is
        asserted until after it is released and the core is running again.
+       A beat on offer at a ``clk_fe`` edge while the input side's copy of
+       the reset is in effect, including one held since before the reset,
+       is taken after the release and dropped, with no protocol error. That
+       copy lasts two ``clk_fe`` edges past the release, or three when the
+       first edge comes too close to it, so a beat first offered after the
+       third ``clk_fe`` edge after the release is kept.
    * - rst_sys_n
-     - Clears the output FIFO; beats not yet taken are lost. ``dfr_valid``
-       is low while it lasts, the core stops for lack of room, and the data
-       that it holds is kept. ``sts_cfg_err`` reads 0 until 3 cycles after
-       the release. ``sts_rate_hi`` is not affected.
+     - Clears the output FIFO and its port register, so up to 9 beats not
+       yet taken are lost. ``dfr_valid`` is low from at most 3 ``clk_sys``
+       cycles after the reset is asserted until after the release.
+       ``sts_cfg_err`` reads 0 from at most 4 cycles after the assertion
+       until at most 4 cycles after the release. The core stops for lack of
+       room and keeps its data. ``sts_rate_hi`` is not affected.
 
 ``test_mode`` may change only while ``rst_core_n``, ``rst_fe_n`` and
 ``rst_sys_n`` are held low and ``clk_scan`` is low, and the resets must stay
@@ -305,7 +323,10 @@ keeps its clock gate open, and no reset moves the core to ``clk_sys``.
 
 A beat is never taken, and an output beat never offered, while the logic
 behind the port is in reset. The first beat after a reset moves in the first
-cycle in which valid and ready are both high.
+cycle in which valid and ready are both high, except that after
+``rst_core_n`` a beat on offer during the reset or at the first two or three
+``clk_fe`` edges after its release is taken and dropped, as the Resets table
+says.
 
 Where requests meet
 ===================

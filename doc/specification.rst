@@ -527,9 +527,9 @@ SLVT, and every clock port drives a ``BUFx12f`` first.
 The mode controller receives the rate mode from the parser at a symbol
 boundary. It holds the step enable low, changes the mux select, waits for
 the new source's gate, and releases the step. A switch in either direction
-takes at most 8 ``clk_sys`` cycles from the request to the first core-clock
-edge from the new source, which an assertion in the controller checks in
-every simulation. ``sts_rate_hi`` is the ``clk_hi`` gate's enable,
+takes at most 8 ``clk_sys`` cycles, from the core-clock edge at which the
+parser executes the RATE command to the edge at which the controller drops
+the hold. ``sts_rate_hi`` is the ``clk_hi`` gate's enable,
 synchronized into ``clk_sys`` by two flops that only ``rst_core_n`` clears
 (through the chain flop), so it falls only once the ``clk_hi`` gate has
 closed.
@@ -545,6 +545,21 @@ and no step ends on any of the first four. The parser handles its next beat
 at the fourth edge. When the RATE command closely follows a symbol, that
 first step is a drain step of the symbol, and the drain continues on the new
 clock.
+
+Most of the 8 cycles pass before the first edge from the new source, while
+the new select passes the old source's chain, which closes its gate, and
+then the new source's chain. The hold lasts two more edges of the new
+source, about 1.2 cycles in a switch to ``clk_hi`` and 2 in a switch to
+``clk_sys``. In the switch run of the RTL testbench the hold drops 6.55 and
+6.66 cycles after the request in the two switches to ``clk_hi`` and 6.48
+cycles after it in the switch to ``clk_sys``, and ``make gate-switch``
+measures the same on the synthesized netlist. An assertion in the
+controller checks the limit in every RTL simulation. It times each switch
+from the edge at which ``rate_hi`` changes to the edge at which
+``switch_active`` falls, and a hold still up 8 cycles after the request
+fails at the next ``clk_sys`` edge. The gate-level checks time the same span
+from the parser's rate flop to the controller's switch flop, with zero delay
+(``make gate-switch``) and with SDF at SS and FF (``make gate-switch-sdf``).
 
 In a switch to ``clk_sys``, ``sts_rate_hi`` falls at the ``clk_sys`` edge at
 which the ``clk_sys`` gate's enable rises, because both take the ``clk_hi``
@@ -821,9 +836,10 @@ passes from one tree into another, the step is an ordinary flop-to-flop path
 on one clock. Sign-off times it in SHIFT at SS and FF, and the flow's hold
 repair fixes its hold with delay in the data path. Within a chain the flops
 of each tree follow one another, so a chain crosses between trees as few
-times as possible and enters each tree at most once. On R11's placement this
-gives four crossings in all: chains 0, 1 and 2 pass from the core into the
-input side and chain 15 from the core into the output side.
+times as possible and enters each tree at most once. The crossings follow
+the placement: R11's gave four (chains 0, 1 and 2 from the core into the
+input side, chain 15 from the core into the output side), and R14's gives
+three (chains 0 and 1 into the input side, chain 15 into the output side).
 
 A chain holds no lock-up latch. A latch acts on the falling edge, which
 arrived at its leaf about 60 ps after the rising edge, so the latches that
@@ -855,13 +871,25 @@ reset in their own clock, so the handshake flops change only on a clock
 edge. The core reset asserts the mux chain flops asynchronously and reaches
 the core logic through a two-flop synchronizer on the core clock, assertion
 and release alike. All other logic uses synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. An async FIFO is cleared when either of
-its sides is in reset, ``feq_ready`` is low while the input side or the core
-is in reset, and ``dfr_valid`` is low while the core or the output side is in
-reset. Each reset must be held low for at least 80 ns with the clocks of its
-domain running, which is 16 cycles of the slowest of them (``clk_fe`` at
-4.72 ns in FUNC_LO) and covers the synchronizers on both sides of every
-crossing.
+scan flop has an asynchronous reset. The output FIFO is cleared when either
+of its sides is in reset and the input FIFO when the core is. ``feq_ready`` is
+low while the input side or the core is in reset, and ``dfr_valid`` is low
+while the core or the output side is. Each reset must be held low for at
+least 80 ns with the clocks of its domain running, which is 16 cycles of the
+slowest of them (``clk_fe`` at 4.72 ns in FUNC_LO) and covers the
+synchronizers on both sides of every crossing.
+
+A reset of one side alone must leave both sides agreeing on where the FEQ's
+stream stands. The FEQ cannot count the beats that a cleared input FIFO
+would lose, and a lost setting, start beat or part of a symbol would leave
+the parser reading every later beat differently from how it was sent. The
+input FIFO is therefore cleared by the core reset alone. ``rst_fe_n`` only
+holds its write side closed (``feq_ready`` low), and the FIFO, the parser and
+the beat on offer keep their places. The other way round, a flop on the input
+side records at each ``clk_fe`` edge of its copy of the core reset whether a
+beat is on offer. Such a beat was sent before the reset, so when the FIFO
+reopens it is taken and not written. The flop also clears whenever no beat is
+on offer, so it cannot start set.
 
 Settings
 ========
@@ -926,11 +954,13 @@ FUNC_LO at 393 M tones/s.
 Floorplan
 =========
 
-The core is 129.65 um wide and 648.27 um tall (about 1 : 5), sized so that
-the synthesized cells and the 29,296 um2 of macros fill 52% of it; it is
-about 10% larger in each direction than the plan's 118 x 590 um because of
-the cell count (see Size). The macros are placed by ``flow/place_macros.py``
-in bands, north to south:
+The die is 132.408 um wide and 653.4 um tall, a core of 130.248 x 651.24 um
+(about 1 : 5) inside a margin of 1.08 um. The core is sized so that the
+synthesized cells and the 29,296 um2 of macros fill 52% of it; it is about
+10% larger in each direction than the plan's 118 x 590 um because of the
+cell count (see Size). The macros are placed by ``flow/place_macros.py`` in
+bands, north to south. Positions here are in the die's frame, with the origin
+at its south-west corner, as the final database gives them:
 
 .. list-table::
    :header-rows: 1
@@ -938,26 +968,26 @@ in bands, north to south:
    * - y (um)
      - Content
      - Orientation
-   * - 483 to 649
+   * - 485.7 to 652.3
      - Tone tables, four 2048x39 macros in a row, pins facing west channels
      - MX, clock and address at their south end
-   * - 237 to 425
-     - Survivor macros of stage 1, tone window, survivor macros of stage 2,
-       in a column at the east edge
+   * - 238.4 to 425.7
+     - Survivor macros of stage 2, tone window, survivor macros of stage 1,
+       south to north, in a column at the east edge (x 123.0 to 131.3)
      - R0
-   * - 174 to 216
+   * - 173.7 to 215.7
      - RS codeword buffers
      - R0
-   * - 1 to 168
+   * - 1.1 to 167.7
      - Deinterleaver, four 2048x39 macros in a row, pins facing west channels
      - R0, clock and address at their north end
 
 The logic fills the middle between the two rows of large macros, with the
 read registers of the large macros at the inner ends of their channels. The
-FEQ pins and the clocks are on the west edge around y = 306 to 320 um, the
-deframer and status pins on the east edge between y = 170 and 230 um, and
-the scan pins on the south edge on M5; the other pins are on M4. Signals
-route on M2 to M7. The supply grid has M1 and M2 rails and straps on M5 to
+FEQ pins, the clocks and the resets are on the west edge at y = 307.7 to
+334.6 um, the deframer and status pins on the east edge at y = 194.1 to
+229.6 um, and the scan pins and ``test_mode`` on the south edge on M5; the
+other pins are on M4. Signals route on M2 to M7. The supply grid has M1 and M2 rails and straps on M5 to
 M7, with M5 straps over every macro reaching its M4 supply pins; the M7
 straps are the block's supply pins, where the chip's M8 grid feeds them.
 

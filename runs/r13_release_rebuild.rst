@@ -128,6 +128,8 @@ synchronizer's inputs among them. Its hold repair took most of the stage's
 3,070 s, as in R11 (about 1 s a buffer, each followed by an incremental
 global route).
 
-The detailed route was running when this record was written, and the stages
-after it have not run.
+The detailed route did not end: the session stopped during it, and the
+build cache did not survive to the next one. R13 was not taken further,
+because the RTL then changed (the reset mend of R14), and R14 builds that
+RTL from an empty build folder with the same flow.
 

@@ -188,7 +188,7 @@ reach.
      - ``r12_fourth_structure.rst``
    * - R13
      - b22d96a
-     - the next release's build from an empty build folder at the pinned thread counts: R11's tree, chains without lock-up latches, sides balanced to within half a buffer; tree stage 366.4 / 60.2, 381.8 / 60.2 and 387.9 / 60.2 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 57.6 ps of skew at FF; the trees' repair stage left the two enable synchronizer inputs of the clock control at -133 ps of hold, which the global route's repair fixed (2,101 hold buffers, +10.0 ps at FF, +16.3 ps setup, no overflow); detailed route and later stages not run yet
+     - the next release's build from an empty build folder at the pinned thread counts: R11's tree, chains without lock-up latches, sides balanced to within half a buffer; tree stage 366.4 / 60.2, 381.8 / 60.2 and 387.9 / 60.2 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 57.6 ps of skew at FF; the trees' repair stage left the two enable synchronizer inputs of the clock control at -133 ps of hold, which the global route's repair fixed (2,101 hold buffers, +10.0 ps at FF, +16.3 ps setup, no overflow); the detailed route did not end (the session stopped and the build cache was lost), and R13 was superseded by R14
      - n/r
      - +19.0 after the trees' repair, +16.3 at global route
      - 0.0
