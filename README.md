@@ -27,11 +27,12 @@ another source. Earlier releases are compared in the run records' table of relea
 |---|---|---|---|---|
 | Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | R11, sign-off bench | `920950b` |
 | Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | R11, sign-off bench | `920950b` |
+| Resets of one domain alone, the four reported cases | every codeword as sent, no protocol error | **missed**: 20 of 25, 20 of 102, 0 of 10 and 0 of 117 codewords as sent on release 1.5's RTL; every beat matches on `main`'s RTL, not yet laid out | `make bench-resets` | `be6b065` (release 1.5's RTL), `1180f48` |
 | Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | R11, sign-off gatesim | `920950b` |
 | Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20, and sign-off's mutants items 2 of 2 | `signoff --only mutants`, then R11 sign-off | `00c3b24`, `920950b` |
 | Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%, and sign-off's coverage items 3 of 3 | `signoff --only coverage`, then R11 sign-off | `00c3b24`, `920950b` |
-| Rate switch, final netlist, zero delay | at most 8 clk_sys cycles | 5.48 to clk_hi, 4.48 back | R11, `make gate-switch` | `920950b` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles, no short pulse, no tone lost | 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF, shortest leaf phase 533 ps at SS, 1,024 of 1,024 tones in and 992 of 992 bytes out | R11, `make gate-switch-sdf` | `920950b` |
+| Rate switch, zero delay | at most 8 clk_sys cycles from the request to the release of the hold | 6.66 to clk_hi and 6.48 back on the synthesized netlist of `3827ce1`, as in the RTL; release 1.5's final netlist was timed only to the first edge from the new source (5.48 to clk_hi, 4.48 back) | `make gate-switch` on that synthesized netlist and the RTL bench's `switch` run; R11, `make gate-switch` | `3827ce1`, `920950b` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles to the release of the hold, no short pulse, no tone lost | release of the hold not measured; to the first edge from the new source 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS, 1,024 of 1,024 tones in and 992 of 992 bytes out | R11, `make gate-switch-sdf` | `920950b` |
 | Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | R11, `make gate-scan` | `920950b` |
 | Control outputs known after reset, four-state | both starts | pass with clk_hi running and stopped | R11, `make gate-xstart` | `920950b` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion | `64d4ede` |
@@ -83,33 +84,57 @@ and on the rebuilt route the marker fell on the clock net
 `THREADS` says, and the next release will be built from an empty build
 folder.
 
-Since release 1.5 the flow on `main` has changed, and no release has been
-built from it yet:
+Release 1.5 has two faults in resets of one domain alone, found after it
+was released. An `rst_fe_n` with beats in the input FIFO cleared them and
+left the parser's symbol open and short, so later symbols and settings were
+parsed wrongly. A beat that the FEQ held on offer through `rst_core_n`, as
+the link rule asks, acted on the freshly reset parser. The RTL on `main`
+mends both (`3827ce1`, a change after the RTL freeze): `rst_fe_n` only holds
+the FEQ link and loses nothing, the input FIFO is cleared by the core reset
+alone, and a beat on offer during the core reset is taken after it and
+dropped. The interface specification's Resets table says what each reset
+alone does. The bench tests the four reported cases (`make bench-resets`,
+each failing on release 1.5's RTL and passing on `main`), and sign-off's
+bench, coverage and mutants pass on `main` (18 of 18 items, 97.6% / 98.0%,
+27 of 30 and 19 of 20).
+
+So release 1.5 is not the layout of `main`'s RTL, and no layout of that RTL
+has been signed off yet. Run R14 builds it from an empty build folder in a
+fresh clone at the pinned thread counts, with the flow below. It has reached
+the global route. At the tree stage it reads 366.2 / 59.7 ps in FUNC_HI,
+380.9 / 59.7 in FUNC_LO and 386.3 / 59.7 in SHIFT at SS, so the clock
+targets will again be missed. Its stage times and figures are in the R14
+run record.
+
+Since release 1.5 the flow on `main` has also changed:
 
 - Every flow stage runs at a fixed thread count (8, and 12 for the detailed
   route and the ECO routes), which is part of its hash.
-- The scan chains have no lock-up latches. The four places where a chain
-  passes between the core tree and a side tree are ordinary flop-to-flop
-  paths in SHIFT, whose hold the repair stages fix. The latches' falling
-  edge had made them the core tree's latest sinks in every routed run.
+- The scan chains have no lock-up latches. The few places where a chain
+  passes between the core tree and a side tree (four in R11, three in R14)
+  are ordinary flop-to-flop paths in SHIFT, whose hold the repair stages
+  fix. The latches' falling edge had made them the core tree's latest sinks
+  in every routed run.
 - A fourth clock structure was tried at the tree stage (run R12, fourteen
   settings). None met the 340 / 60 ps planned there, so none was routed and
-  R11's tree stays. Without the latches, R11's tree reads 365.4, 380.8 and
-  386.9 ps at SS in FUNC_HI, FUNC_LO and SHIFT at the tree stage, so the
-  350 ps target is expected to be missed by about 15, 25 and 31 ps routed.
+  R11's tree stays.
 - The balancing stage puts the side trees within half a buffer of the
   core's mean, which brings the tree-stage skew in SHIFT at FF from 67.5 to
   56.4 ps.
-- The placement repair takes about 20 minutes instead of over an hour.
+- The placement repair takes about 12 minutes instead of over an hour.
   It now repairs the scan enable's 13,367-load net first.
+- The local ECO no longer names objects of one route: it reads them from
+  the run's own reports, and passes a database with nothing to fix through
+  unchanged.
+- The rate switch checks time each switch to the release of the hold, the
+  switch's real end: 6.55 / 6.66 cycles to `clk_hi` and 6.48 back on the
+  synthesized netlist of `main` (`make gate-switch`), against 8.
+- The floorplan and scan check judges the chain count at every stage after
+  stitching, and fails on a stitched database with no chain.
 
-The next release, R13, is being built from a fresh checkout with an empty
-build folder at the pinned thread counts. Its global route has ended with no
-overflow, +16.3 ps of setup and +10.0 ps of hold at FF in the flow's
-estimate; the detailed route and the stages after it have not run yet. Its
-stage times and figures so far are in the R13 run record. The
-local ECO no longer names objects of one route: it reads them from the run's
-own reports, and passes a database with nothing to fix through unchanged.
+R13, the rebuild of release 1.5's RTL from an empty build folder, stopped in
+its detailed route when the build cache was lost, and was not continued once
+the RTL changed.
 
 ## Using it
 
@@ -119,7 +144,8 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command that CI calls: sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan checker with its failure test |
+| `bash .ci/run` | The test command that CI calls: sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan checker with its failure test, and `make bench-resets` |
+| `make bench-resets` | The bench's full-size cases of resets of one domain alone (an input reset with the FIFO full inside a symbol, then RATE or more symbols; a TABLE_DATA or start beat held through a core reset) |
 | `make place` | Synthesis, floorplan, power grid (each supply net checked whole), scan, placement and repair into `build/hillerod_sdm/` |
 | `make cts balance cts_repair` | Clock trees, their balancing (`CTS_BALANCE`) and setup and hold repair with the trees |
 | `make global_route route` | Global route with repair (the trunk's wide rule off while the global router runs) and detailed route |
@@ -128,7 +154,8 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make views` | The hand-off views below |
 | `make signoff` | Everything above, then `signoff run` (main figures to `runs/signoff.csv`) and the project's own checks: `make clock-check` (clock insertion and skew), scan shift, four-state start, rate switch with zero delay and with SDF at SS and FF, and `make cell-check` (SLVT share and utilization) |
 | `make final ECO_STAGE=0`, `ECO_STAGE=1` | Final database from the detailed route (as release 1.0) or from the closing ECO without the local ECO (releases 1.1 to 1.3) |
-| `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF, and the same check failing on a netlist with the gate enables swapped |
+| `make gate-switch-sdf`, `make gate-switch-sdf-fails` | Both rate switches on the final netlist with SDF at SS and FF, timed to the release of the hold, and the same check failing on a netlist with the gate enables swapped and on one whose hold drops late |
+| `make gate-fails`, `make switch-assertion-fails` | The zero-delay gate-level checks failing on netlists with one fault each (a late hold among them), and the RTL switch time assertion failing the bench's `switch` run on RTL whose hold drops late |
 | `make capture-timing`, `make capture-timing-fails` | Scan capture timing of `CAPTURE_DATABASE` at SS and FF (SHIFT SDC, scan select at 0), and the check failing on bad inputs |
 | `make test-patches` | The final stage's check of the detailed router's patch shapes, passing on the detailed route and failing on an extracted copy |
 | `make timing-report` | Placed timing of each mode at SS and FF |
