@@ -1,0 +1,120 @@
+R14: the reset mend laid out from an empty build folder
+=========================================================
+
+R14 is the layout of the RTL with the mend of the resets of one domain alone
+(``3827ce1``): ``rst_fe_n`` only holds the FEQ link, the input FIFO is
+cleared by the core reset alone, and a beat on offer during the core reset
+is taken after it and dropped. The RTL changed after the freeze because two
+reported cases showed release 1.5 parsing the FEQ's stream wrongly after a
+reset of one side (interface specification, Resets). A first mend, which
+kept the clear and let the parser resynchronize by count, was replaced
+before layout after a review (design review, Review of the reset mend). The
+switch time check in the clock control changed with it; it is simulation
+code, and its synthesized logic is proved equal to release 1.5's.
+
+The flow is that of release 1.5's successors on ``main``: R11's clock tree,
+chains without lock-up latches, sides balanced to within half a buffer, the
+faster placement repair and the local ECO that reads its nets from the run's
+own reports. It runs in a fresh clone with an empty build folder beside the
+specification's lock, at the pinned thread counts (``make -j2 signoff``).
+
+Build
+=====
+
+Stage times, with other work on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time (s)
+     - Peak memory (GB)
+   * - Synthesis
+     - 1
+     - 433
+     - 0.9
+   * - Floorplan, macros, pins, taps, power grid, scan swap
+     - 8
+     - 58
+     - 1.0
+   * - Power grid checks (each net)
+     - 8
+     - 95, 94
+     - 1.7
+   * - Global placement
+     - 8
+     - 246
+     - 2.6
+   * - Scan stitch and constraint check
+     - 8
+     - 114
+     - 1.7
+   * - Placement repair
+     - 8 (one in use)
+     - 725
+     - 2.1
+   * - Detailed placement
+     - 8
+     - 70
+     - 2.0
+   * - Clock trees
+     - 8
+     - 180
+     - 3.5
+   * - Balancing
+     - 8
+     - 817
+     - 3.9
+   * - Repair with the trees
+     - 8 (one in use)
+     - 1,214
+     - 3.9
+
+Synthesis gives 114,952 cells (43,900 um2). The count moves by a few
+thousand with text that synthesis drops: the same RTL with only the switch
+check's text changed gave 112,112 and 116,609 cells, and each of those
+resynthesized byte for byte.
+
+The stitcher puts 13,285 scan flops in 16 chains of 830 or 831, with three
+crossings between trees (chains 0 and 1 into the input side, chain 15 into
+the output side), no latch, and every tree entered once per chain.
+
+Tree stage
+==========
+
+``flow/clock_skew.tcl`` on the balanced database with placement parasitics
+(insertion / skew of the core clock, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - FF
+   * - FUNC_HI (``clk_hi``)
+     - 366.2 / 59.7
+     - 269.5 / 54.6
+   * - FUNC_LO (``clk_sys``)
+     - 380.9 / 59.7
+     - 278.1 / 54.6
+   * - SHIFT (``clk_scan``)
+     - 386.3 / 59.7
+     - 281.5 / 66.5
+
+At SS the figures are within 1.6 ps of R13's on release 1.5's RTL, so the
+clock targets of 350 / 80 ps will be missed on insertion again. In SHIFT at
+FF the skew is 66.5 ps against R13's 57.6, within the target but 10 ps
+more; the side trees' balance at FF was not broken down here.
+
+Repair with the trees
+=====================
+
+The repair added 5,434 hold buffers and ended at +10.5 ps of setup in the
+flow SDC. Hold reached +10.0 ps at FF before the legal placement, and +6.9 ps
+after it; the global route's repair comes next. R13's repair, on release
+1.5's RTL, had stopped with the clock control's enable synchronizer inputs at
+-133.2 ps.
+
+The global route was running when this record was written, and the stages
+after it have not run.
