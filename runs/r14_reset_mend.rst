@@ -70,6 +70,14 @@ Stage times, with other work on the machine:
      - 8 (one in use)
      - 1,214
      - 3.9
+   * - Global route with repair
+     - 8
+     - 1,850
+     - 5.2
+   * - Detailed route
+     - 12
+     - 4,517
+     - 21.6
 
 Synthesis gives 114,952 cells (43,900 um2). The count moves by a few
 thousand with text that synthesis drops: the same RTL with only the switch
@@ -116,5 +124,17 @@ after it; the global route's repair comes next. R13's repair, on release
 1.5's RTL, had stopped with the clock control's enable synchronizer inputs at
 -133.2 ps.
 
-The global route was running when this record was written, and the stages
+Global and detailed route
+=========================
+
+The global route has no overflow, 879,852 um of wire and 883 clock nets. Its
+repairs on the global routes brought setup to +20.7 ps and hold to +10.0 ps
+at FF, with 1,367 hold buffers (R13: 2,101, for the enable synchronizer's
+inputs among others). It took 1,850 s at 8 threads, peak 5.2 GB.
+
+The detailed route, at 12 threads, ended with no violation after its
+optimization passes (32,052 after the first, 3,830 after the second) in
+4,517 s with a peak of 21.6 GB: 691,950 um of wire and 1,262,105 vias.
+
+The closing ECO was running when this record was written, and the stages
 after it have not run.

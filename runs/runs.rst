@@ -199,12 +199,12 @@ reach.
      - ``r13_release_rebuild.rst``
    * - R14
      - 3827ce1
-     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; global route running
+     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; routed with no violation, closing ECO running
      - 114,952 synthesized
-     - +10.5 after the trees' repair
+     - +10.5 after the trees' repair, +20.7 at global route
      - 0.0
-     - +6.9 after the trees' repair (5,434 hold buffers)
-     - n/r
-     - n/r
+     - +6.9 after the trees' repair (5,434 hold buffers), +10.0 at global route (1,367 more)
+     - 0
+     - 0 by the router (4,517 s at 12 threads)
      - 46,850 after the trees' repair
      - ``r14_reset_mend.rst``
