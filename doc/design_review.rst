@@ -593,8 +593,10 @@ findings follow, with what became of them.
      - The flop also clears whenever ``feq_valid`` is low, which by the link
        rule means that no beat is held.
      - The reviewer's late-``clk_fe`` case (23 of 23 codewords as sent). No
-       run of the project starts ``clk_fe`` after the core reset, so no
-       project test covers it.
+       run of the project starts ``clk_fe`` after the core reset. The
+       ``resets`` run covers the same clear in a legal case: the FEQ,
+       reset as the core reset ends, withdraws its held beat, and its next
+       beat must be kept.
    * - E8
      - "The beat on offer is kept" did not say which beat, since beats can
        move between the assertion and the hold.

@@ -362,6 +362,7 @@ module hillerod_sdm_tb;
   bit      inject_mode = 1'b0;
   logic [3:0] inject_thresh = 4'd0;
   bit      feq_moved = 1'b0;
+  bit      feq_withdraw = 1'b0;
   bit      moved_in_window = 1'b0;
   int      moved_beats = 0;
   int      gap_left = 0;
@@ -508,9 +509,10 @@ module hillerod_sdm_tb;
   // FEQ driver, after each falling edge of clk_fe
   function automatic void feq_drive();
     logic [47:0] beat;
-    if (feq_moved) begin
+    if (feq_moved || feq_withdraw) begin
       feq_valid = 1'b0;
       feq_moved = 1'b0;
+      feq_withdraw = 1'b0;
     end
     if (feq_valid)
       return;
@@ -1130,7 +1132,26 @@ module hillerod_sdm_tb;
   // The FEQ goes on offering beats until feq_ready falls and then keeps the
   // beat on offer, which moves after the release and must leave no trace.
   // The next stream starts once it has moved.
-  task automatic core_reset(input bit with_fe, input bit with_sys, input int next_stream);
+  // With fe_restart the FEQ is reset as the core reset ends: rst_fe_n falls
+  // at the release, and once the input side has seen the release the FEQ
+  // withdraws the beat that it held, as a device in reset does. The input side must then forget that beat, and take the
+  // next stream's first beat, offered while rst_fe_n still holds the link.
+  // Leading settings that repeat the reset values are not sent, so that the
+  // loss of the first beat would show.
+  function automatic bit is_reset_setting(input logic [47:0] beat);
+    if (beat[47:46] != 2'b00 || !beat[41])
+      return 1'b0;
+    case (beat[45:42])
+      4'd3: return beat[0] == 1'b0;
+      4'd5: return beat[3:0] == 4'd0;
+      4'd6: return beat[4:0] == 5'd16;
+      4'd7: return beat[7:0] == 8'd16;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic core_reset(input bit with_fe, input bit with_sys, input int next_stream,
+                            input bit fe_restart = 1'b0);
     assert_resets(with_fe, 1'b1, with_sys);
     inject_mode = 1'b0;
     fill_mode = 1'b0;
@@ -1145,6 +1166,19 @@ module hillerod_sdm_tb;
     release_resets();
     start_segment(next_stream);
     hi_forced_stop = 1'b0;
+    if (fe_restart) begin
+      assert_resets(1'b1, 1'b0, 1'b0);
+      repeat (CoreReleaseEdges + 1) @(posedge clk_fe);
+      feq_withdraw = 1'b1;
+      wait (!feq_valid);
+      start_stream(next_stream);
+      while (feed_index < beat_total[next_stream] && is_reset_setting(beat_at(next_stream, feed_index)))
+        feed_index++;
+      #(ResetNs);
+      release_resets();
+      $display("%s: rst_fe_n from the release of rst_core_n, the held beat withdrawn", case_name[next_stream]);
+      return;
+    end
     expect_move_after_release("rst_core_n");
     start_stream(next_stream);
   endtask
@@ -1386,7 +1420,7 @@ module hillerod_sdm_tb;
       wait (feed_index >= target);
       @(feq_beat_moved);
       #(core_offset(step));
-      core_reset(step % 2 == 0, step % 2 == 0, 1);
+      core_reset(step % 2 == 0, step % 2 == 0, 1, step == 7);
     end
     $display("%s: 9 rst_core_n pulses, 3 of them with every reset", case_name[1]);
     if (core_resets_in_hi_pulse < HiPulseResets)
