@@ -78,6 +78,14 @@ Stage times, with other work on the machine:
      - 12
      - 4,517
      - 21.6
+   * - Closing ECO, SDCs and extraction (three modes)
+     - 8
+     - 372, 237, 205
+     - 3.2
+   * - Closing ECO, change list
+     - 8
+     - 1,985
+     - 7.6
 
 Synthesis gives 114,952 cells (43,900 um2). The count moves by a few
 thousand with text that synthesis drops: the same RTL with only the switch
@@ -136,5 +144,33 @@ The detailed route, at 12 threads, ended with no violation after its
 optimization passes (32,052 after the first, 3,830 after the second) in
 4,517 s with a peak of 21.6 GB: 691,950 um of wire and 1,262,105 vias.
 
-The closing ECO was running when this record was written, and the stages
-after it have not run.
+Closing ECO
+===========
+
+The detailed route, extracted (the ECO's SDCs, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS (endpoints)
+   * - FUNC_HI SS / FF
+     - +6.5 / +394.8
+     - -14.1 (3) / -17.3 (8)
+   * - FUNC_LO SS / FF
+     - +538.3 / +752.9
+     - -14.0 (3) / -17.1 (7)
+   * - SHIFT SS / FF
+     - +2,561.8 / +3,397.2
+     - -15.9 (3) / -20.2 (10)
+
+106 pins were over their slew limit. The change list sizes up or buffers 78
+drivers for slew, adds 3,013 hold buffers to the ECO's 20 ps hold margin and
+11 on ``scan_in`` paths, in all 7,450 cells added and 76 resized (R11:
+7,292 and 57). In its estimate setup stays at +6.6 ps in FUNC_HI at SS
+(R11's route gave +13.1 extracted) and hold ends at +20.0 ps at FF in every
+mode. It took 1,985 s, after 814 s for the three SDCs and the extraction.
+
+The change list was being applied when this record was written, and the
+stages after it have not run.

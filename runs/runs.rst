@@ -199,7 +199,7 @@ reach.
      - ``r13_release_rebuild.rst``
    * - R14
      - 3827ce1
-     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; routed with no violation, closing ECO running
+     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; routed with no violation (extracted +6.5 ps setup, -20.2 ps hold at FF), closing ECO change list of 7,450 cells added and 76 resized being applied
      - 114,952 synthesized
      - +10.5 after the trees' repair, +20.7 at global route
      - 0.0

@@ -100,11 +100,14 @@ bench, coverage and mutants pass on `main` (18 of 18 items, 97.6% / 98.0%,
 
 So release 1.5 is not the layout of `main`'s RTL, and no layout of that RTL
 has been signed off yet. Run R14 builds it from an empty build folder in a
-fresh clone at the pinned thread counts, with the flow below. It has reached
-the global route. At the tree stage it reads 366.2 / 59.7 ps in FUNC_HI,
-380.9 / 59.7 in FUNC_LO and 386.3 / 59.7 in SHIFT at SS, so the clock
-targets will again be missed. Its stage times and figures are in the R14
-run record.
+fresh clone at the pinned thread counts, with the flow below. It is routed
+with no violation (extracted: +6.5 ps setup in FUNC_HI at SS, hold down to
+-20.2 ps at FF before the ECO), and its closing ECO's change list (7,450
+cells added, 76 resized, hold +20.0 ps at FF in the estimate) was being
+applied when this was written. The local ECO, the final stages and sign-off
+have not run. At the tree stage it reads 366.2 / 59.7 ps in FUNC_HI, 380.9 /
+59.7 in FUNC_LO and 386.3 / 59.7 in SHIFT at SS, so the clock targets will
+again be missed. Its stage times and figures are in the R14 run record.
 
 Since release 1.5 the flow on `main` has also changed:
 
