@@ -108,6 +108,7 @@ module hillerod_sdm_tb;
   real   watchdog_ns = 0.0;
   bit    trace = 1'b0;
   int    max_errors = 1;
+  int    steady_from = Streams;
   int    mismatches = 0;
 
   // clk_hi control
@@ -1531,6 +1532,8 @@ module hillerod_sdm_tb;
       "late_rd": stall_pct = 20;
       "settings": begin
         tail_case = "erasures";
+        more_cases = {"priors"};
+        steady_from = 2;
         gap_pct = 20;
         stall_pct = 20;
       end
@@ -1646,8 +1649,16 @@ module hillerod_sdm_tb;
       end
       default: begin
         run_stream(0);
-        if (case_name[1] != "") begin
-          core_reset(1'b0, 1'b0, 1);
+        for (int stream = 1; stream < Streams && case_name[stream] != ""; stream++) begin
+          // Streams from steady_from on go without FEQ gaps or deframer
+          // stalls, so their steps do not depend on the seed.
+          if (stream >= steady_from) begin
+            gap_pct = 0;
+            stall_pct = 0;
+            gap_left = 0;
+            stall_left = 0;
+          end
+          core_reset(1'b0, 1'b0, stream);
           wait_fed();
           drain_segment();
         end

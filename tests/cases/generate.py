@@ -235,6 +235,74 @@ def case_erasures():
     return t
 
 
+def move_within_coset(t, tone, bits):
+    """Moves a tone of the last symbol two points along I, which flips its first uncoded bit and keeps its coset."""
+    received = t.sent_symbols[-1]['tones']
+    i, q = received[tone]
+    levels = 1 << sdm.axis_levels(bits)[0]
+    step = tx.axis_step(bits)
+    m = (i // step + levels - 1) // 2
+    received[tone] = (i + (4 * step if (m >> 1) % 2 == 0 else -4 * step), q)
+    section = tone // 2
+    t.beats[len(t.beats) - len(received) // 2 + section] = tx.tone_beat(received[2 * section],
+                                                                      received[2 * section + 1], int(section == 0))
+
+
+def first_uncoded_bit(loadings, tone):
+    """Position of a tone's first uncoded bit in its symbol's packed bits."""
+    sections = len(loadings) // 2
+    position = 0
+    for n in range(tone // 2 + 1):
+        position += (2 if n < sections - 2 else 0) + 1
+        if n < tone // 2:
+            position += loadings[2 * n] + loadings[2 * n + 1] - 4
+    if tone % 2:
+        position += loadings[tone - 1] - 2
+    return position
+
+
+def codeword_of(t, loadings, tone):
+    """Codeword that the first uncoded bit of a tone of the last symbol reaches, None if the bit is not sent."""
+    count = tx.symbol_capacity(loadings) // 8
+    position = first_uncoded_bit(loadings, tone)
+    if position >= 8 * count:
+        return None
+    packed = t.byte_count - count + position // 8
+    branch = packed % sdm.INTERLEAVER_BRANCHES
+    return (packed + (sdm.INTERLEAVER_BRANCHES - 1 - branch) * sdm.INTERLEAVER_BRANCHES * t.depth) // sdm.CODEWORD
+
+
+def case_priors():
+    # Noiseless tones with a table scale of one axis step give every section a
+    # stage-1 reliability of 4 and a stage-2 reliability of 12, so at a
+    # threshold of 10 a section is erased if its second tone comes without
+    # its prior (8).
+    # Every codeword after the first, which holds the deinterleaver fill,
+    # carries two byte errors, tones moved to another point of their coset.
+    # R = 4 corrects them only while no byte is erased.
+    # The restatements after a symbol outlast its drain, so the stage-1
+    # result queue empties and the block idles before the next symbol.
+    # 384 tones give 15 regular tracebacks a symbol, after which a result
+    # count that drifts by 8 a traceback ends 8 results short of the queue.
+    tones = 384
+    t = tx.Transmitter(seed=161, parity=4, depth=1)
+    rng = np.random.default_rng(1161)
+    loadings = uniform_loadings(rng, tones, 8, 12)
+    setup(t, 1, 4, 1, 10, tones)
+    t.table(loadings, scales(noise(loadings, 1.0)))
+    errors = {}
+    for n in range(3):
+        if n:
+            t.raw([tx.config_beat(sdm.OP_THRESH, 10)] * 200)
+        t.symbol(loadings, quiet(tones))
+        for tone in range(3, tones, 11):
+            codeword = codeword_of(t, loadings, tone)
+            if codeword is not None and codeword > 0 and errors.get(codeword, 0) < 2:
+                errors[codeword] = errors.get(codeword, 0) + 1
+                move_within_coset(t, tone, loadings[tone])
+    return t
+
+
 def case_r_zero():
     t = tx.Transmitter(seed=110, parity=0, depth=1)
     rng = np.random.default_rng(1110)
@@ -436,6 +504,7 @@ def figures(t, stream, result):
               'saturated': metrics.count(255) / len(metrics), 'zero': metrics.count(0) / len(metrics)}
     figure.update(coset_errors(t, result, stream.symbols))
     figure['thresh_visible'] = threshold_visible(stream, result) if len(stream.symbols) > 1 else 0
+    figure['prior_margin'] = prior_margin(stream, result)
     return figure
 
 
@@ -452,6 +521,22 @@ def threshold_visible(stream, result):
                 visible += 1
                 break
     return visible
+
+
+def smallest_reliability(results):
+    return [min(r['rv1'], r['rv0'], r['rw1'], r['rw0']) for r in results]
+
+
+def prior_margin(stream, result):
+    """Whether every section is reliable in stage 2 and would not be without its second tone's prior."""
+    for symbol, (_, stage1, stage2) in zip(stream.symbols, result['stages']):
+        tones = symbol['tones']
+        metrics = [(sdm.coset_metrics(*tones[2 * n], prior=(r['v1'], r['v0'], r['rv1'], r['rv0'])),
+                    sdm.coset_metrics(*tones[2 * n + 1])) for n, r in enumerate(stage1)]
+        withheld = sdm.sova(metrics, RELIABILITY_DEPTH)
+        if not max(smallest_reliability(withheld)) < symbol['thresh'] <= min(smallest_reliability(stage2)):
+            return 0
+    return 1
 
 
 def flags_at(result, index, codeword):
@@ -498,6 +583,8 @@ CASES = [
     ('reset_tail', case_reset_tail, lambda f: f['cfg_err'] == 0 and f['out'] > 0),
     ('erasures', case_erasures, lambda f: f['at_limit'] > 0 and f['cfg_err'] == 0),
     ('r_zero', case_r_zero, lambda f: f['uncorr'] == 0 and f['out'] > 0),
+    ('priors', case_priors,
+     lambda f: f['uncorr'] == 0 and f['erased'] == 0 and f['with_errors'] == f['codewords'] - 1 and f['prior_margin']),
     ('resets_input', case_resets_input, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
     ('resets_table', case_resets_table, lambda f: f['cfg_err'] == 0 and f['uncorr'] == 0 and f['out'] > 0),
     ('resets_start', case_resets_start, lambda f: f['cfg_err'] == 0 and f['out'] > 0),

@@ -96,7 +96,7 @@ dropped. The interface specification's Resets table says what each reset
 alone does. The bench tests the four reported cases (`make bench-resets`,
 each failing on release 1.5's RTL and passing on `main`), and sign-off's
 bench, coverage and mutants pass on `main` (18 of 18 items, 97.6% / 98.0%,
-27 of 30 and 19 of 20).
+28 of 30 and 19 of 20).
 
 So release 1.5 is not the layout of `main`'s RTL, and no layout of that RTL
 has been signed off yet. Run R14 builds it from an empty build folder in a
