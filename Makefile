@@ -352,9 +352,10 @@ $(B)/5_3_eco.odb: $(B)/eco/changes.txt $(B)/eco.hash
 
 # local ECO
 # The closing ECO's database, extracted by its report, gets hold buffers where
-# hold stays under ECO_LOCAL_HOLD_MARGIN_PS in some mode and corner, and the
-# nets that the run's own reports name are routed again, while every other
-# wire is kept (flow/eco_local.tcl). The reports are the router's newest
+# hold stays under ECO_LOCAL_HOLD_MARGIN_PS in some mode and corner, larger
+# drivers or buffers where slew is over the limit less ECO_SLEW_MARGIN_PCT,
+# and the nets so changed or named by the run's own reports are routed again,
+# while every other wire is kept (flow/eco_local.tcl). The reports are the router's newest
 # violation report of the route that the database holds and, where
 # ECO_LOCAL_FINDINGS names one, a sign-off folder of this same database (for
 # example build/signoff/$(DESIGN) after a sign-off with ECO_STAGE = 1). With
@@ -369,11 +370,14 @@ export ECO_LOCAL_FINDINGS ?=
 # up to this many calls.
 export ECO_LOCAL_ROUTE_PASSES := 20
 export ECO_LOCAL_ROUTE_ATTEMPTS := 3
+# Pins over the slew limit get their driver sized up or a buffer in front of
+# them, in at most this many rounds.
+export ECO_LOCAL_SLEW_ROUNDS := 3
 ECO_LOCAL_SETTINGS := $(ECO_SETTINGS) $(ECO_LOCAL_HOLD_MARGIN_PS) $(ECO_LOCAL_HOLD_ROUNDS) $(ECO_LOCAL_HOLD_MAX) \
-  $(ECO_LOCAL_FINDINGS) $(ECO_LOCAL_ROUTE_PASSES) $(ECO_LOCAL_ROUTE_ATTEMPTS)
+  $(ECO_LOCAL_FINDINGS) $(ECO_LOCAL_ROUTE_PASSES) $(ECO_LOCAL_ROUTE_ATTEMPTS) $(ECO_LOCAL_SLEW_ROUNDS)
 .PHONY: eco_local
 eco_local: $(B)/5_4_eco_local.odb
-$(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/route_rules.tcl flow/eco_local.tcl \
+$(B)/eco_local.hash: HASH_FILES = flow/load.tcl flow/eco_timing.tcl flow/route_rules.tcl flow/eco_slew.tcl flow/eco_local.tcl \
   flow/eco_local_report.tcl $(MODE_SDCS) $(RCX_RULES) $(wildcard $(ECO_LOCAL_FINDINGS)/report.json)
 $(B)/eco_local.hash: STAGE_THREADS = $(ROUTE_THREADS)
 $(B)/eco_local.hash: HASH_SETTINGS = $(ECO_LOCAL_SETTINGS)

@@ -2,6 +2,7 @@
 source flow/load.tcl
 source flow/eco_timing.tcl
 source flow/route_rules.tcl
+source flow/eco_slew.tcl
 set ::clock_tree_built 1
 set local_dir $::env(STAGE_DIR)/eco_local
 set input $::env(STAGE_DIR)/5_3_eco.odb
@@ -379,8 +380,12 @@ proc add_hold_buffer {pin index} {
 
 # One buffer a round on each endpoint under the margin, where setup keeps
 # its margin and ECO_PORT_HOLD_SETUP_PS more. Every endpoint is timed again
-# after each round, and a round after which an endpoint reads lower than
-# before it, or another endpoint falls under the margin, stops the stage.
+# after each round. A round after which a buffered endpoint reads lower than
+# before it, or another endpoint falls under zero, stops the stage. Another
+# endpoint can fall under the margin, as R14's third tone-table macro's
+# write enable did (to 4.0 ps) when the second macro's pin on its net took a
+# buffer, whose input loads the net less than the macro pin: the next round
+# takes it up. The stage stops if an endpoint stays under zero.
 proc repair_hold {margin rounds} {
   set buffers {}
   set index 0
@@ -432,13 +437,22 @@ proc repair_hold {margin rounds} {
     }
     dict for {name end} $after {
       if {![dict exists $ends $name]} {
-        error [format "hold: %s fell under the margin (%.1f ps) in round %d" $name [lindex $end 1] $round]
+        set slack [lindex $end 1]
+        if {$slack < 0} {
+          error [format "hold: %s fell to %.1f ps in round %d" $name $slack $round]
+        }
+        puts [format "hold: %s fell under the margin (%.1f ps) in round %d, for the next round" $name $slack $round]
       }
     }
     set ends $after
   }
   if {[dict size $ends]} {
     puts "hold: [dict size $ends] endpoints stay under $margin ps"
+    dict for {name end} $ends {
+      if {[lindex $end 1] < 0} {
+        error [format "hold: %s at %.1f ps after %d rounds" $name [lindex $end 1] $rounds]
+      }
+    }
   }
   return $buffers
 }
@@ -460,11 +474,33 @@ set hold_buffers [repair_hold $::env(ECO_LOCAL_HOLD_MARGIN_PS) $::env(ECO_LOCAL_
 unset spef_text
 puts "hold: [llength $hold_buffers] buffers"
 
+# slew
+# The closing ECO's full route moves the slew of nets that no change touched:
+# R14 came out of it with 35 pins over the limit at SS, 22 of them scan
+# enable pins of clock gates behind one BUFx8. Slew is repaired after hold,
+# because the hold rounds read the extraction again and a net whose loads
+# moved to a buffer no longer matches it. A resized driver makes its paths
+# faster, so hold is judged again afterwards and the stage stops on a miss.
+lassign [repair_local_slew $::env(ECO_LOCAL_SLEW_ROUNDS)] slew_cells slew_nets
+foreach name $slew_nets {
+  lappend reroute($name) "slew repair"
+}
+puts "slew: [llength $slew_cells] cells sized up or added"
+if {[llength $slew_cells]} {
+  set after_slew [eco_figures $modes]
+  puts "== slew repaired, buffered nets without their wires\n[eco_table $after_slew]"
+  if {"hold" in [eco_misses $after_slew]} {
+    error "hold misses after the slew repair"
+  }
+}
+set new_cells [concat $hold_buffers $slew_cells]
+
 # pass-through
 # The database is copied rather than written, so that it stays the same to
 # the byte.
-if {![llength $hold_buffers] && ![array size reroute]} {
-  puts "nothing to fix: no hold buffer and no net named by the reports, 5_3_eco.odb passed on unchanged"
+if {![llength $new_cells] && ![array size reroute]} {
+  puts "nothing to fix: no hold buffer, no slew repair and no net named by the reports, 5_3_eco.odb passed on\
+    unchanged"
   exec cp --dereference $input $output
   set file [open $local_dir/applied.txt w]
   puts $file "No change: the closing ECO's database is passed on as it is."
@@ -472,13 +508,13 @@ if {![llength $hold_buffers] && ![array size reroute]} {
   close [open $local_dir/unchanged w]
   exit
 }
-puts "== hold buffers in\n[eco_table [eco_figures $modes]]"
+puts "== hold buffers and slew repair in\n[eco_table [eco_figures $modes]]"
 
-# legal placement of the new cells, with every other cell locked
-if {[llength $hold_buffers]} {
+# legal placement of the new and resized cells, with every other cell locked
+if {[llength $new_cells]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $hold_buffers} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -635,7 +671,7 @@ proc remove_wires {name reason} {
 }
 
 set searched 0
-if {[llength $hold_buffers] && ![copy_access_points $hold_buffers]} {
+if {[llength $new_cells] && ![copy_access_points $new_cells]} {
   puts "a new cell has no cell to take access points from, so pin_access searches every pin"
   pin_access -verbose 1
   set searched 1
@@ -667,7 +703,7 @@ for {set call 1} {1} {incr call} {
       if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
         error "the router names pin $pin, which is not in the database"
       }
-      if {[$inst getName] in $hold_buffers && !$searched} {
+      if {[$inst getName] in $new_cells && !$searched} {
         puts "route call $call stopped in pass $ran: new cell's pin $pin has no access point, so pin_access searches\
           every pin"
         pin_access -verbose 1
@@ -745,7 +781,8 @@ if {$antennas > $antennas_routed} {
 }
 
 set file [open $local_dir/applied.txt w]
-puts $file "[llength $hold_buffers] hold buffers added; [llength $changed] nets with new wires\
+puts $file "[llength $hold_buffers] hold buffers added, [llength $slew_cells] cells sized up or added for slew;\
+  [llength $changed] nets with new wires\
   ([array size reroute] named, [llength $extra] more by the router), every other net kept."
 puts $file "Detailed route: $passes passes in $calls calls, $violations violations.\
   Antenna violations: $antennas (closing ECO: $antennas_routed)."
