@@ -172,5 +172,91 @@ drivers for slew, adds 3,013 hold buffers to the ECO's 20 ps hold margin and
 (R11's route gave +13.1 extracted) and hold ends at +20.0 ps at FF in every
 mode. It took 1,985 s, after 814 s for the three SDCs and the extraction.
 
-The change list was being applied when this record was written, and the
-stages after it have not run.
+The change list was applied in 3,700 s at 12 threads (peak 24.0 GB), with
+856 of the 883 clock nets kept with their wires and guides and no clock
+net over 65 ps at SS. The detailed route went from 29,816 violations after
+its first pass to 2,878, 1,417, 27 and none. ``5_3_eco_report.txt``, on the
+block extracted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - FUNC_HI SS / FF
+     - +14.6 / +384.0
+     - +41.5 / +5.0
+   * - FUNC_LO SS / FF
+     - +527.8 / +750.2
+     - +41.5 / +5.0
+   * - SHIFT SS / FF
+     - +2,353.2 / +3,272.7
+     - +27.5 / +5.0
+
+Setup came out 8 ps better than the estimate, and hold 15 ps worse at FF,
+where the tone-table macros' enables end at +5.0 and +8.5 ps. 35 pins are
+over the slew limit at SS: 22 scan enable pins of clock gates on one net
+behind a BUFx8 of the ECO (up to 349.9 ps), 4 on another such net (up to
+327.3 ps), and a scan flop's QN net of 8 loads (331.5 ps). The two BUFx8
+are the change list's own slew buffers, sized to 5% under the limit in its
+estimate, which reads a changed net from placement; routed and extracted,
+their nets came out over it.
+
+Local ECO
+=========
+
+The first local ECO stopped in its first hold round. Buffering the second
+tone-table macro's write enable (8.5 to 22.1 ps) took the third macro's
+write enable on the same net from over 10 ps to 4.0 ps, since the buffer's
+input loads the net less than the macro pin, and the stage then stopped on
+any endpoint that fell under the margin. Such an endpoint is now buffered
+in the next round, and the stage stops only on one under zero. The local
+ECO also repairs slew now, on the extracted wires: a driver is sized up one
+step a round, and a clocked driver or one with no larger size gets a
+buffer in front of its loads over the limit. On the closing ECO's database
+a first try of that repair, without the route, took the 35 pins to none in
+two rounds (the two BUFx8 to BUFx10, then one of them to BUFx12, and one
+buffer behind the flop), with hold unchanged.
+
+The local ECO with both changes (``c13e65f``) took three hold rounds. The
+first buffered the first macro's chip enable (5.0 to 6.8 ps) and the
+second macro's write enable (8.5 to 22.1 ps), after which the third
+macro's write enable read 4.0 ps. The second buffered that pin (20.1 ps) and
+the chip enable again (17.7 ps), after which the fourth macro's write
+enable read 9.1 ps, and the third buffered it (24.9 ps): 5 hold buffers.
+The slew repair then found 81 pins within 5% of the limit and, in three
+rounds, sized up the two BUFx8 (one to BUFx12, the other to BUFx16f), four
+logic drivers one step, and put a buffer behind the scan flop, 7 cells in
+all. It left 13 pins within 5% of the limit and none over it. In the
+stage's estimate hold at FF then reads +6.8 ps in every mode, where every
+endpoint was over 10 ps after the hold rounds. A resized driver or a
+buffered net, which is timed without its wire until the route is
+extracted, made some path faster. Setup is unchanged but in SHIFT.
+
+The stage routed the 29 changed nets again in one detailed-route call of 4
+passes (126 violations after the first, none after the last), and the
+router changed no other net. It took 3,038 s at 12 threads, with a peak of
+38.9 GB, against 21.6 GB for the detailed route: the session holds the
+timing of all six scenes beside the router. The first try had stopped
+after 708 s. ``5_4_eco_local_report.txt``, on the block extracted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - FUNC_HI SS / FF
+     - +14.6 / +384.0
+     - +41.5 / +6.3
+   * - FUNC_LO SS / FF
+     - +527.8 / +750.2
+     - +41.5 / +6.3
+   * - SHIFT SS / FF
+     - +2,397.5 / +3,288.5
+     - +27.5 / +6.3
+
+No pin is over the slew, capacitance or fanout limit, and there is no
+routing or antenna violation. Fill and the final database took 229 s.
+

@@ -152,7 +152,7 @@ Icarus Verilog, Python 3 with NumPy, and the ASAP7 kit under `$FLOW_HOME`.
 | `make place` | Synthesis, floorplan, power grid (each supply net checked whole), scan, placement and repair into `build/hillerod_sdm/` |
 | `make cts balance cts_repair` | Clock trees, their balancing (`CTS_BALANCE`) and setup and hold repair with the trees |
 | `make global_route route` | Global route with repair (the trunk's wide rule off while the global router runs) and detailed route |
-| `make eco eco_local` | The closing ECO (one change list for every mode and corner, then the block routed again but for the clock nets that no change touches, report in `5_3_eco_report.txt`) and the local ECO (hold buffers where extracted hold is under 10 ps, and the nets that the run's own router report, or a sign-off folder of the same database named by `ECO_LOCAL_FINDINGS`, names routed again with every other wire kept; with nothing to fix the database passes unchanged; report in `5_4_eco_local_report.txt`) |
+| `make eco eco_local` | The closing ECO (one change list for every mode and corner, then the block routed again but for the clock nets that no change touches, report in `5_3_eco_report.txt`) and the local ECO (hold buffers where extracted hold is under 10 ps, larger drivers or buffers where extracted slew is within 5% of the limit or over it, and the nets so changed or named by the run's own router report, or by a sign-off folder of the same database named by `ECO_LOCAL_FINDINGS`, routed again with every other wire kept; with nothing to fix the database passes unchanged; report in `5_4_eco_local_report.txt`) |
 | `make final gds` | Fill, final database, netlist, DEF and GDS |
 | `make views` | The hand-off views below |
 | `make signoff` | Everything above, then `signoff run` (main figures to `runs/signoff.csv`) and the project's own checks: `make clock-check` (clock insertion and skew), scan shift, four-state start, rate switch with zero delay and with SDF at SS and FF, and `make cell-check` (SLVT share and utilization) |
