@@ -553,7 +553,9 @@ source, about 1.2 cycles in a switch to ``clk_hi`` and 2 in a switch to
 ``clk_sys``. In the switch run of the RTL testbench the hold drops 6.55 and
 6.66 cycles after the request in the two switches to ``clk_hi`` and 6.48
 cycles after it in the switch to ``clk_sys``, and ``make gate-switch``
-measures the same on the synthesized netlist. An assertion in the
+measures the same on the synthesized and final netlists. With the SDF of
+release 1.6 (run R14) the hold drops at most 7.41 cycles after the request
+at SS and 6.95 at FF. An assertion in the
 controller checks the limit in every RTL simulation. It times each switch
 from the edge at which ``rate_hi`` changes to the edge at which
 ``switch_active`` falls, and a hold still up 8 cycles after the request

@@ -86,6 +86,30 @@ Stage times, with other work on the machine:
      - 8
      - 1,985
      - 7.6
+   * - Closing ECO, applied and routed
+     - 12
+     - 3,700
+     - 24.0
+   * - Closing ECO, report
+     - 8
+     - 440
+     - 6.8
+   * - Local ECO (first try, stopped)
+     - 12
+     - 708
+     - 11.7
+   * - Local ECO
+     - 12
+     - 3,038
+     - 38.9
+   * - Local ECO, report
+     - 8
+     - 394
+     - 6.8
+   * - Fill and final database
+     - 8
+     - 229
+     - 3.5
 
 Synthesis gives 114,952 cells (43,900 um2). The count moves by a few
 thousand with text that synthesis drops: the same RTL with only the switch
@@ -165,10 +189,13 @@ The detailed route, extracted (the ECO's SDCs, ps):
      - +2,561.8 / +3,397.2
      - -15.9 (3) / -20.2 (10)
 
-106 pins were over their slew limit. The change list sizes up or buffers 78
-drivers for slew, adds 3,013 hold buffers to the ECO's 20 ps hold margin and
-11 on ``scan_in`` paths, in all 7,450 cells added and 76 resized (R11:
-7,292 and 57). In its estimate setup stays at +6.6 ps in FUNC_HI at SS
+106 pins were over their slew limit. The change list sizes up 76 drivers
+for slew and adds 33 buffers for it (10 from ``repair_design``, 3 behind
+drivers with no larger size, 20 on long nets). It adds 7,406 hold cells to
+the ECO's 20 ps hold margin (the repair's own log line says ``Inserted 3013
+hold buffers``, which counts fewer than the cells that it added) and 11 on
+``scan_in`` paths, in all 7,450 cells added and 76 resized (R11: 7,292 and
+57). In its estimate setup stays at +6.6 ps in FUNC_HI at SS
 (R11's route gave +13.1 extracted) and hold ends at +20.0 ps at FF in every
 mode. It took 1,985 s, after 814 s for the three SDCs and the extraction.
 
@@ -260,3 +287,82 @@ after 708 s. ``5_4_eco_local_report.txt``, on the block extracted again:
 No pin is over the slew, capacitance or fanout limit, and there is no
 routing or antenna violation. Fill and the final database took 229 s.
 
+
+Release 1.6: sign-off of R14
+============================
+
+Release 1.6 is R14's final database at ``c13e65f``. Each part of ``make
+signoff`` ran by its own make target in R14's clone, with the ``signoff``
+command beside the hand-off views, so that it started before the views were
+written.
+
+The ``signoff`` command (``make signoff-run``, 7,990 s beside the other
+parts) gave ``SIGNOFF PASS hillerod_sdm: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``:
+
+* slack, 60 of 60: setup +14.6 ps in FUNC_HI at SS
+  (``u_stage1.path_metric[185]`` to ``path_metric[146]``), hold +6.3 ps at
+  FF (``u_stage2.u_traceback.section[1]`` to the second survivor register
+  file's read address), +26.0 ps at TT and +27.5 ps at SS.
+* electrical, 19 of 19: no pin over the slew limit, the worst 318.8 ps at SS
+  on the scan enable of the clock gate ``_211709__copy6``, whose net the
+  local ECO's slew repair sized up (327.3 ps before it).
+* clocks, 24 of 24: clock slew at TT 56.3 ps at worst, port-register skew
+  11.9 ps for ``clk_hi`` and 44.5 ps for ``clk_sys`` in FUNC_LO at SS.
+* drc (185 of 924 windows, no judged marker), routing (no violation, open
+  or short), lvs 7 of 7, ir 1.74% / 1.67%, gatesim 24 of 24 (both
+  netlists), bench 18 of 18, coverage 97.6% / 98.0%, mutants 28 of 30 and
+  19 of 20, and every other check pass.
+
+The project's own checks on the final database and netlist:
+
+* ``make clock-check`` fails on insertion in every mode at SS and on skew
+  in FUNC_LO (ps):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode and clock
+       - SS
+       - FF
+     * - FUNC_HI ``clk_hi``
+       - 374.5 / 73.9
+       - 285.5 / 69.2
+     * - FUNC_LO ``clk_sys``
+       - 381.9 / 95.6
+       - 290.4 / 94.1
+     * - SHIFT ``clk_scan``
+       - 390.8 / 73.9
+       - 295.7 / 79.6
+
+  ``u_demapper.u_stage2.pair_gap_q[364]`` is the latest register in every
+  mode (374.5 ps in FUNC_HI at SS). Against release 1.5 the insertion is
+  7.4 to 10.9 ps lower at SS and the skew 12.0 and 13.6 ps lower in FUNC_HI
+  and SHIFT, since no lock-up latch ends a branch. In FUNC_LO the skew is
+  9.1 ps higher: the output side's registers arrive from 286.3 ps at SS
+  (``u_output_fifo.dfr_data[26]``), 95.6 ps before the latest core
+  register, where the tree stage had 59.7 ps. ``clk_fe`` (152.9 / 9.5 ps at
+  SS) and ``clk_sys`` in FUNC_HI (297.4 / 11.1) meet both targets.
+* ``make gate-scan``: 16 of 16 chains shift, 13,285 flops.
+* ``make gate-xstart``: every control output and the core clock known after
+  reset, with ``clk_hi`` running and stopped.
+* ``make gate-switch`` (zero delay): the hold drops 6.55 and 6.66
+  ``clk_sys`` cycles after the request to ``clk_hi`` and 6.48 after the one
+  back, with no core clock phase shorter than the check's limit.
+* ``make gate-switch-sdf``: 7.14 and 6.95 cycles to ``clk_hi`` and 7.41
+  back at SS, 6.55, 6.95 and 6.41 at FF, against 8; the shortest leaf phase
+  is 535 ps at SS; 1,024 of 1,024 tones in and 992 of 992 bytes out at each
+  corner. ``make gate-switch-sdf-fails`` fails the same check on the netlist
+  with the gate enables swapped (stalled at 7,108 ns) and on the one whose
+  hold drops late (8.91, 9.41 and 9.90 cycles at FF, 9.50, 9.41 and 9.90 at
+  SS).
+* ``make cell-check``: SLVT 15.7% of the cells, utilization 56.0% with taps
+  and every added cell, fillers aside.
+
+Hold buffers: 14,223 in the final block, 6,801 from the trees' repair and
+the global route, 7,406 from the closing ECO's hold repair, 11 on
+``scan_in`` paths and 5 from the local ECO (R11: 14,233).
+
+The layout picture of the final database is ``r14_final.png``, with the
+worst setup path of each mode at SS in ``r14_final_paths.txt`` (FUNC_HI
++20.0 ps with ideal clocks on the extracted SS parasitics).

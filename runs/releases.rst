@@ -2,9 +2,12 @@
 Releases
 ========
 
-Each release was signed off by ``make signoff`` from a clean checkout beside
-the specification's lock, with the stages up to its database taken from the
-build cache. None of them is signed off. The R09 and R10 records give each
+Releases 1.0 to 1.5 were signed off by ``make signoff`` from a clean
+checkout beside the specification's lock, with the stages up to their
+database taken from the build cache. Release 1.6 was built by ``make -j2
+signoff`` in a fresh clone beside the lock from an empty build folder, and
+its sign-off ran as the parts of ``make signoff``, each by its own target.
+None of them is signed off. The R09 and R10 records give each
 sign-off item by item (R11's sections are in the R10 record).
 
 .. list-table::
@@ -65,6 +68,16 @@ sign-off item by item (R11's sections are in the R10 record).
        failed
      - clock targets
 
+   * - 1.6
+     - c13e65f
+     - R14, the RTL with the reset mend from an empty build folder, with its
+       closing ECO (7,450 cells added, 76 resized, every net but 856 clock
+       nets routed again) and its local ECO (5 hold buffers, 7 cells for
+       slew, 29 nets routed again, every other wire kept)
+     - not signed off, SIGNOFF PASS with 28 passed, ``make clock-check``
+       failed
+     - clock targets
+
 The clock targets are 350 ps of insertion and 80 ps of skew. Release 1.5
 has not been rebuilt from an empty build folder. A rebuild from a fresh clone
 of ``9c6a988`` came apart from R11 after the detailed route, because its
@@ -75,7 +88,7 @@ Figures by release
 ==================
 
 Sign-off figures, in ps unless marked. Releases 1.4 and 1.5 share one
-database.
+database. Release 1.6 was built from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +100,7 @@ database.
      - 1.3
      - 1.4
      - 1.5
+     - 1.6
    * - Stages taken from the build cache, up to
      - detailed route
      - closing ECO
@@ -94,6 +108,7 @@ database.
      - closing ECO
      - local ECO
      - local ECO, final database and views
+     - none
    * - Setup WNS, FUNC_HI at SS
      - met, figure not recorded
      - +31.3
@@ -101,6 +116,7 @@ database.
      - +14.5
      - +14.5
      - +14.5
+     - +14.6
    * - Hold WNS at FF
      - -2.3
      - -6.9
@@ -108,10 +124,12 @@ database.
      - -1.9
      - +10.0
      - +10.0
+     - +6.3
    * - Pins over the slew limit, SS / TT / FF
      - 82 / 14 / 27
      - 20 / 11 / 16
      - 29 / 0 / 0
+     - 0 / 0 / 0
      - 0 / 0 / 0
      - 0 / 0 / 0
      - 0 / 0 / 0
@@ -122,6 +140,7 @@ database.
      - 54.4
      - 54.4
      - 54.4
+     - 56.3
    * - Judged DRC markers in the 185 windows run
      - 1 (V1.S.2)
      - 0
@@ -129,11 +148,13 @@ database.
      - 1 (V1.S.2)
      - 0
      - 0, and 0 in three further draws
+     - 0
    * - Routing violations
      - 0
      - 0
      - 0
      - 3 (M6 spacing)
+     - 0
      - 0
      - 0
    * - IR drop at SS, VDD / VSS (%)
@@ -143,6 +164,7 @@ database.
      - 1.74 / 1.66
      - 1.74 / 1.66
      - 1.74 / 1.66
+     - 1.74 / 1.67
    * - Insertion / skew, FUNC_HI clk_hi at SS
      - 400.1 / 101.8
      - 410.3 / 113.3
@@ -150,6 +172,7 @@ database.
      - 381.9 / 85.9
      - 381.9 / 85.9
      - 381.9 / 85.9
+     - 374.5 / 73.9
    * - Insertion / skew, FUNC_HI clk_hi at FF
      - 287.5 / 72.4
      - 309.2 / 96.8
@@ -157,6 +180,7 @@ database.
      - 291.1 / 82.6
      - 291.1 / 82.6
      - 291.1 / 82.6
+     - 285.5 / 69.2
    * - Insertion / skew, FUNC_LO clk_sys at SS
      - 410.3 / 102.3
      - 420.1 / 113.8
@@ -164,6 +188,7 @@ database.
      - 392.8 / 86.5
      - 392.8 / 86.5
      - 392.8 / 86.5
+     - 381.9 / 95.6
    * - Insertion / skew, FUNC_LO clk_sys at FF
      - 295.2 / 73.2
      - 316.6 / 97.6
@@ -171,6 +196,7 @@ database.
      - 299.4 / 83.8
      - 299.4 / 83.8
      - 299.4 / 83.8
+     - 290.4 / 94.1
    * - Insertion / skew, SHIFT clk_scan at SS
      - 415.5 / 117.0
      - 426.0 / 135.9
@@ -178,6 +204,7 @@ database.
      - 399.1 / 87.5
      - 399.1 / 87.5
      - 399.1 / 87.5
+     - 390.8 / 73.9
    * - Insertion / skew, SHIFT clk_scan at FF
      - 295.9 / 97.9
      - 318.5 / 122.7
@@ -185,6 +212,7 @@ database.
      - 301.2 / 91.3
      - 301.2 / 91.3
      - 301.2 / 91.3
+     - 295.7 / 79.6
    * - Registers at SS, FUNC_HI, earliest to latest
      - 298.3 to 376.6
      - not recorded
@@ -192,6 +220,7 @@ database.
      - 296.0 to 365.0
      - 295.9 to 365.0
      - 295.9 to 365.0
+     - 300.6 to 374.5
    * - Cells, taps and fillers aside
      - 115,667
      - 116,931
@@ -199,6 +228,7 @@ database.
      - 123,943
      - 123,947
      - 123,947
+     - 125,931
    * - Hold buffers
      - 6,056
      - 6,910
@@ -206,6 +236,7 @@ database.
      - 14,229
      - 14,233
      - 14,233
+     - 14,223
    * - SLVT share, utilization (%)
      - 16.8, 55.0
      - 16.9, 55.2
@@ -213,9 +244,12 @@ database.
      - 15.8, 55.8
      - 15.8, 55.8
      - 15.8, 55.8
+     - 15.7, 56.0
 
 In release 1.0 FUNC_HI and FUNC_LO met both clock targets at FF. The latest
-sink in FUNC_HI at SS is ``scan_lockup_15_0`` in releases 1.2 to 1.5.
+sink in FUNC_HI at SS is ``scan_lockup_15_0`` in releases 1.2 to 1.5, and
+``u_demapper.u_stage2.pair_gap_q[364]`` in release 1.6, whose chains have
+no lock-up latch.
 
 Routed clocks of other databases
 ================================

@@ -199,12 +199,12 @@ reach.
      - ``r13_release_rebuild.rst``
    * - R14
      - 3827ce1
-     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; routed with no violation (extracted +6.5 ps setup, -20.2 ps hold at FF), closing ECO change list of 7,450 cells added and 76 resized being applied
-     - 114,952 synthesized
-     - +10.5 after the trees' repair, +20.7 at global route
+     - the reset mend (rst_fe_n holds the link, the input FIFO cleared by the core reset alone, a beat held through a core reset dropped) from an empty build folder at the pinned thread counts, with R13's flow; tree stage 366.2 / 59.7, 380.9 / 59.7 and 386.3 / 59.7 ps at SS in FUNC_HI, FUNC_LO and SHIFT, 66.5 ps of skew in SHIFT at FF; routed with no violation (extracted +6.5 ps setup, -20.2 ps hold at FF); closing ECO (7,450 cells added, 76 resized: +14.6 ps setup, +5.0 ps hold at FF, 35 slew pins over) and local ECO with slew repair at c13e65f (5 hold buffers, 7 cells for slew, 29 nets routed again: +6.3 ps hold at FF, no slew pin over); signed off as release 1.6, not signed off (SIGNOFF PASS with 28 passed, make clock-check failed; clock targets missed, 374.5 / 73.9 ps in FUNC_HI and 381.9 / 95.6 in FUNC_LO at SS)
+     - 114,952 synthesized, 125,931 routed with taps and fillers aside
+     - +10.5 after the trees' repair, +20.7 at global route, sign-off +14.6 in every mode and corner met
      - 0.0
-     - +6.9 after the trees' repair (5,434 hold buffers), +10.0 at global route (1,367 more)
+     - +6.9 after the trees' repair (5,434 hold buffers), +10.0 at global route (1,367 more), sign-off +6.3 at FF, met in every mode and corner
      - 0
-     - 0 by the router (4,517 s at 12 threads)
+     - 0 by the router (4,517 s at 12 threads), the closing ECO (3,700 s) and the local ECO (3,038 s); sign-off: clean
      - 46,850 after the trees' repair
      - ``r14_reset_mend.rst``

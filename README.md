@@ -9,10 +9,10 @@ erasure-capable RS(255) decoder and hands them to the DTU deframer on
 16 SRAM macros, in the modes FUNC_HI, FUNC_LO and SHIFT. Sign-off judges all
 three modes on one routed database.
 
-<img src="runs/r11_local_routed.png" width="600" alt="Routed design, run R11 with its second closing ECO and its local ECO">
+<img src="runs/r14_final.png" width="600" alt="Routed design, run R14 with its closing ECO and its local ECO">
 
-Routed design of release 1.5 (run R11 with its second closing ECO and its
-local ECO), turned a quarter clockwise with north to the right. It shows the
+Routed design of release 1.6 (run R14 with its closing ECO and its local
+ECO), turned a quarter clockwise with north to the right. It shows the
 placed cells by density, the macros, the clock cells by kind, the trunk wires
 from the core centre and the worst setup path of each mode at SS. The tone
 tables stand in the north row, the deinterleaver in the south row, and the
@@ -20,124 +20,102 @@ survivor and window register files on the east side.
 
 ## Targets and results
 
-Release 1.5 figures come from its `make signoff` run unless the row names
-another source. Earlier releases are compared in the run records' table of releases.
+Release 1.6 is run R14 at commit `c13e65f`, the first layout of the RTL with
+the reset mend. Its figures come from `make signoff`'s parts on R14's final
+database (the `signoff` command and the project's own checks, each run by
+its make target) unless the row names another source. Earlier releases are
+compared in the run records' table of releases.
 
-| Target | Specification | Release 1.5 | Run and check | Commit |
+| Target | Specification | Release 1.6 | Run and check | Commit |
 |---|---|---|---|---|
-| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | R11, sign-off bench | `920950b` |
-| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | R11, sign-off bench | `920950b` |
-| Resets of one domain alone, the four reported cases | every codeword as sent, no protocol error | **missed**: 20 of 25, 20 of 102, 0 of 10 and 0 of 117 codewords as sent on release 1.5's RTL; every beat matches on `main`'s RTL, not yet laid out | `make bench-resets` | `be6b065` (release 1.5's RTL), `1180f48` |
-| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | R11, sign-off gatesim | `920950b` |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20, and sign-off's mutants items 2 of 2 | `signoff --only mutants`, then R11 sign-off | `00c3b24`, `920950b` |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 97.9%, and sign-off's coverage items 3 of 3 | `signoff --only coverage`, then R11 sign-off | `00c3b24`, `920950b` |
-| Rate switch, zero delay | at most 8 clk_sys cycles from the request to the release of the hold | 6.66 to clk_hi and 6.48 back on the synthesized netlist of `3827ce1`, as in the RTL; release 1.5's final netlist was timed only to the first edge from the new source (5.48 to clk_hi, 4.48 back) | `make gate-switch` on that synthesized netlist and the RTL bench's `switch` run; R11, `make gate-switch` | `3827ce1`, `920950b` |
-| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles to the release of the hold, no short pulse, no tone lost | release of the hold not measured; to the first edge from the new source 5.78 / 5.59 cycles to clk_hi and 5.24 back at SS, 5.25 / 5.66 and 4.30 at FF; shortest leaf phase 533 ps at SS, 1,024 of 1,024 tones in and 992 of 992 bytes out | R11, `make gate-switch-sdf` | `920950b` |
-| Scan shift, final netlist | 16 chains | 16 of 16, 13,281 flops | R11, `make gate-scan` | `920950b` |
-| Control outputs known after reset, four-state | both starts | pass with clk_hi running and stopped | R11, `make gate-xstart` | `920950b` |
+| Throughput, FUNC_HI (`tone_rate_pct`) | at least 99 | 100 | R14, sign-off bench | `c13e65f` |
+| Output bit exact against the reference model | every run | 12 of 12 runs, 18 of 18 items | R14, sign-off bench | `c13e65f` |
+| Resets of one domain alone, the four reported cases | every codeword as sent, no protocol error | every beat matches (20 of 25, 20 of 102, 0 of 10 and 0 of 117 codewords as sent on release 1.5's RTL) | `make bench-resets` | `c13e65f`, `be6b065` (release 1.5's RTL) |
+| Bench on the synthesized and routed netlists | every run, four starts | 24 of 24 items | R14, sign-off gatesim | `c13e65f` |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | R14, sign-off mutants | `c13e65f` |
+| Coverage, lines / branches | 90% / 90% | 97.6% / 98.0% | R14, sign-off coverage | `c13e65f` |
+| Rate switch, zero delay | at most 8 clk_sys cycles from the request to the release of the hold | 6.55 and 6.66 to clk_hi, 6.48 back | R14, `make gate-switch`, and the RTL bench's `switch` run | `c13e65f` |
+| Rate switch, final netlist with SDF at SS and FF | at most 8 cycles to the release of the hold, no short pulse, no tone lost | 7.14 / 6.95 cycles to clk_hi and 7.41 back at SS, 6.55 / 6.95 and 6.41 at FF; shortest leaf phase 535 ps at SS, 1,024 of 1,024 tones in and 992 of 992 bytes out | R14, `make gate-switch-sdf` | `c13e65f` |
+| Scan shift, final netlist | 16 chains | 16 of 16, 13,285 flops | R14, `make gate-scan` | `c13e65f` |
+| Control outputs known after reset, four-state | both starts | pass with clk_hi running and stopped | R14, `make gate-xstart` | `c13e65f` |
 | Stage-2 arrival | at most 256 cycles | 167 (RTL) | step-control assertion | `64d4ede` |
-| Size | at most 150,000 logic cells | 112,660 synthesized (sign-off's `synth_cells`), 123,947 in the routed block with taps and fillers aside, size items pass | R11, sign-off size and `make cell-check` (the routed count read at `d22f41f` on the same database) | `920950b`, `d22f41f` |
-| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.8%, 55.8% | R11, `make cell-check` | `920950b` |
-| Setup WNS, every mode | at least 0 | +14.5 ps in FUNC_HI at SS, met at SS, TT and FF in every mode | R11, sign-off slack | `920950b` |
-| Hold WNS, every mode, SS / TT / FF | at least 0 | met in every mode and corner, +10.0 ps at FF (a tone-table macro's enable), +12.8 at TT, +16.9 at SS | R11, sign-off slack | `920950b` |
-| DRC, routing, LVS (metal traced to cell pins), antenna | clean | no judged DRC marker in the 185 of 924 windows run, nor in three further draws (`--seed` 1 to 3, about 370 windows in the four draws, the rest not run); no routing violation, open or short; LVS 7 of 7; no antenna violation in the flow's check | R11, sign-off drc, routing and lvs | `920950b` |
-| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.66% | R11, sign-off ir | `920950b` |
-| Slew limit (0.32 ns) | every pin | no pin over at SS, TT or FF, no capacitance or fanout miss | R11, sign-off electrical | `920950b` |
-| Clock slew at TT, port-register skew | 60 ps, and 59 ps (clk_hi) / 100 ps (clk_sys) | 54.4 ps at worst, port-register skew items pass (28.1 ps for clk_hi at SS) | R11, sign-off clocks | `920950b` |
-| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | R11, sign-off crossings | `920950b` |
-| Clock insertion / skew, FUNC_HI clk_hi | 350 / 80 ps | **missed**, 381.9 / 85.9 ps at SS and 291.1 / 82.6 at FF, registers 295.9 to 365.0 ps at SS with `scan_lockup_15_0` latest | R11, `make clock-check` | `920950b` |
-| Clock insertion / skew, FUNC_LO clk_sys | 350 / 80 ps | **missed**, 392.8 / 86.5 ps at SS and 299.4 / 83.8 at FF (clk_fe meets them, 153.1 / 12.3 at SS) | R11, `make clock-check` | `920950b` |
-| Clock insertion / skew, SHIFT clk_scan | 350 / 80 ps | **missed**, 399.1 / 87.5 ps at SS and 301.2 / 91.3 at FF | R11, `make clock-check` | `920950b` |
-| Hold buffers | as few as the trees allow | 14,233 (6,967 in the routed block, 7,247 from the closing ECO's hold repair to 20 ps and 15 from its step for the `scan_in` paths, 4 from the local ECO) | R11, its second closing ECO and its local ECO | `59febb7`, `051f9a3`, `d22f41f` |
+| Size | at most 150,000 logic cells | 114,936 synthesized (sign-off's `synth_cells`), 106,321 logic cells with buffers and ties aside (the size item), 125,931 in the routed block with taps and fillers aside | R14, sign-off size and `make cell-check` | `c13e65f` |
+| SLVT share, utilization (fillers aside) | at most 25%, at most 70% | 15.7%, 56.0% | R14, `make cell-check` | `c13e65f` |
+| Setup WNS, every mode | at least 0 | +14.6 ps in FUNC_HI at SS, met at SS, TT and FF in every mode | R14, sign-off slack | `c13e65f` |
+| Hold WNS, every mode, SS / TT / FF | at least 0 | met in every mode and corner, +6.3 ps at FF (a stage-2 traceback address into its survivor register file), +26.0 at TT, +27.5 at SS | R14, sign-off slack | `c13e65f` |
+| DRC, routing, LVS (metal traced to cell pins), antenna | clean | no judged DRC marker in the 185 of 924 windows run (the rest not run); no routing violation, open or short; LVS 7 of 7; no antenna violation in the flow's check (sign-off has no antenna rules for the kit) | R14, sign-off drc, routing and lvs | `c13e65f` |
+| IR drop at SS, VDD / VSS | at most 2.5% | 1.74% / 1.67% | R14, sign-off ir | `c13e65f` |
+| Slew limit (0.32 ns) | every pin | no pin over at SS, TT or FF (worst 318.8 ps at SS, a clock gate's scan enable), no capacitance or fanout miss | R14, sign-off electrical | `c13e65f` |
+| Clock slew at TT, port-register skew | 60 ps, and 59 ps (clk_hi) / 100 ps (clk_sys) | 56.3 ps at worst, port-register skew items pass (11.9 ps for clk_hi at SS) | R14, sign-off clocks | `c13e65f` |
+| Clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | R14, sign-off crossings | `c13e65f` |
+| Clock insertion / skew, FUNC_HI clk_hi | 350 / 80 ps | **missed**, 374.5 / 73.9 ps at SS (insertion over), 285.5 / 69.2 at FF, registers 300.6 to 374.5 ps at SS with `u_demapper.u_stage2.pair_gap_q[364]` latest | R14, `make clock-check` | `c13e65f` |
+| Clock insertion / skew, FUNC_LO clk_sys | 350 / 80 ps | **missed**, 381.9 / 95.6 ps at SS and 290.4 / 94.1 at FF, the output side's registers 95 ps before the core's latest (clk_fe meets them, 152.9 / 9.5 at SS) | R14, `make clock-check` | `c13e65f` |
+| Clock insertion / skew, SHIFT clk_scan | 350 / 80 ps | **missed**, 390.8 / 73.9 ps at SS (insertion over), 295.7 / 79.6 at FF | R14, `make clock-check` | `c13e65f` |
+| Hold buffers | as few as the trees allow | 14,223 (6,801 in the routed block, 7,406 from the closing ECO's hold repair to 20 ps and 11 from its step for the `scan_in` paths, 5 from the local ECO) | R14, its closing ECO and its local ECO | `c13e65f` |
 
 The run table and the run records are in `runs/`, the main sign-off figures
 in `runs/signoff.csv`, and the open items in `signoff/pending`.
 
 ## Status
 
-**The block is not signed off.** Release 1.5 is commit `920950b`, run R11
-with its second closing ECO and a local ECO on that routed database. R11 is
-the third clock structure, a two-level H-tree with region buffers, taps and
-a driver or gate copy per cluster of sinks. Its `make signoff` from a clean
-checkout beside the specification's lock gave `SIGNOFF PASS hillerod_sdm: 28
-passed` from the `signoff` command, so setup and hold are met in every mode
-and corner, and routing, DRC, LVS, slew and IR drop pass. The `make signoff`
-target itself fails on the project's `make clock-check`, because the clock
-insertion and skew targets of 350 / 80 ps are missed in every mode. Three
-routed clock structures have missed them, and they stand in
-`signoff/pending` with their best figures and causes.
+**The block is not signed off.** Release 1.6 is commit `c13e65f`, run R14:
+the RTL with the reset mend, built from an empty build folder in a fresh
+clone at the pinned thread counts, with its closing ECO and its local ECO.
+Its sign-off from that clone beside the specification's lock gave
+`SIGNOFF PASS hillerod_sdm: 28 passed` from the `signoff` command, so setup
+and hold are met in every mode and corner, and routing, DRC, LVS, slew and
+IR drop pass. The project's `make clock-check` fails, because the clock
+insertion target of 350 ps is missed in every mode at SS (374.5, 381.9 and
+390.8 ps) and the skew target of 80 ps in FUNC_LO (95.6 ps at SS, 94.1 at
+FF). Three routed clock structures have missed them (R14 is built on the
+third), and they stand in `signoff/pending` with their best figures and
+causes. Every other project check passes on the final netlist: scan shift,
+the four-state start, the rate switch with zero delay and with SDF at SS
+and FF, each failing on its faulty netlists (`make gate-fails`, `make
+gate-switch-sdf-fails`), and `make cell-check`.
 
-Release 1.5 runs the flow of `59febb7` up to the detailed route, that of
-`051f9a3` for the closing ECO and that of `d22f41f` for the local ECO. Its
-`make signoff` took every flow stage from the build cache, and the release
-was not rebuilt from an empty build folder. A rebuild from a fresh clone of
-`9c6a988` with an empty build folder (`make -j2 THREADS=12 signoff`) matched
-R11's record up to the global route. After the detailed route, its closing
-ECO's change list differed from R11's (7,305 cells added against 7,292, 60
-resized against 57, 16 hold buffers on the `scan_in` paths against 15,
-setup +13.6 ps against +13.4 in the estimate, and +7.5 ps extracted in
-FUNC_HI at SS against +14.5), because the stages had run at different
-thread counts. The rebuild then stopped in the local ECO with 3 shorts. The
-local ECO's settings named nets and a via marker of release 1.3's route,
-and on the rebuilt route the marker fell on the clock net
-`tap_2_1_0_7_clk`. The flow now pins each stage's thread count, whatever
-`THREADS` says, and the next release will be built from an empty build
-folder.
+The RTL changed after the freeze for two faults of release 1.5 in resets of
+one domain alone. An `rst_fe_n` with beats in the input FIFO cleared them
+and left the parser's symbol open and short, so later symbols and settings
+were parsed wrongly. A beat that the FEQ held on offer through `rst_core_n`,
+as the link rule asks, acted on the freshly reset parser. Since `3827ce1`
+`rst_fe_n` only holds the FEQ link and loses nothing, the input FIFO is
+cleared by the core reset alone, and a beat on offer during the core reset
+is taken after it and dropped. The interface specification's Resets table
+says what each reset alone does. The bench tests the four reported cases
+(`make bench-resets`, each failing on release 1.5's RTL and passing on
+release 1.6's).
 
-Release 1.5 has two faults in resets of one domain alone, found after it
-was released. An `rst_fe_n` with beats in the input FIFO cleared them and
-left the parser's symbol open and short, so later symbols and settings were
-parsed wrongly. A beat that the FEQ held on offer through `rst_core_n`, as
-the link rule asks, acted on the freshly reset parser. The RTL on `main`
-mends both (`3827ce1`, a change after the RTL freeze): `rst_fe_n` only holds
-the FEQ link and loses nothing, the input FIFO is cleared by the core reset
-alone, and a beat on offer during the core reset is taken after it and
-dropped. The interface specification's Resets table says what each reset
-alone does. The bench tests the four reported cases (`make bench-resets`,
-each failing on release 1.5's RTL and passing on `main`), and sign-off's
-bench, coverage and mutants pass on `main` (18 of 18 items, 97.6% / 98.0%,
-28 of 30 and 19 of 20).
-
-So release 1.5 is not the layout of `main`'s RTL, and no layout of that RTL
-has been signed off yet. Run R14 builds it from an empty build folder in a
-fresh clone at the pinned thread counts, with the flow below. It is routed
-with no violation (extracted: +6.5 ps setup in FUNC_HI at SS, hold down to
--20.2 ps at FF before the ECO), and its closing ECO's change list (7,450
-cells added, 76 resized, hold +20.0 ps at FF in the estimate) was being
-applied when this was written. The local ECO, the final stages and sign-off
-have not run. At the tree stage it reads 366.2 / 59.7 ps in FUNC_HI, 380.9 /
-59.7 in FUNC_LO and 386.3 / 59.7 in SHIFT at SS, so the clock targets will
-again be missed. Its stage times and figures are in the R14 run record.
-
-Since release 1.5 the flow on `main` has also changed:
+R14's flow differs from release 1.5's (R11's) in these ways:
 
 - Every flow stage runs at a fixed thread count (8, and 12 for the detailed
   route and the ECO routes), which is part of its hash.
 - The scan chains have no lock-up latches. The few places where a chain
-  passes between the core tree and a side tree (four in R11, three in R14)
-  are ordinary flop-to-flop paths in SHIFT, whose hold the repair stages
-  fix. The latches' falling edge had made them the core tree's latest sinks
-  in every routed run.
-- A fourth clock structure was tried at the tree stage (run R12, fourteen
-  settings). None met the 340 / 60 ps planned there, so none was routed and
-  R11's tree stays.
+  passes between the core tree and a side tree (three in R14) are ordinary
+  flop-to-flop paths in SHIFT, whose hold the repair stages fix. The
+  latches' falling edge had made them the core tree's latest sinks in every
+  routed run.
 - The balancing stage puts the side trees within half a buffer of the
-  core's mean, which brings the tree-stage skew in SHIFT at FF from 67.5 to
-  56.4 ps.
-- The placement repair takes about 12 minutes instead of over an hour.
-  It now repairs the scan enable's 13,367-load net first.
-- The local ECO no longer names objects of one route: it reads them from
-  the run's own reports, and passes a database with nothing to fix through
-  unchanged.
+  core's mean at the tree stage. After routing, the output side arrives
+  95 ps before the core's latest register in FUNC_LO.
+- The placement repair takes about 12 minutes instead of over an hour. It
+  repairs the scan enable's 13,367-load net first.
+- The local ECO reads the nets that it routes again from the run's own
+  reports, and passes a database with nothing to fix through unchanged. It
+  also repairs slew on the extracted wires: R14's closing ECO left 35 pins
+  over the limit at SS, and the local ECO took them to none. An endpoint
+  that falls under its hold margin when a buffer moves a load off its net
+  is taken up in the next hold round.
 - The rate switch checks time each switch to the release of the hold, the
-  switch's real end: 6.55 / 6.66 cycles to `clk_hi` and 6.48 back on the
-  synthesized netlist of `main` (`make gate-switch`), against 8.
+  switch's real end.
 - The floorplan and scan check judges the chain count at every stage after
   stitching, and fails on a stitched database with no chain.
 
-R13, the rebuild of release 1.5's RTL from an empty build folder, stopped in
-its detailed route when the build cache was lost, and was not continued once
-the RTL changed.
+A fourth clock structure was tried at the tree stage (run R12, fourteen
+settings). None met the 340 / 60 ps planned there, so none was routed and
+R11's tree stays. R13, the rebuild of release 1.5's RTL from an empty build
+folder, stopped in its detailed route when the build cache was lost, and was
+not continued once the RTL changed.
 
 ## Using it
 
@@ -173,9 +151,11 @@ Each flow stage saves a database and reruns only when the content of its
 inputs changes. `build/` may be a link to a cache folder.
 
 The RTL (`rtl/`, one module per file, with its testbench in `tb/`) was
-frozen at `ccfe1b2`, from which R02 to R07 were built. It has changed once
-since, in the clock pin stage at `b22d96a`, after R07's probes found 151 ps
-of the clock spent at the pins, and R08 to R11 were built from that commit.
+frozen at `ccfe1b2`, from which R02 to R07 were built. It has changed twice
+since: in the clock pin stage at `b22d96a`, after R07's probes found 151 ps
+of the clock spent at the pins (R08 to R13 were built from that commit), and
+in the resets of one domain alone at `3827ce1`, after two reported cases
+parsed the FEQ's stream wrongly (R14).
 An RTL change needs a reason from a report, a review or a failing test,
 stated in its commit message and in `runs/`. The documents are in `doc/`,
 the Python reference model in `model/`, the generated cases, unit benches and
@@ -188,7 +168,7 @@ configuration with the specification's limits in `signoff/`.
 `make views` writes the chip team's views of the final database into
 `build/hillerod_sdm/views/`, each timing view in an OpenROAD session of its
 own. The views and the generated tables of the integration notes come from
-release 1.4's database, which release 1.5 carries unchanged.
+release 1.6's database (R14).
 
 | View | File | Content |
 |---|---|---|
