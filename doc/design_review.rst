@@ -424,7 +424,7 @@ Review of the latch-free chains and the fourth structure
 
 The Clock tree section with its per-stage budget and the fourth structure
 (run R12), and the Scan section without lock-up latches, were reviewed
-before the next release was built by a reviewer who had no part in them,
+before release 1.6 was built by a reviewer who had no part in them,
 from the requirements, the specification's limits, the design specification,
 the interface specification, the clock control RTL, the constraints and the
 tree and stitching scripts, with read-only timing queries of R12's tR11
@@ -459,7 +459,8 @@ follow.
      - ``flow/clock_skew.tcl`` at the tree stage: tR11's trees balanced
        again with the fix (R12, tD1) give 56.4 ps of skew in SHIFT at FF,
        the core's own, and unchanged figures at SS; ``make clock-check`` and
-       sign-off's hold items in SHIFT on the next release.
+       sign-off's hold items in SHIFT on release 1.6 (run R14): 79.6 ps of
+       skew in SHIFT at FF, hold met (+6.3 ps at FF).
    * - D2
      - The first budget table put 70 ps on the pin stage, which holds only
        in FUNC_HI: the pin stage takes 93.4 ps in FUNC_LO and 99.6 ps in
@@ -474,11 +475,12 @@ follow.
        tree. At the tree stage they also bring ``clk_sys`` on the output
        side in FUNC_HI from 366.6 to 344.5 ps.
      - medium
-     - None for the next release: a structure is routed only when it meets
+     - None for release 1.6: a structure is routed only when it meets
        the tree-stage bar, and tA5 misses it. The side feeds stay a setting,
        off, for the next structure. Routed, ``clk_sys`` in FUNC_HI read
        324.4 ps in release 1.5.
-     - ``make clock-check`` on the next release.
+     - ``make clock-check`` on release 1.6: ``clk_sys`` in FUNC_HI 297.4 ps
+       at SS.
    * - D4
      - The routed projection and the routing allowance behind the 340 / 60
        ps bar came from figures that included the lock-up latches.
@@ -487,15 +489,19 @@ follow.
        routing R11's tree moved their insertion by -0.4 to -6.3 ps and their
        skew by +9.7 to +14 ps, so the latch-free tree is expected to miss
        350 ps by about 15, 25 and 31 ps and to meet 80 ps.
-     - ``make clock-check`` on the next release.
+     - ``make clock-check`` on release 1.6: insertion 374.5, 381.9 and
+       390.8 ps at SS (24.5, 31.9 and 40.8 over), more than projected, and
+       skew 73.9, 95.6 and 73.9 ps, so FUNC_LO misses 80 ps against the
+       projection, with its output side 95 ps early.
    * - D5
      - The integration notes said the chains have no lock-up latch, while
        their table (run R11) and release 1.5 have four.
      - low
-     - The notes say that release 1.5 has the latches and that the next
-       release has none.
+     - The notes say that the chains have no lock-up latch, as in release
+       1.6.
      - ``make gate-scan``, ``flow/check_placed.py`` and the integration
-       tables of the next release.
+       tables of release 1.6: 16 chains, 13,285 flops, three crossings and
+       no latch.
    * - D6
      - Two labels of the budget table were wrong: the region cell's input
        wire is the 81 um trunk run, and the gate copy drives 19 registers.
