@@ -366,3 +366,17 @@ the global route, 7,406 from the closing ECO's hold repair, 11 on
 The layout picture of the final database is ``r14_final.png``, with the
 worst setup path of each mode at SS in ``r14_final_paths.txt`` (FUNC_HI
 +20.0 ps with ideal clocks on the extracted SS parasitics).
+
+Left open
+=========
+
+* The FUNC_LO skew after routing (95.6 ps at SS, against 59.7 at the tree
+  stage) comes from the output side arriving early. It has not been broken
+  down by stage.
+* The local ECO peaked at 38.9 GB, so it must not run beside another route
+  on a 48 GB machine.
+* ``flow/eco_slew.tcl`` repeats five procedures of ``flow/eco_fixes.tcl``,
+  because moving them into one file would change the closing ECO's content
+  stamp and run that ECO again (about 1.6 hours). They are to be merged with
+  the next change to the closing ECO.
+* Only 185 of the 924 DRC windows were run, as in every release.
